@@ -85,7 +85,7 @@ package nsrm_pkg;
   typedef struct packed {
     logic sq_bad;
     logic [5:0] sq_id;
-    logic cross;
+    logic split;
     logic [10:0] first_extent;
     logic write;
     logic ns_bad;
@@ -107,7 +107,8 @@ package nsrm_pkg;
   typedef struct packed {
     logic [PHYS_EXTENT_W-1:0] second_extent;
     logic [PHYS_EXTENT_W-1:0] first_extent;
-    logic corrected;
+    logic corrected_second;
+    logic corrected_first;
     logic [3:0] status;
     logic token;
   } result_t;

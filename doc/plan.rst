@@ -1,0 +1,269 @@
+Eureka-NSRM plan
+================
+
+The manager sits between the NVMe front-end and the flash back end of a
+multi-tenant SSD controller. It is built as eight identical hardened slices
+(``nsrm_slice``, instances ``u_slice0`` to ``u_slice7``) of 16 functions each, and
+a top (``nsrm_top``) that holds the shared logic. Slice ``s`` serves functions
+16s to 16s+15. What the ports and registers do is given in the interface
+specification. This document gives how it is built: the pipeline, the split
+between the levels, the floorplan, the clock and the power grid.
+
+Levels, clocks, modes and resets
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Name
+     - Notes
+   * - Top level
+     - ``nsrm_top``
+     - about 14,000 own cells, no SRAMs
+   * - Partition
+     - ``nsrm_slice``
+     - about 24,000 cells and 6 SRAMs, no parameter override
+   * - Clocks
+     - ``core_clk`` 1.0 ns, ``reg_clk`` 4.0 ns
+     - asynchronous to each other
+   * - Modes
+     - ``func``, ``shift``
+     - ``func`` holds ``scan_en`` and ``scan_mode`` at 0. ``shift`` runs every clock
+       at 10 ns with ``scan_mode`` = 1 and ``scan_en`` free with a port budget
+   * - Resets
+     - ``rst_n``, ``reg_rst_n``
+     - active low, asserted asynchronously, released through a reset
+       synchronizer at the top
+
+The MSI-X vector count per function is the package parameter ``NSRM_VECTORS``.
+It changes only the number of mask and pending bits and the width of the
+scanner, never the throughput.
+
+Command pipeline
+----------------
+
+Commands flow through a fixed-latency pipeline that never stalls. The top
+issues a command only when the completion buffer has a free entry, so
+back-pressure on ``cmd_out_ready`` is absorbed by credits and not by a stall
+wire across the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - Level
+   * - 1
+     - skid buffer output
+     - top
+   * - 2
+     - dispatch station, one for each slice position
+     - top
+   * - 3
+     - slice input register
+     - slice
+   * - 4
+     - attach table read
+     - slice
+   * - 5
+     - attach checks and extent index
+     - slice
+   * - 6
+     - extent bank read, two banks
+     - slice
+   * - 7
+     - SEC-DED decode and correct
+     - slice
+   * - 8
+     - result register
+     - slice
+   * - 9
+     - return station
+     - top
+   * - 10
+     - 8:1 merge into the completion buffer
+     - top
+   * - 11
+     - ``cmd_out`` register
+     - top
+
+Eleven cycles leave three of the 14 for stages that placed timing may ask for.
+The completion buffer has 16 entries. An entry is allocated at dispatch and
+holds what the slice does not need (tag, function, opcode, NLB, SQ ID, the low
+16 SLBA bits and the split flag), so the slice interface carries only what
+translation needs. The slice result is written into the entry allocated for
+it, which is always the oldest entry still waiting for a result, because the
+latency is fixed.
+
+Register accesses to the attach table and the extent banks ride the same
+pipeline as tokens. A token takes a completion buffer entry like a command,
+and its answer (the read data) is returned to the register port when the entry
+reaches the head of the buffer and the ``cmd_out`` register is empty. That
+gives the rule of the interface specification that a table access is
+acknowledged only after every earlier command has left. The ECC encoder for
+extent writes sits at the top, so a token carries a whole codeword.
+
+Partition interface
+-------------------
+
+Every slice input goes straight to a flop, and every output comes straight from
+one. The field layouts are the packed structures of ``nsrm_pkg``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Rule
+   * - ``core_clk``
+     - in
+     - 1
+     - clock pin, middle of the north edge
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset, active low, from a top flop
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 4, 4
+     - four chains
+   * - ``init_done``
+     - out
+     - 1
+     - high once the memory sweep after reset has finished
+   * - ``dsp_valid``, ``dsp_data``
+     - in
+     - 1, 48
+     - a command (``dsp_command_t``) or a table token (``dsp_token_t``), kind
+       in bits [1:0], any cycle
+   * - ``res_valid``, ``res_data``
+     - out
+     - 1, 59
+     - ``result_t``, exactly ``SLICE_LATENCY`` (5) cycles after the slice took
+       ``dsp_valid``
+   * - ``qm_valid``, ``qm_data``
+     - in
+     - 1, 64
+     - ``qm_request_t``, a one-cycle pulse, one request at a time
+   * - ``qm_done``, ``qm_rsp``
+     - out
+     - 1, 44
+     - ``qm_response_t``, a one-cycle pulse some cycles after the request
+   * - ``ev_valid``, ``ev_data``
+     - in
+     - 1, 21
+     - ``slice_event_t``, any cycle, except that the cycle after a map write
+       carries no event
+   * - ``ev_rsp_valid``, ``ev_rsp_data``
+     - out
+     - 1, 8
+     - the map byte of a map read, exactly ``EVENT_RESPONSE_LATENCY`` (3)
+       cycles after the slice took the event
+   * - ``irq_valid``, ``irq_data``
+     - out
+     - 1, 10
+     - ``irq_message_t``, one message, uses one credit
+   * - ``irq_confirm``
+     - out
+     - 1
+     - one pulse for each mask-set event, once the mask bit is set
+   * - ``irq_credit``
+     - in
+     - 1
+     - returns one credit
+   * - ``irq_cancel_valid``, ``irq_cancel_data``
+     - in
+     - 1, 10
+     - a message withdrawn by the top: the slice sets its pending bit again
+
+Slice latency is counted from the edge that loads the slice input register
+to the edge that loads the result register, so a command sampled at edge
+``k`` is at the slice's ``res_valid`` after edge ``k + 5``.
+
+The command word holds the local function, a flag for function 128 or above,
+the namespace index (NSID - 1) with a flag for NSID 0 or above 16, the write
+flag, the first extent saturated to 2,047, the split flag, and the SQ ID with a
+flag for 64 or above. The top computes all of these from the 160-bit command
+at dispatch. The token word holds the table (attach, extent, raw extent), the
+row or index, and up to 34 bits of write data. Attach write tokens reach the
+slice only after the top has checked base plus size.
+
+The result word holds a token flag, the status, a correction flag for each
+lookup and the two physical extents. For a token the read data uses the
+physical extent fields, low bits first: an attach entry in bits [22:0], an
+extent read as in the register map (data after correction in [26:0], corrected
+in [30], uncorrectable in [31]), and a raw read as the whole 34-bit codeword.
+
+Queue manager
+~~~~~~~~~~~~~
+
+The top serves one queue request at a time. It checks the function and the
+operation, computes the pool verdict (``pool_ok``) and forwards the request. The
+slice checks the queue ID's valid bit, the function's limit and counts, applies
+the change and answers with ``qm_done``. The top then updates the pool counts
+and, for a CQ create or delete, writes the map entry through the event stream
+before it raises ``q_resp_valid``. Register accesses to the per-function
+registers (limits, counts, valid, mask and pending bits) use the same channel
+with the operations ``QOP_REG_READ`` and ``QOP_REG_WRITE`` and the register
+number in ``register_select``.
+
+Event pipeline and CQ map
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The CQ-to-vector map (128x64, row = local function and CQ ID [5:3], one byte
+for each CQ holding enable and vector) has one port and no write mask. The
+slice's event pipeline is its only user. The top merges CQ create and delete
+writes and register accesses to the map into the event stream, holding
+``evt_ready`` low for their slots. A map write is a read-modify-write: its read
+uses the write's own slot and its write uses the empty slot after it, so a
+later access to the same row sees the new byte.
+
+Interrupts
+~~~~~~~~~~
+
+Each slice holds a mask and a pending bit for each of 16 x ``NSRM_VECTORS``
+vectors (masks set at reset) and a round-robin scanner that picks one pending
+and unmasked vector. The picked vector's pending bit is cleared and the message
+waits in the slice's output register until a credit is free. A message still
+waiting there when its mask bit is set is put back as pending. Each slice
+starts with ``SLICE_IRQ_CREDITS`` (2) credits, and the top keeps two message
+slots for each slice. The top's arbiter serves the eight slices' slots round
+robin into the ``vec`` output register and returns a credit for every message
+that leaves a slot.
+
+The top keeps up to four mask-set events that their slice has not yet
+confirmed. A message that reaches a slot while a matching mask-set is tracked,
+or that sits in a slot when a matching mask-set is accepted, is withdrawn and
+returned to its slice by ``irq_cancel``. The slice sends ``irq_confirm`` after
+the mask bit is set and never ahead of a message chosen while the mask was
+still clear, so every message that could have escaped the mask reaches the top
+while the mask-set is still tracked. When four are tracked, ``evt_ready`` is low.
+
+Initialization
+~~~~~~~~~~~~~~
+
+After reset each slice writes the all-zero codeword (valid = 0) to every row of
+its six memories, which takes 256 cycles, and then raises ``init_done``. The top
+accepts nothing on any port until all eight slices are done.
+
+Clock gating and reset
+----------------------
+
+Clock gates are explicit ``ICGx2_ASAP7_75t_L`` cells behind the wrapper
+``nsrm_clock_gate``, with the test enable driven by ``scan_en``. The wrapper also
+opens the gate while its domain's reset is asserted, because the synchronous
+reset needs clock edges at every gated register. Every flop has a synchronous
+reset where it needs one, because no ASAP7 scan flop has an asynchronous reset.
+The only asynchronous flops are the two stages of each reset synchronizer.
+
+Test
+----
+
+Every flop is a scan flop (SDFH) except the reset synchronizers' own flops.
+Chains hold at most 1,500 flops, are stitched by location, and never end on a
+synchronizer's first stage. Each slice has four chains. The top has four
+``core_clk`` chains and one ``reg_clk`` chain of its own, so the top has 37
+``scan_in`` and ``scan_out`` ports: 0 to 3 for the top's ``core_clk`` chains, 4 for
+its ``reg_clk`` chain, and ``5 + 4s + k`` for chain ``k`` of slice ``s``.
