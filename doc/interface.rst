@@ -355,7 +355,8 @@ The checks are made in this order:
    * - 0x7
      - function limit
      - create with the function's count at its limit, or allocate that would
-       take the allocated count above the vector limit
+       take the allocated count above the vector limit or above
+       ``NSRM_VECTORS``
    * - 0x8
      - pool empty
      - create with the pool count at the pool size, or allocate that would take
@@ -365,7 +366,8 @@ On success a create sets the valid bit and adds one to the function's count and
 to the pool count, a delete does the opposite, an allocate of ``n`` vectors adds
 ``n`` to both counts, and a free of ``n`` removes the highest ``n`` vectors. A
 CQ create writes the CQ's map entry (enable = interrupt enable, vector), and a
-CQ delete clears it, before the response is given. A free clears the pending
+CQ delete clears it, before the response is given. A create with interrupt
+enable clear still stores vector number bits [5:0] in the entry. A free clears the pending
 bits and sets the mask bits of the freed vectors before the response is given.
 Nothing changes on a nonzero status.
 
@@ -393,9 +395,14 @@ malformed. It is accepted, changes nothing, and adds one to its error counter.
 Each function has a mask bit and a pending bit for each vector number below
 ``NSRM_VECTORS``. A completion reads its CQ's map entry. If the entry is enabled
 and its vector is below the function's allocated count, the vector's pending
-bit is set, otherwise nothing happens. A mask event sets or clears the mask bit.
+bit is set, otherwise nothing happens. The map entry alone decides, so an entry enabled by a register write works
+for a CQ that was never created. A mask event sets or clears the mask bit,
+also for a vector that is not allocated, and a free sets the mask bits of the
+freed vectors again.
 A vector that is pending and not masked is sent as a message on ``vec``, and
-its pending bit is cleared when the message is handed on. Every completion that
+its pending bit is cleared when the message is handed on. With ``vec_ready``
+high and no other vector pending, the message reaches ``vec_valid`` within 64
+cycles of the event that made it possible. Every completion that
 sets a pending bit that was clear is answered by exactly one message, possibly
 much later. Completions on the same vector that arrive while its pending bit is
 already set are merged into that one message.
@@ -502,7 +509,8 @@ define read 0 and are ignored when written.
      - extent entry ``i`` of slice ``s``
      - RW
      - write: [26] valid, [25:0] physical extent, stored with its check bits.
-       Read: [26:0] data after correction, [30] corrected, [31] uncorrectable
+       Read: [26:0] data after correction (as stored when uncorrectable),
+       [30] corrected, [31] uncorrectable
    * - 0xA000 + 1024s + i
      - raw extent codeword ``i`` of slice ``s``
      - RW
@@ -510,7 +518,7 @@ define read 0 and are ignored when written.
        encoding. Read: codeword bits [31:0]
 
 Error counters stop at 0xFFFF, and any write clears them. A write to an attach
-entry whose base plus size is above 1,024 is refused: the entry keeps its old
+entry whose base plus size is above 1,024 is refused, whatever its valid bit: the entry keeps its old
 value and the refused attach writes counter adds one.
 
 The per-function registers (``r`` from 0 to 15) are:

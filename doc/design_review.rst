@@ -1,0 +1,117 @@
+Design review
+=============
+
+The plan was checked against the requirements by working concrete cases
+through it: area and pin counts against the floorplan, timing budgets across
+the boundary and the corners, the clock and power plans, and the design's own
+hazards. Each row below is a fault that was shown with a failing case, the fix
+that went into the plan or the specification, and the test or run that covers
+it. Test names are the bench runs (``+case=NAME``) and the project's scripts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - The CQ map has one port and no write mask. A CQ create for CQ 9 and a
+       register write for CQ 10 of the same row, each a read-modify-write,
+       interleave so that the second restores the old byte and CQ 9 never
+       interrupts again. Events every cycle also lose a slot.
+     - The slice's event pipeline is the map's only user. The top merges CQ
+       create and delete writes and register map accesses into the event
+       stream and holds ``evt_ready`` low for their slots. A map write reads in
+       its own slot and writes in the empty slot after it, so a later access
+       to the row sees it.
+     - bench ``map_row``: a CQ create and a register map write on one row while
+       completions arrive every cycle, every completion checked against the
+       model; link checker rule that no event follows a map write.
+   * - R2
+     - medium
+     - With ``vec_ready`` low from cycle 2 to 120 and a mask event at cycle 10,
+       a held message left at cycle 122 on a masked vector and nothing stayed
+       pending.
+     - A message counts as sent only at its ``vec`` transfer. The top withdraws
+       any held message that a mask-set matches and returns it to its slice,
+       which sets the pending bit again.
+     - bench ``mask_window``: mask while ``vec_ready`` is held low, unmask, exactly
+       one message.
+   * - R3
+     - high
+     - Base 1000 and size 40 with the first extent 30 gives index 1030, which
+       wraps into another namespace's extents. Function 133 folds onto
+       function 5, SQ IDs of 64 and above fold onto lower ones.
+     - Commands with base plus last extent at or above 1,024, function 128 and
+       above, or SQ ID 64 and above are rejected, and attach writes with base
+       plus size above 1,024 are refused.
+     - bench ``boundaries`` (index 1023 and 1024, function 127 and 128, SQ ID 63
+       and 64, NSID 0, 16 and 17, refused attach write); model property test
+       that no translated extent leaves the function's attach range.
+   * - R4
+     - high
+     - Mask flops behind a clock gate opened only by mask writes never see the
+       synchronous reset, so after reset the scanner sends vectors that
+       nobody set up.
+     - The clock-gate wrapper opens the gate while its domain's reset is
+       asserted. The minimum reset length covers the gate's latch.
+     - Four-state simulation after reset with no traffic; gate-level runs of
+       sign-off from random and all-ones starts.
+   * - R5
+     - medium
+     - Holding ``scan_en`` at 1 in ``shift`` stops OpenSTA's edges through every
+       clock gate, so gated registers are untimed in shift and ``scan_en`` is
+       constant in every mode.
+     - ``shift`` holds only ``scan_mode`` at 1 and gives ``scan_en`` a port budget
+       of 40% of the shift period.
+     - ``signoff run`` in mode ``shift`` at both corners; scan shift simulation
+       through every chain.
+   * - R6
+     - medium
+     - The top holds about 3,500 ``core_clk`` flops, which one chain of at most
+       1,500 cannot hold.
+     - Four ``core_clk`` chains and one ``reg_clk`` chain at the top, with a scan
+       port pair for each.
+     - Chain report of the placed top in the floorplan check; scan shift
+       simulation.
+   * - R7
+     - medium
+     - The plan's own figures need 12,649 um2 at 53%, more than its 103 x 122 um
+       core, before scan and repair growth.
+     - The slice core is sized with 25% growth and recomputed from the first
+       scan netlist.
+     - Floorplan check of the placed slice (utilization and aspect); run
+       records.
+   * - R8
+     - medium
+     - The locked cell ceilings are twice the estimates, so a slice at three
+       times its estimate would pass the size check.
+     - None in the limits, which are a ceiling. The count against 24,000,
+       14,000 and 206,000 cells is held by the cell report of each synthesis
+       and placement, and ``NSRM_VECTORS`` is chosen from it.
+     - Cell counts in the run records.
+   * - S1
+     - high
+     - A command translated to extent P waits in the completion buffer with
+       ``cmd_out_ready`` low. A register write invalidates the entry and is
+       acknowledged, P is given to another function, and the old command then
+       leaves with P, outside its partition.
+     - A table access is acknowledged only after every command dispatched
+       before it has completed its ``cmd_out`` transfer.
+     - bench ``ordering``: a table write behind commands held by
+       ``cmd_out_ready`` low, with the acknowledge checked against the last
+       older ``cmd_out`` transfer.
+   * - S2
+     - high
+     - A mask-set event is compared at the top while a message for the same
+       vector is still between the slice's scanner and the top. The message
+       arrives after the comparison and fires on a masked vector.
+     - The top keeps each mask-set until its slice confirms it, and the slice
+       sends the confirmation only after every message chosen while the mask
+       was clear. ``evt_ready`` is low while four are tracked.
+     - bench ``mask_window`` (mask-set against messages in flight) and the
+       bench's mask-window assertion; link checker rule on confirmations.
