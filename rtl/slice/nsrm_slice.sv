@@ -39,4 +39,123 @@ module nsrm_slice
   input  logic [IRQ_W-1:0] irq_cancel_data
 );
 
+  // Reset input register
+  logic reset_n;
+
+  always_ff @(posedge core_clk) begin
+    reset_n <= rst_n;
+  end
+
+  // The flow stitches the scan chains, so the RTL ties scan_out low and
+  // leaves scan_in open.
+  assign scan_out = '0;
+
+  // Memory sweep
+  logic sweep_active;
+  logic [7:0] sweep_row;
+
+  nsrm_init_sweep u_sweep (
+    .clk(core_clk),
+    .rst_n(reset_n),
+    .sweep_active(sweep_active),
+    .sweep_row(sweep_row),
+    .init_done(init_done)
+  );
+
+  // Translation
+  logic [SLICE_FUNCTIONS-1:0][QUEUES-1:0] sq_valid;
+
+  nsrm_translate u_translate (
+    .clk(core_clk),
+    .rst_n(reset_n),
+    .sweep_active(sweep_active),
+    .sweep_row(sweep_row),
+    .sq_valid(sq_valid),
+    .dsp_valid(dsp_valid),
+    .dsp_data(dsp_data),
+    .res_valid(res_valid),
+    .res_data(res_data)
+  );
+
+  // Queue manager
+  logic [SLICE_FUNCTIONS-1:0][NSRM_VECTORS-1:0] mask_bits;
+  logic [SLICE_FUNCTIONS-1:0][NSRM_VECTORS-1:0] pending_bits;
+  logic [SLICE_FUNCTIONS-1:0][6:0] vector_count;
+  logic free_valid;
+  logic [3:0] free_function;
+  logic [6:0] free_low;
+  logic [6:0] free_high;
+
+  nsrm_queue_manager u_queue_manager (
+    .clk(core_clk),
+    .rst_n(reset_n),
+    .scan_en(scan_en),
+    .qm_valid(qm_valid),
+    .qm_data(qm_data),
+    .qm_done(qm_done),
+    .qm_rsp(qm_rsp),
+    .mask_bits(mask_bits),
+    .pending_bits(pending_bits),
+    .sq_valid(sq_valid),
+    .vector_count(vector_count),
+    .free_valid(free_valid),
+    .free_function(free_function),
+    .free_low(free_low),
+    .free_high(free_high)
+  );
+
+  // Events and the CQ map
+  logic mask_event_valid;
+  logic mask_event_set;
+  logic [3:0] mask_event_function;
+  logic [VEC_W-1:0] mask_event_vector;
+  logic completion_valid;
+  logic [3:0] completion_function;
+  logic [VEC_W-1:0] completion_vector;
+
+  nsrm_event_pipeline u_events (
+    .clk(core_clk),
+    .rst_n(reset_n),
+    .sweep_active(sweep_active),
+    .sweep_row(sweep_row[6:0]),
+    .ev_valid(ev_valid),
+    .ev_data(ev_data),
+    .ev_rsp_valid(ev_rsp_valid),
+    .ev_rsp_data(ev_rsp_data),
+    .mask_event_valid(mask_event_valid),
+    .mask_event_set(mask_event_set),
+    .mask_event_function(mask_event_function),
+    .mask_event_vector(mask_event_vector),
+    .completion_valid(completion_valid),
+    .completion_function(completion_function),
+    .completion_vector(completion_vector)
+  );
+
+  // Interrupts
+  nsrm_interrupts u_interrupts (
+    .clk(core_clk),
+    .rst_n(reset_n),
+    .scan_en(scan_en),
+    .mask_event_valid(mask_event_valid),
+    .mask_event_set(mask_event_set),
+    .mask_event_function(mask_event_function),
+    .mask_event_vector(mask_event_vector),
+    .completion_valid(completion_valid),
+    .completion_function(completion_function),
+    .completion_vector(completion_vector),
+    .free_valid(free_valid),
+    .free_function(free_function),
+    .free_low(free_low),
+    .free_high(free_high),
+    .vector_count(vector_count),
+    .irq_valid(irq_valid),
+    .irq_data(irq_data),
+    .irq_confirm(irq_confirm),
+    .irq_credit(irq_credit),
+    .irq_cancel_valid(irq_cancel_valid),
+    .irq_cancel_data(irq_cancel_data),
+    .mask_bits(mask_bits),
+    .pending_bits(pending_bits)
+  );
+
 endmodule
