@@ -86,9 +86,17 @@ module nsrm_event_pipeline
   assign write_slot = read_valid && read_kind == SEV_MAP_WRITE;
   assign read_byte = map_read_data[8*read_queue[2:0] +: 8];
 
+  // Byte merge with constant selects only. A variable part-select on the
+  // left-hand side leaves Yosys as a select with a negative base, which the
+  // netlist simulations in Verilator get wrong.
   always_comb begin
-    merged_row = map_read_data;
-    merged_row[8*read_queue[2:0] +: 8] = read_write_byte;
+    for (int index = 0; index < 8; index++) begin
+      if (read_queue[2:0] == 3'(index)) begin
+        merged_row[8*index +: 8] = read_write_byte;
+      end else begin
+        merged_row[8*index +: 8] = map_read_data[8*index +: 8];
+      end
+    end
   end
 
   always_comb begin
