@@ -57,4 +57,4 @@ reason = "the flow swaps every flop for a scan flop and stitches the four chains
 [[extra_bench]]
 top = "nsrm_bind_tb"
 files = ["rtl/top/*.sv", "tb/nsrm_tb.sv", "tb/nsrm_link_checker.sv", "tb/nsrm_bind_tb.sv"]
-plusargs = ["+case=workload"]
+plusargs = ["+case=workload", "+case=map_row", "+case=mask_window", "+case=reset_core"]

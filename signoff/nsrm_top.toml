@@ -78,7 +78,7 @@ reason = "read data is held from the done level until the request level falls"
 [[extra_bench]]
 top = "nsrm_bind_tb"
 files = ["tb/nsrm_tb.sv", "tb/nsrm_link_checker.sv", "tb/nsrm_bind_tb.sv"]
-plusargs = ["+case=workload"]
+plusargs = ["+case=workload", "+case=map_row", "+case=mask_window", "+case=reset_core"]
 
 # Bump grid feed: VDD on the M9 straps at x = 25 + 50i um, VSS at x = 50 + 50i um
 [power]

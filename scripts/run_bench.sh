@@ -1,0 +1,110 @@
+#!/usr/bin/env bash
+# Build the top-level testbenches with Verilator and run the cases of the design's bench.
+# Usage: scripts/run_bench.sh [--all] [--bind] [CASE ...]
+#   no CASE    the plusargs of designs/nsrm_top.json
+#   --all      every folder of tests/cases that holds a stim.mem
+#   --bind     also run the bench with the link checker bound to every slice
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+
+design=designs/nsrm_top.json
+out=build/bench/run
+jobs=4
+period_ns=1.0
+
+all=0
+bind=0
+cases=()
+for argument in "$@"; do
+  case $argument in
+    --all) all=1 ;;
+    --bind) bind=1 ;;
+    -*) echo "unknown option $argument" >&2; exit 2 ;;
+    *) cases+=("$argument") ;;
+  esac
+done
+
+# Sources in the order of design.json, each file once
+mapfile -t rtl_files < <(python3 - "$design" <<'EOF'
+import glob, json, sys
+design = json.load(open(sys.argv[1]))
+seen = []
+for pattern in design["files"]:
+    for path in sorted(glob.glob(pattern)) or [pattern]:
+        if path not in seen:
+            seen.append(path)
+print("\n".join(seen))
+EOF
+)
+
+# The kit's memory models OR each write into the old word and its clock-gate
+# cell has no behavioural model, so local runs take the bench's own models.
+models=(tb/models/fakeram7_128x64.sv tb/models/fakeram7_256x34.sv tb/models/fakeram_256x64.sv tb/models/ICGx2_ASAP7_75t_L.sv)
+
+# Runs
+plusargs=()
+if [[ ${#cases[@]} -gt 0 ]]; then
+  for name in "${cases[@]}"; do
+    plusargs+=("+case=$name")
+  done
+elif [[ $all == 1 ]]; then
+  for folder in tests/cases/*/; do
+    if [[ -f $folder/stim.mem ]]; then
+      plusargs+=("+case=$(basename "$folder")")
+    fi
+  done
+else
+  mapfile -t plusargs < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design")
+fi
+
+build() {
+  local top=$1
+  shift
+  mkdir -p "$out/$top"
+  echo "building $top"
+  if ! verilator --binary --timing -Wno-fatal -j "$jobs" --timescale 1ns/1ps \
+      --x-initial unique --x-assign unique --output-split-cfuncs 1000 \
+      --top-module "$top" -Mdir "$out/$top" -o "$top" \
+      "${rtl_files[@]}" "${models[@]}" "$@" > "$out/$top/build.log" 2>&1; then
+    tail -n 30 "$out/$top/build.log"
+    echo "$top: build FAILED, see $out/$top/build.log"
+    exit 1
+  fi
+}
+
+tops=(nsrm_tb)
+build nsrm_tb tb/nsrm_tb.sv
+if [[ $bind == 1 ]]; then
+  tops+=(nsrm_bind_tb)
+  build nsrm_bind_tb tb/nsrm_link_checker.sv tb/nsrm_tb.sv tb/nsrm_bind_tb.sv
+fi
+
+# Each run's verdict is its last line before Verilator's own closing report
+failed=0
+total_start=$(date +%s.%N)
+printf '%-14s %-32s %8s  %s\n' bench run seconds result
+for top in "${tops[@]}"; do
+  for entry in "${plusargs[@]}"; do
+    name=$(echo "$entry" | sed 's/^+//; s/ +/,/g')
+    log="$out/$top/${name//[^A-Za-z0-9_=,.-]/_}.log"
+    start=$(date +%s.%N)
+    status=0
+    # shellcheck disable=SC2086
+    timeout 300 "$out/$top/$top" $entry "+period_ns=$period_ns" > "$log" 2>&1 || status=$?
+    seconds=$(echo "$(date +%s.%N) - $start" | bc)
+    verdict=$(grep -v '^- ' "$log" | tail -n 1)
+    if [[ $status != 0 || $verdict != "BENCH PASS" ]] || grep -q 'BENCH FAIL\|%Error' "$log"; then
+      failed=$((failed + 1))
+      [[ $status != 0 ]] && verdict="$verdict (exit $status)"
+    fi
+    printf '%-14s %-32s %8.2f  %s\n' "$top" "$name" "$seconds" "$verdict"
+  done
+done
+printf 'all runs: %.2f s\n' "$(echo "$(date +%s.%N) - $total_start" | bc)"
+
+if [[ $failed != 0 ]]; then
+  echo "$failed runs failed, logs in $out"
+  exit 1
+fi
