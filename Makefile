@@ -1,0 +1,212 @@
+# Eureka-NSRM build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := place
+
+export FLOW_HOME ?= /opt/orfs/flow
+export TMPDIR := /tmp
+export QT_QPA_PLATFORM := offscreen
+
+BUILD := build
+THREADS := 4
+STAGE := flow/stage.sh
+OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
+OPENROAD_PYTHON := openroad -python -no_splash -threads $(THREADS) -exit
+
+# RTL
+PACKAGE := rtl/common/nsrm_pkg.sv
+COMMON_RTL := $(PACKAGE) $(filter-out $(PACKAGE),$(sort $(wildcard rtl/common/*.sv)))
+SLICE_RTL ?= $(COMMON_RTL) $(sort $(wildcard rtl/slice/*.sv))
+TOP_RTL ?= $(COMMON_RTL) $(sort $(wildcard rtl/slice/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+
+# Cells and memories
+# Synthesis maps to the first Vt. Repair may swap a critical cell to SLVT.
+FLOW_VT := LVT SLVT
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+SRAMS := fakeram7_256x34 fakeram_256x64 fakeram7_128x64
+SYNC_FIRST_STAGE := (^|\.)stage1(?!\w)
+
+# Settings that every stage of a level shares. A stage reruns when its command
+# or the content of its inputs changes, so stage settings stay on their line.
+COMMON_ENV = FLOW_DIR=flow FLOW_VT='$(FLOW_VT)' THREADS=$(THREADS) DONT_USE_CELLS='$(DONT_USE_CELLS)'
+SYNTH_ENV = $(COMMON_ENV) SYNTH_VT=$(firstword $(FLOW_VT)) SRAMS='$(SRAMS)' CLOCK_PS=1000 \
+  ABC_DRIVER=BUFx2_ASAP7_75t_L ABC_LOAD_FF=3.898 TIE_HIGH='TIEHIx1_ASAP7_75t_L H' \
+  TIE_LOW='TIELOx1_ASAP7_75t_L L' MIN_BUFFER='BUFx2_ASAP7_75t_L A Y'
+INIT_SCRIPTS := flow/init.tcl flow/libs.tcl flow/design_setup.tcl
+PLACE_SCRIPTS := flow/libs.tcl flow/design_setup.tcl
+
+.PHONY: place
+place: slice-place top-place
+
+# Slice
+SLICE := $(BUILD)/nsrm_slice
+SLICE_SDC ?= sdc/nsrm_slice.sdc
+SLICE_ENV = $(COMMON_ENV) DESIGN=nsrm_slice LEVEL_DIR=$(SLICE) SRAMS='$(SRAMS)' BLOCK_LEFS= BLOCK_LIBS= \
+  SDC_FILE=$(SLICE_SDC) SDC_MODE=flow TOP_ROUTING_LAYER=M6
+
+.PHONY: slice-synth slice-floorplan slice-pdn slice-global slice-place slice-abstract
+slice-synth:
+	@$(STAGE) $(SLICE) 1_synth "$(SLICE_RTL) flow/synth.tcl" "$(SLICE)/synth.v" \
+	  env $(SYNTH_ENV) DESIGN=nsrm_slice LEVEL_DIR=$(SLICE) RTL_FILES='$(SLICE_RTL)' BLACKBOXES= \
+	  yosys -c flow/synth.tcl
+	@python3 flow/cell_count.py $(SLICE)/synth_stat.json nsrm_slice | tee $(SLICE)/synth_cells.txt
+
+slice-floorplan: slice-synth
+	@$(STAGE) $(SLICE) 2_1_init "$(SLICE)/1_synth.hash $(INIT_SCRIPTS) $(SLICE_SDC)" "$(SLICE)/2_1_init.odb" \
+	  env $(SLICE_ENV) STAGE_OUT=$(SLICE)/2_1_init.odb $(OPENROAD) flow/init.tcl
+	@$(STAGE) $(SLICE) 2_2_scan "$(SLICE)/2_1_init.hash flow/scan_swap.py" "$(SLICE)/2_2_scan.odb" \
+	  env $(SLICE_ENV) STAGE_IN=$(SLICE)/2_1_init.odb STAGE_OUT=$(SLICE)/2_2_scan.odb \
+	  $(OPENROAD_PYTHON) flow/scan_swap.py
+	@$(STAGE) $(SLICE) 2_3_floorplan \
+	  "$(SLICE)/2_2_scan.hash flow/nsrm_slice/floorplan.py flow/pin_file.py flow/pins/nsrm_slice.pins" \
+	  "$(SLICE)/2_3_floorplan.odb" \
+	  env $(SLICE_ENV) STAGE_IN=$(SLICE)/2_2_scan.odb STAGE_OUT=$(SLICE)/2_3_floorplan.odb \
+	  PIN_FILE=flow/pins/nsrm_slice.pins $(OPENROAD_PYTHON) flow/nsrm_slice/floorplan.py
+
+slice-pdn: slice-floorplan
+	@$(STAGE) $(SLICE) 3_pdn "$(SLICE)/2_3_floorplan.hash flow/nsrm_slice/pdn.tcl" "$(SLICE)/3_pdn.odb" \
+	  env $(SLICE_ENV) STAGE_IN=$(SLICE)/2_3_floorplan.odb STAGE_OUT=$(SLICE)/3_pdn.odb \
+	  $(OPENROAD) flow/nsrm_slice/pdn.tcl
+
+# Global placement and scan stitching, with the checks that stop the flow
+slice-global: slice-pdn
+	@$(STAGE) $(SLICE) 4_1_global "$(SLICE)/3_pdn.hash flow/global_place.tcl $(PLACE_SCRIPTS) $(SLICE_SDC)" \
+	  "$(SLICE)/4_1_global.odb" \
+	  env $(SLICE_ENV) STAGE_IN=$(SLICE)/3_pdn.odb STAGE_OUT=$(SLICE)/4_1_global.odb PLACE_DENSITY=0.6 \
+	  $(OPENROAD) flow/global_place.tcl
+	@$(STAGE) $(SLICE) 4_2_stitch "$(SLICE)/4_1_global.hash flow/scan_stitch.py" "$(SLICE)/4_2_stitch.odb" \
+	  env $(SLICE_ENV) STAGE_IN=$(SLICE)/4_1_global.odb STAGE_OUT=$(SLICE)/4_2_stitch.odb \
+	  SCAN_PLAN=core_clk:0:4 SYNC_FIRST_STAGE='$(SYNC_FIRST_STAGE)' CHAIN_REPORT=$(SLICE)/scan_chains.txt \
+	  $(OPENROAD_PYTHON) flow/scan_stitch.py
+	@$(STAGE) $(SLICE) 4_2_check "$(SLICE)/4_2_stitch.hash flow/check_global.tcl $(PLACE_SCRIPTS) $(SLICE_SDC)" "" \
+	  env $(SLICE_ENV) STAGE_IN=$(SLICE)/4_2_stitch.odb $(OPENROAD) flow/check_global.tcl
+
+slice-place: slice-global
+	@$(STAGE) $(SLICE) 4_3_fanout "$(SLICE)/4_2_stitch.hash flow/fanout_tree.py" "$(SLICE)/4_3_fanout.odb" \
+	  env $(SLICE_ENV) STAGE_IN=$(SLICE)/4_2_stitch.odb STAGE_OUT=$(SLICE)/4_3_fanout.odb \
+	  FANOUT_TREE_NETS=scan_en $(OPENROAD_PYTHON) flow/fanout_tree.py
+	@$(STAGE) $(SLICE) 4_4_place "$(SLICE)/4_3_fanout.hash flow/place.tcl $(PLACE_SCRIPTS) $(SLICE_SDC)" \
+	  "$(SLICE)/placed.odb" \
+	  env $(SLICE_ENV) STAGE_IN=$(SLICE)/4_3_fanout.odb STAGE_OUT=$(SLICE)/placed.odb MAX_UTILIZATION=60 \
+	  $(OPENROAD) flow/place.tcl
+	@$(STAGE) $(SLICE) 5_report "$(SLICE)/4_4_place.hash flow/report_place.tcl $(PLACE_SCRIPTS) $(SLICE_SDC)" \
+	  "$(SLICE)/placed_timing.rpt" \
+	  env $(SLICE_ENV) STAGE_IN=$(SLICE)/placed.odb $(OPENROAD) flow/report_place.tcl
+	@$(STAGE) $(SLICE) 5_check "$(SLICE)/4_4_place.hash flow/check_global.tcl $(PLACE_SCRIPTS) $(SLICE_SDC)" "" \
+	  env $(SLICE_ENV) STAGE_IN=$(SLICE)/placed.odb $(OPENROAD) flow/check_global.tcl
+	@$(STAGE) $(SLICE) 5_congestion "$(SLICE)/4_4_place.hash flow/congestion.tcl flow/libs.tcl" \
+	  "$(SLICE)/5_congestion.log" \
+	  env $(SLICE_ENV) STAGE_IN=$(SLICE)/placed.odb STAGE_OUT=$(SLICE)/congestion.rpt \
+	  $(OPENROAD) flow/congestion.tcl
+	@$(STAGE) $(SLICE) 5_image "$(SLICE)/4_4_place.hash flow/image.tcl" "$(SLICE)/placed.png" \
+	  env $(SLICE_ENV) STAGE_IN=$(SLICE)/placed.odb STAGE_OUT=$(SLICE)/placed.png IMAGE_RESOLUTION=0.08 \
+	  $(OPENROAD) flow/image.tcl
+	@grep -E "^(tns|wns)|utilization" $(SLICE)/5_report.log
+	@grep -A12 "Final congestion report" $(SLICE)/5_congestion.log | tail -3
+
+# The top reads the slice as a macro: its abstract, and timing models written
+# from the views mode of the constraints, one corner a session.
+slice-abstract: slice-place
+	@$(STAGE) $(SLICE) 6_lef "$(SLICE)/4_4_place.hash flow/abstract.tcl" "$(SLICE)/nsrm_slice.lef" \
+	  env $(SLICE_ENV) STAGE_IN=$(SLICE)/placed.odb STAGE_OUT=$(SLICE)/nsrm_slice.lef VIEW=lef \
+	  $(OPENROAD) flow/abstract.tcl
+	@$(STAGE) $(SLICE) 6_lib_ss "$(SLICE)/4_4_place.hash flow/abstract.tcl $(PLACE_SCRIPTS) $(SLICE_SDC)" \
+	  "$(SLICE)/nsrm_slice_SS.lib" \
+	  env $(SLICE_ENV) SDC_MODE=views CORNER=SS STAGE_IN=$(SLICE)/placed.odb \
+	  STAGE_OUT=$(SLICE)/nsrm_slice_SS.lib VIEW=lib $(OPENROAD) flow/abstract.tcl
+	@$(STAGE) $(SLICE) 6_lib_ff "$(SLICE)/4_4_place.hash flow/abstract.tcl $(PLACE_SCRIPTS) $(SLICE_SDC)" \
+	  "$(SLICE)/nsrm_slice_FF.lib" \
+	  env $(SLICE_ENV) SDC_MODE=views CORNER=FF STAGE_IN=$(SLICE)/placed.odb \
+	  STAGE_OUT=$(SLICE)/nsrm_slice_FF.lib VIEW=lib $(OPENROAD) flow/abstract.tcl
+
+# Top
+TOP := $(BUILD)/nsrm_top
+TOP_SDC ?= sdc/nsrm_top.sdc
+TOP_ENV = $(COMMON_ENV) DESIGN=nsrm_top LEVEL_DIR=$(TOP) SRAMS= \
+  BLOCK_LEFS=$(SLICE)/nsrm_slice.lef BLOCK_LIBS=$(SLICE)/nsrm_slice_SS.lib \
+  SDC_FILE=$(TOP_SDC) SDC_MODE=flow TOP_ROUTING_LAYER=M7
+SLICE_VIEWS := $(SLICE)/6_lef.hash $(SLICE)/6_lib_ss.hash
+
+.PHONY: top-synth top-floorplan top-pdn top-global top-place
+top-synth:
+	@$(STAGE) $(TOP) 1_synth "$(TOP_RTL) flow/synth.tcl" "$(TOP)/synth.v" \
+	  env $(SYNTH_ENV) DESIGN=nsrm_top LEVEL_DIR=$(TOP) RTL_FILES='$(TOP_RTL)' BLACKBOXES=nsrm_slice \
+	  yosys -c flow/synth.tcl
+	@python3 flow/cell_count.py $(TOP)/synth_stat.json nsrm_top | tee $(TOP)/synth_cells.txt
+
+top-floorplan: top-synth slice-abstract
+	@$(STAGE) $(TOP) 2_1_init "$(TOP)/1_synth.hash $(SLICE_VIEWS) $(INIT_SCRIPTS) $(TOP_SDC)" \
+	  "$(TOP)/2_1_init.odb" \
+	  env $(TOP_ENV) STAGE_OUT=$(TOP)/2_1_init.odb $(OPENROAD) flow/init.tcl
+	@$(STAGE) $(TOP) 2_2_scan "$(TOP)/2_1_init.hash flow/scan_swap.py" "$(TOP)/2_2_scan.odb" \
+	  env $(TOP_ENV) STAGE_IN=$(TOP)/2_1_init.odb STAGE_OUT=$(TOP)/2_2_scan.odb \
+	  $(OPENROAD_PYTHON) flow/scan_swap.py
+	@$(STAGE) $(TOP) 2_3_floorplan \
+	  "$(TOP)/2_2_scan.hash flow/nsrm_top/floorplan.py flow/pin_file.py flow/pins/nsrm_top.pins" \
+	  "$(TOP)/2_3_floorplan.odb" \
+	  env $(TOP_ENV) STAGE_IN=$(TOP)/2_2_scan.odb STAGE_OUT=$(TOP)/2_3_floorplan.odb \
+	  PIN_FILE=flow/pins/nsrm_top.pins $(OPENROAD_PYTHON) flow/nsrm_top/floorplan.py
+
+top-pdn: top-floorplan
+	@$(STAGE) $(TOP) 3_pdn "$(TOP)/2_3_floorplan.hash flow/nsrm_top/pdn.tcl" "$(TOP)/3_pdn.odb" \
+	  env $(TOP_ENV) STAGE_IN=$(TOP)/2_3_floorplan.odb STAGE_OUT=$(TOP)/3_pdn.odb \
+	  $(OPENROAD) flow/nsrm_top/pdn.tcl
+
+# Global placement and scan stitching, with the checks that stop the flow
+top-global: top-pdn
+	@$(STAGE) $(TOP) 4_1_global "$(TOP)/3_pdn.hash flow/global_place.tcl $(PLACE_SCRIPTS) $(TOP_SDC)" \
+	  "$(TOP)/4_1_global.odb" \
+	  env $(TOP_ENV) STAGE_IN=$(TOP)/3_pdn.odb STAGE_OUT=$(TOP)/4_1_global.odb PLACE_DENSITY=0.6 \
+	  $(OPENROAD) flow/global_place.tcl
+	@$(STAGE) $(TOP) 4_2_stitch "$(TOP)/4_1_global.hash flow/scan_stitch.py" "$(TOP)/4_2_stitch.odb" \
+	  env $(TOP_ENV) STAGE_IN=$(TOP)/4_1_global.odb STAGE_OUT=$(TOP)/4_2_stitch.odb \
+	  SCAN_PLAN=core_clk:0:4,reg_clk:4:1 SYNC_FIRST_STAGE='$(SYNC_FIRST_STAGE)' \
+	  CHAIN_REPORT=$(TOP)/scan_chains.txt $(OPENROAD_PYTHON) flow/scan_stitch.py
+	@$(STAGE) $(TOP) 4_2_check "$(TOP)/4_2_stitch.hash flow/check_global.tcl $(PLACE_SCRIPTS) $(TOP_SDC)" "" \
+	  env $(TOP_ENV) STAGE_IN=$(TOP)/4_2_stitch.odb $(OPENROAD) flow/check_global.tcl
+
+top-place: top-global
+	@$(STAGE) $(TOP) 4_3_fanout "$(TOP)/4_2_stitch.hash flow/fanout_tree.py" "$(TOP)/4_3_fanout.odb" \
+	  env $(TOP_ENV) STAGE_IN=$(TOP)/4_2_stitch.odb STAGE_OUT=$(TOP)/4_3_fanout.odb \
+	  FANOUT_TREE_NETS='scan_en scan_mode' REPEATED_NETS=scan_mode $(OPENROAD_PYTHON) flow/fanout_tree.py
+	@$(STAGE) $(TOP) 4_4_place "$(TOP)/4_3_fanout.hash flow/place.tcl $(PLACE_SCRIPTS) $(TOP_SDC)" \
+	  "$(TOP)/placed.odb" \
+	  env $(TOP_ENV) STAGE_IN=$(TOP)/4_3_fanout.odb STAGE_OUT=$(TOP)/placed.odb MAX_UTILIZATION=90 \
+	  $(OPENROAD) flow/place.tcl
+	@$(STAGE) $(TOP) 5_report "$(TOP)/4_4_place.hash flow/report_place.tcl $(PLACE_SCRIPTS) $(TOP_SDC)" \
+	  "$(TOP)/placed_timing.rpt" \
+	  env $(TOP_ENV) STAGE_IN=$(TOP)/placed.odb $(OPENROAD) flow/report_place.tcl
+	@$(STAGE) $(TOP) 5_check "$(TOP)/4_4_place.hash flow/check_global.tcl $(PLACE_SCRIPTS) $(TOP_SDC)" "" \
+	  env $(TOP_ENV) STAGE_IN=$(TOP)/placed.odb $(OPENROAD) flow/check_global.tcl
+	@$(STAGE) $(TOP) 5_congestion "$(TOP)/4_4_place.hash flow/congestion.tcl flow/libs.tcl" \
+	  "$(TOP)/5_congestion.log" \
+	  env $(TOP_ENV) STAGE_IN=$(TOP)/placed.odb STAGE_OUT=$(TOP)/congestion.rpt \
+	  $(OPENROAD) flow/congestion.tcl
+	@$(STAGE) $(TOP) 5_image "$(TOP)/4_4_place.hash flow/image.tcl" "$(TOP)/placed.png" \
+	  env $(TOP_ENV) STAGE_IN=$(TOP)/placed.odb STAGE_OUT=$(TOP)/placed.png IMAGE_RESOLUTION=0.25 \
+	  $(OPENROAD) flow/image.tcl
+	@grep -E "^(tns|wns)|utilization" $(TOP)/5_report.log
+	@grep -A13 "Final congestion report" $(TOP)/5_congestion.log | tail -3
+
+# Pin files, regenerated only when a port list changes
+.PHONY: pins
+pins:
+	python3 flow/pins/make_pins.py nsrm_slice $(SLICE_RTL) > $(BUILD)/nsrm_slice.pins
+	python3 flow/pins/make_pins.py nsrm_top $(TOP_RTL) > $(BUILD)/nsrm_top.pins
+	mv $(BUILD)/nsrm_slice.pins $(BUILD)/nsrm_top.pins flow/pins/
+
+.PHONY: flow-clean
+flow-clean:
+	rm -rf $(SLICE) $(TOP)
+
+# Reference model, bench cases and bench
+.PHONY: cases model-test bench
+cases:
+	python3 model/gen_cases.py
+
+model-test:
+	python3 -m pytest -p no:cacheprovider -q model/tests
+
+bench:
+	bash scripts/run_bench.sh --all --bind
