@@ -267,3 +267,107 @@ synchronizer's first stage. Each slice has four chains. The top has four
 ``core_clk`` chains and one ``reg_clk`` chain of its own, so the top has 37
 ``scan_in`` and ``scan_out`` ports: 0 to 3 for the top's ``core_clk`` chains, 4 for
 its ``reg_clk`` chain, and ``5 + 4s + k`` for chain ``k`` of slice ``s``.
+
+Size
+----
+
+The first synthesis, with ``NSRM_VECTORS`` = 32, gave 23,904 cells in a slice
+and 14,313 in the top, buffers and ties aside, so eight slices and the top come
+to 205,545 cells against the planned 206,000. One vector more or less moves a
+slice by about 240 cells at the synthesis sweep's slope (16 mask and 16
+pending flops with their logic), so 31 would give about 203,600 and 33 about
+207,500, and 32 stays. The slice holds 4,554 flops and the top 4,897, of which
+about 2,250 are in the completion buffer.
+
+Floorplan
+---------
+
+The subsystem is two rows of four slices under a strip of top logic along the
+north edge. Every slice is placed R0 with its pins and clock pin on its north
+edge. ``u_slice0`` to ``u_slice3`` form the near row, which faces the strip,
+and ``u_slice4`` to ``u_slice7`` the far row along the south edge.
+
+The slice holds 2,564 um2 of SRAM. Its standard cells came to about
+3,860 um2 at placement, taps and repair buffers included, so a core of
+106 um by 126 um (a die of 108 um by 128 um, aspect 1.19) is 48% full after
+placement. The clock tree, hold buffers and the last repair are expected to add
+about 5 points, which brings the slice to the planned 53% after routing. The
+outline stays as planned until the routed figure is known.
+
+The outline of the subsystem follows from the slices:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - Width
+     - 12 + 4 x 108 + 3 x 12 + 12 = 492 um
+   * - Height at 1.6:1
+     - 492 / 1.6 = 307.5 um
+   * - Rows and channels
+     - 6 (south margin) + 2 x 128 + 12 (channel) = 274 um
+   * - North strip
+     - 307.5 - 274 = 33.5 um
+
+Top cells are placed only in the strip, the channels and the margins. The
+far-row buses run down the channel beside their column, with their stations in
+the strip, and may use M7 over the near row.
+
+Inside a slice the command path runs from the north pins down to the attach
+table and back up through the banks. Two extent banks stand on the east edge
+(R0, pins facing west) and two on the west edge (mirrored, pins facing east),
+the CQ map sits below the west banks, and the attach table stands in the middle
+of the south edge. Rows beside the SRAMs that would be shorter than 14 um are
+dropped, so that every placed cell lies within reach of a tap.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Layers
+     - Grid
+   * - Slice
+     - signal M1 to M6, pins on M5
+     - M1 and M2 rails, M5 and M6 straps at 5.4 um, supply pins on the M6
+       straps, SRAM supply pins joined from M5
+   * - Top
+     - signal M1 to M7
+     - M7 straps at 10.8 um onto the slices' M6, M8 and M9 mesh at 25 um
+
+The IR limit of 3% is shared as 1% in the slice and 2% at the top, because the
+drops of the two levels add. The top is fed at source points on M9 every 50 um
+in x and y, as the chip's bump grid would feed it. SRAM power for IR is
+2.0 mW per 256x64, 1.2 mW per 256x34 and 1.0 mW per 128x64.
+
+Clock
+-----
+
+One slice tree serves eight positions, so balancing happens at the top. The
+slice tree runs from its north-edge clock pin to every flop and SRAM clock pin,
+with the SRAM pins hung on the register tree after the tree is built, and aims
+at 300 ps of insertion at SS. The top builds a balanced trunk from the root at
+the middle of the north edge to the eight slice clock pins and aims at 200 ps
+at SS. The near-row branches get the delay that the far row spends in its
+longer route, and the top's own flops are balanced to the slice flops. That
+gives about 500 ps against the 595 ps cap, and all sinks across the levels must
+lie within 100 ps. Each station is clocked from the branch of the position it
+serves, so that launch and capture share most of the trunk and OCV costs little
+hold.
+
+Port budgets between the levels
+-------------------------------
+
+Every slice input goes straight to a flop and every output comes straight from
+one. Of each 1,000 ps boundary path the slice gets 350 ps, its setup included,
+and the top the rest for the wire between a station and the slice pin. The
+slice SDC therefore sets input and output delays of 1,000 - 350 = 650 ps,
+counted from the mean clock arrival at the slice's registers. Both levels keep
+the 30 ps setup uncertainty on their own side, which leaves the slice 320 ps
+and the top 620 ps, so a flat path keeps 30 ps in hand. The minimum delays are
+0, so the slice repairs hold at its own pins. Because each station is clocked
+from the branch of the slice it serves, one set of numbers holds in all eight
+positions. In ``shift`` every port gets 40% of the 10 ns period.

@@ -1,0 +1,45 @@
+Runs
+====
+
+Each row is one flow run that decided something. Timing is at the slow corner
+(SS, 0.63 V, 100 C) with 5% OCV and 30 ps of setup uncertainty. Before the
+clock tree the clocks are ideal and the parasitics estimated, and the SRAM
+views are typical-only, so these figures are estimates. Hold is not repaired
+before the clock tree. Area is standard-cell area without macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - trial placement
+     - b19f0e3
+     - slice
+     - detailed placement
+     - +9.6
+     - 0
+     - not repaired
+     - 0
+     - not routed
+     - 3,860
+     - trial_placement.rst
+   * - trial placement
+     - b19f0e3
+     - top
+     - detailed placement
+     - +1.8
+     - 0
+     - not repaired
+     - 0
+     - not routed
+     - 3,413
+     - trial_placement.rst
