@@ -7,20 +7,22 @@ module nsrm_bind_tb;
 
   nsrm_tb u_bench ();
 
+  // Parameters are named with their package, because a bind resolves names in
+  // the scope of nsrm_slice, which a netlist of the slice no longer imports.
   bind nsrm_slice nsrm_link_checker #(
-    .SLICE_LATENCY(SLICE_LATENCY),
-    .EVENT_RESPONSE_LATENCY(EVENT_RESPONSE_LATENCY),
-    .SLICE_IRQ_CREDITS(SLICE_IRQ_CREDITS),
+    .SLICE_LATENCY(nsrm_pkg::SLICE_LATENCY),
+    .EVENT_RESPONSE_LATENCY(nsrm_pkg::EVENT_RESPONSE_LATENCY),
+    .SLICE_IRQ_CREDITS(nsrm_pkg::SLICE_IRQ_CREDITS),
     .MASK_TRACK(4),
-    .INIT_CYCLES(INIT_CYCLES),
+    .INIT_CYCLES(nsrm_pkg::INIT_CYCLES),
     .INIT_LIMIT(300),
-    .VECTORS(NSRM_VECTORS),
-    .DSP_W(DSP_W),
-    .RES_W(RES_W),
-    .QM_W(QM_W),
-    .QM_RSP_W(QM_RSP_W),
-    .SEV_W(SEV_W),
-    .IRQ_W(IRQ_W),
+    .VECTORS(nsrm_pkg::NSRM_VECTORS),
+    .DSP_W(nsrm_pkg::DSP_W),
+    .RES_W(nsrm_pkg::RES_W),
+    .QM_W(nsrm_pkg::QM_W),
+    .QM_RSP_W(nsrm_pkg::QM_RSP_W),
+    .SEV_W(nsrm_pkg::SEV_W),
+    .IRQ_W(nsrm_pkg::IRQ_W),
     .LOCAL_FUNCTION_W(4)
   ) u_link_checker (
     .clk(core_clk),
