@@ -46,6 +46,9 @@ REG_RESET_CYCLES = 8
 # Commands that fit in the completion and skid buffers while cmd_out_ready is low
 HELD_COMMANDS = 16
 
+# Words that the testbench loads from each file, one of them left as the end marker
+BENCH_WORDS = 32768
+
 
 class OrderError(Exception):
     pass
@@ -365,6 +368,9 @@ class Case:
         if self.deferred["cmd"] or self.deferred["q"] or self.held:
             raise ValueError(f"{self.name}: outputs still held at the end")
         self.stim.append(Item(K_END))
+        longest = max([len(self.stim)] + [len(values) for values in self.expected.values()])
+        if longest >= BENCH_WORDS:
+            raise ValueError(f"{self.name}: {longest} words in one file, the testbench loads {BENCH_WORDS - 1}")
 
         folder = os.path.join(root, self.name)
         os.makedirs(folder, exist_ok=True)
@@ -581,6 +587,10 @@ def case_boundaries(root, vectors):
     command(function=21, nsid=1, slba=2**64 - 1, nlb=1)
     command(function=21, nsid=1, slba=2**64 - 0x1_0000, nlb=0)
 
+    # One SLBA bit at a time, 2^63 among them, so every bit above 26 saturates the first extent
+    for bit in range(16, 64):
+        command(function=21, nsid=1, slba=1 << bit)
+
     # Unmapped entries, first and second
     command(function=127, nsid=16, slba=0x1_0000)
     command(function=127, nsid=16, slba=0x0_FFFF, nlb=1)
@@ -608,58 +618,73 @@ def case_boundaries(root, vectors):
 
 def case_ecc(root, vectors):
     case = Case("ecc", seed=4, vectors=vectors)
-    tenant = Tenant(50, 1, base=100, size=48, physical=0x2A00000)
-    raw_high = [0]
 
-    def raw(index, codeword):
-        if codeword >> 32 != raw_high[0]:
-            case.write(nm.REG_RAW_HIGH, codeword >> 32)
-            raw_high[0] = codeword >> 32
-        case.write(nm.raw_address(tenant.slice, tenant.base + index), codeword & 0xFFFFFFFF)
+    # One tenant in every slice, each with its own physical extents
+    tenants = [Tenant(16 * s + (5 * s - 13) % 16, 1, base=100, size=48,
+                      physical=(0x2A00000 + 0x1357AC1 * (s - 3)) & 0x3FFFFFF)
+               for s in range(nm.SLICES)]
+    tenant = tenants[3]
 
-    def data(index, valid=1):
-        return valid << 26 | (tenant.physical + 0x1111 * index) & 0x3FFFFFF
+    def data(owner, index, valid=1):
+        return valid << 26 | (owner.physical + 0x1111 * index) & 0x3FFFFFF
+
+    def raw_writes(writes):
+        """Raw codeword writes, grouped by their two high bits so RAW_HIGH changes rarely."""
+        high = case.model.raw_high
+        for owner, index, codeword in sorted(writes, key=lambda write: write[2] >> 32):
+            if codeword >> 32 != high:
+                high = codeword >> 32
+                case.write(nm.REG_RAW_HIGH, high)
+            case.write(nm.raw_address(owner.slice, owner.base + index), codeword & 0xFFFFFFFF)
 
     # Entry 0 clean, 1 to 34 with a single error at bit index - 1
-    tenant.setup(case, mapped=0)
-    case.write(nm.extent_address(tenant.slice, tenant.base), data(0))
-    for bit in range(34):
-        raw(bit + 1, nm.encode(data(bit + 1)) ^ 1 << bit)
+    writes = []
+    for owner in tenants:
+        owner.setup(case, mapped=0)
+        case.write(nm.extent_address(owner.slice, owner.base), data(owner, 0))
+        for bit in range(34):
+            writes.append((owner, bit + 1, nm.encode(data(owner, bit + 1)) ^ 1 << bit))
 
-    # Double errors, an odd syndrome above 33, an unmapped entry with an error
-    pairs = [(0, 1), (0, 33), (26, 32), (27, 28), (32, 33), (5, 20), (13, 30), (2, 29)]
-    for index, (low, high) in enumerate(pairs, start=35):
-        raw(index, nm.encode(data(index)) ^ 1 << low ^ 1 << high)
-    raw(43, nm.encode(data(43)) ^ 1 << 32 ^ 1 << 0 ^ 1 << 1)
-    raw(45, nm.encode(data(45)) ^ 1 << 9 ^ 1 << 30)
-    raw(46, nm.encode(data(46, valid=0)) ^ 1 << 3)
-    case.write(nm.extent_address(tenant.slice, tenant.base + 47), data(47))
+        # Double errors, an odd syndrome above 33, an unmapped entry with an error
+        pairs = [(0, 1), (0, 33), (26, 32), (27, 28), (32, 33), (5, 20), (13, 30), (2, 29)]
+        for index, (low, high) in enumerate(pairs, start=35):
+            writes.append((owner, index, nm.encode(data(owner, index)) ^ 1 << low ^ 1 << high))
+        writes.append((owner, 43, nm.encode(data(owner, 43)) ^ 1 << 32 ^ 1 << 0 ^ 1 << 1))
+        writes.append((owner, 45, nm.encode(data(owner, 45)) ^ 1 << 9 ^ 1 << 30))
+        writes.append((owner, 46, nm.encode(data(owner, 46, valid=0)) ^ 1 << 3))
+        case.write(nm.extent_address(owner.slice, owner.base + 47), data(owner, 47))
+    raw_writes(writes)
     case.read(nm.REG_RAW_HIGH)
     case.barrier()
 
-    # Each entry alone, then as the second entry of a split
+    # Each entry alone, then as the second entry of a split, in every slice
     tag = 0
-    for index in range(48):
-        case.command(**tenant.fields(case.random, split=False, tag=tag) | {"slba": index << 16 | 0x100})
-        tag += 1
-    for index in range(48):
-        case.command(**tenant.fields(case.random, split=False, tag=tag) | {"slba": index << 16 | 0xFFF8, "nlb": 0x10})
-        tag += 1
+    for owner in tenants:
+        for index in range(48):
+            case.command(**owner.fields(case.random, split=False, tag=tag) | {"slba": index << 16 | 0x100})
+            tag += 1
+        for index in range(48):
+            case.command(**owner.fields(case.random, split=False, tag=tag) | {"slba": index << 16 | 0xFFF8, "nlb": 0x10})
+            tag += 1
     case.barrier()
 
-    # Readback after correction, and the raw words
+    # Readback after correction and the raw words, in full for slice 3
     for index in range(48):
         case.read(nm.extent_address(tenant.slice, tenant.base + index))
     for index in (1, 28, 33, 34, 35, 43, 46):
         case.read(nm.raw_address(tenant.slice, tenant.base + index))
+    for owner in tenants:
+        if owner is not tenant:
+            for index in (4, 20, 27, 31, 34, 38, 43):
+                case.read(nm.extent_address(owner.slice, owner.base + index))
     for address in nm.COUNTER_ADDRESSES[:3]:
         case.read(address)
     case.barrier()
 
     # An encoded write repairs an entry, a raw write of a clean codeword needs RAW_HIGH too
     for index in (5, 30, 34):
-        case.write(nm.extent_address(tenant.slice, tenant.base + index), data(index))
-    raw(36, nm.encode(data(36)))
+        case.write(nm.extent_address(tenant.slice, tenant.base + index), data(tenant, index))
+    raw_writes([(tenant, 36, nm.encode(data(tenant, 36)))])
     case.write(nm.REG_RAW_HIGH, 0)
     case.barrier()
     for index in (5, 30, 34, 36):
@@ -788,7 +813,66 @@ def case_queues(root, vectors):
         case.read(nm.REG_POOL_COUNT + kind)
         case.read(nm.REG_POOL_SIZE + kind)
     case.read(nm.REG_QUEUE_REFUSED)
+    case.barrier()
+
+    # Every function of every slice: its limits written and read back, then reached
+    limits_sweep(case, vectors)
     return case.finish(root)
+
+
+def free_queues(model, kind, function, start):
+    """Queue IDs without a valid bit, from start upward and around."""
+    ids = [(start + step) % nm.QUEUES for step in range(nm.QUEUES)]
+    return [queue for queue in ids if not (model.queue_valid[kind][function] >> queue) & 1]
+
+
+def limits_sweep(case, vectors):
+    """Three limits of each function written in the order vector, SQ, CQ and read back, then
+    SQs and CQs created up to those limits and refused past them, on queue IDs that cover all
+    64 in every slice, and vectors allocated past and up to the vector limit."""
+    model = case.model
+    for kind, size in enumerate((8192, 8192, nm.FUNCTIONS * vectors)):
+        case.write(nm.REG_POOL_SIZE + kind, size)
+    case.barrier()
+
+    # Every queue deleted and every vector freed
+    for function in range(nm.FUNCTIONS):
+        for kind, op in ((nm.SQ, nm.QOP_SQ_DELETE), (nm.CQ, nm.QOP_CQ_DELETE)):
+            for queue in range(nm.QUEUES):
+                if (model.queue_valid[kind][function] >> queue) & 1:
+                    case.queue(op, function=function, queue=queue)
+        if model.count[nm.VEC][function]:
+            case.queue(nm.QOP_VEC_FREE, function=function, count=model.count[nm.VEC][function])
+    case.barrier()
+
+    extra = {function: 1 + function * 3 % 8 for function in range(nm.FUNCTIONS)}
+    for function in range(nm.FUNCTIONS):
+        for register, value in ((nm.FR_VEC_LIMIT, extra[function]), (nm.FR_SQ_LIMIT, 1), (nm.FR_CQ_LIMIT, 2)):
+            case.write(nm.function_address(function, register), value)
+        read_function(case, function, (nm.FR_SQ_LIMIT, nm.FR_CQ_LIMIT, nm.FR_VEC_LIMIT))
+    case.barrier()
+
+    # The 16 functions of a slice take four SQ IDs and four CQ IDs each
+    case.sink(q=RANDOM_MOSTLY)
+    for function in range(nm.FUNCTIONS):
+        local = function % nm.SLICE_FUNCTIONS
+        sq = [local + 16 * k for k in range(4)]
+        cq = [(local + 5) % 16 + 16 * k for k in range(4)]
+        steps = [(nm.QOP_SQ_CREATE, sq[0]), (nm.QOP_SQ_CREATE, sq[0]), (nm.QOP_SQ_CREATE, sq[1]),
+                 (nm.QOP_SQ_DELETE, sq[0]), (nm.QOP_SQ_DELETE, sq[0])]
+        for queue in sq[1:]:
+            steps += [(nm.QOP_SQ_CREATE, queue), (nm.QOP_SQ_DELETE, queue), (nm.QOP_SQ_DELETE, queue)]
+        steps += [(nm.QOP_CQ_CREATE, cq[0]), (nm.QOP_CQ_CREATE, cq[1]), (nm.QOP_CQ_CREATE, cq[0]),
+                  (nm.QOP_CQ_CREATE, cq[2]), (nm.QOP_CQ_DELETE, cq[0]), (nm.QOP_CQ_DELETE, cq[0]),
+                  (nm.QOP_CQ_DELETE, cq[1]), (nm.QOP_CQ_DELETE, cq[1])]
+        for queue in cq[2:]:
+            steps += [(nm.QOP_CQ_CREATE, queue), (nm.QOP_CQ_DELETE, queue), (nm.QOP_CQ_DELETE, queue)]
+        for op, queue in steps:
+            case.queue(op, function=function, queue=queue, vector=function % 64, tag=queue)
+        for op, count in ((nm.QOP_VEC_ALLOC, extra[function] + 1), (nm.QOP_VEC_ALLOC, extra[function]),
+                          (nm.QOP_VEC_FREE, extra[function])):
+            case.queue(op, function=function, count=count, tag=count)
+    case.barrier()
 
 
 def case_interrupts(root, vectors):
@@ -886,7 +970,86 @@ def case_interrupts(root, vectors):
         read_function(case, function, (nm.FR_PENDING,))
     case.write(nm.REG_MALFORMED, 0)
     case.read(nm.REG_MALFORMED)
+    case.barrier()
+
+    # Every vector of every function in every slice
+    vectors_sweep(case, vectors)
     return case.finish(root)
+
+
+def read_vector_bits(case, vectors):
+    registers = (nm.FR_MASK, nm.FR_PENDING) if vectors <= 32 else (nm.FR_MASK, nm.FR_MASK + 1, nm.FR_PENDING, nm.FR_PENDING + 1)
+    for function in range(nm.FUNCTIONS):
+        read_function(case, function, registers)
+
+
+def vectors_sweep(case, vectors):
+    """A CQ on each vector of each function, then completions, unmasks, a mask pattern,
+    frees and allocations over all of them, with the mask and pending bits read back."""
+    model = case.model
+    rng = case.random
+    queue_of = {}
+    for function in range(nm.FUNCTIONS):
+        missing = vectors - model.count[nm.VEC][function]
+        if missing:
+            case.queue(nm.QOP_VEC_ALLOC, function=function, count=missing)
+        # CQ IDs from 18 up, clear of the CQs made above and partly below 32, where the ID of a
+        # map write is also a valid vector number
+        for queue, vector in zip(free_queues(model, nm.CQ, function, 18), range(vectors)):
+            queue_of[function, vector] = queue
+            case.queue(nm.QOP_CQ_CREATE, function=function, queue=queue, vector=vector, enable=1)
+    case.barrier()
+
+    def complete(pairs):
+        pairs = list(pairs)
+        rng.shuffle(pairs)
+        for function, vector in pairs:
+            completion(case, function, queue_of[function, vector])
+
+    def mask(kind, pairs):
+        pairs = list(pairs)
+        rng.shuffle(pairs)
+        for function, vector in pairs:
+            case.event(kind, function, vector)
+
+    # Masked vectors set pending and unmasked ones fire, then every pending one fires on unmask
+    every = sorted(queue_of)
+    complete(every)
+    case.barrier()
+    mask(nm.EVT_MASK_CLEAR, every)
+    case.barrier()
+
+    # About two in five masked again, completed, and read back
+    pattern = [(f, v) for f, v in every if (7 * v + f) % 5 < 2]
+    mask(nm.EVT_MASK_SET, pattern)
+    case.barrier()
+    case.sink(vec=RANDOM_MOSTLY)
+    complete(every)
+    case.barrier()
+    case.sink()
+    read_vector_bits(case, vectors)
+    case.barrier()
+
+    # A free of the highest 1 to 12 vectors masks them and clears their pending bits
+    freed = {}
+    for function in range(nm.FUNCTIONS):
+        freed[function] = 1 + function * 5 % 12
+        case.queue(nm.QOP_VEC_FREE, function=function, count=freed[function])
+    case.barrier()
+    released = [(f, v) for f, v in every if v >= vectors - freed[f]]
+    complete(released)
+    case.barrier()
+    read_vector_bits(case, vectors)
+    case.barrier()
+
+    # Allocated again, unmasked, and completed once more
+    for function in range(nm.FUNCTIONS):
+        case.queue(nm.QOP_VEC_ALLOC, function=function, count=freed[function])
+    case.barrier()
+    mask(nm.EVT_MASK_CLEAR, sorted(set(pattern) | set(released)))
+    case.barrier()
+    complete(released)
+    case.barrier()
 
 
 def case_map_row(root, vectors):
@@ -1039,6 +1202,45 @@ def case_mask_window(root, vectors):
         completion(case, near, vector)
     case.barrier()
     read_function(case, far, (nm.FR_MASK,))
+    case.barrier()
+
+    # In every slice, with a message parked on vec_valid, two messages wait in the slice's
+    # slots and a third in the slice itself for want of a credit. Masking all three cancels
+    # the first two and puts the third back, once for each function of the pair. The held
+    # messages are masked first, because every cancel returns a credit to its slice.
+    pairs = [(16 * s + (3 * s + 3) % 16, 16 * s + (3 * s + 11) % 16) for s in range(nm.SLICES)]
+    for pair in pairs:
+        for function in pair:
+            allocate_with_queues(case, function, 4, range(4))
+    case.barrier()
+    for pair in pairs:
+        for function in pair:
+            unmask(case, function, range(4))
+    case.barrier()
+    case.sink(vec=LOW)
+    completion(case, pairs[0][0], 3)
+    case.idle(200)
+    case.barrier()
+    rounds = ([[(a, 0), (a, 1), (b, 0)] for a, b in pairs], [[(b, 1), (b, 2), (a, 2)] for a, b in pairs])
+    for plans in rounds:
+        for step in range(3):
+            for plan in plans:
+                completion(case, *plan[step], gap=3)
+        case.idle(100)
+        for step in (2, 0, 1):
+            for plan in plans:
+                case.event(nm.EVT_MASK_SET, *plan[step], gap=1)
+        case.idle(100)
+        case.barrier()
+    case.sink()
+    case.barrier()
+    for pair in pairs:
+        read_function(case, pair[0], (nm.FR_PENDING,))
+        read_function(case, pair[1], (nm.FR_PENDING,))
+    case.barrier()
+    for pair in pairs:
+        for function in pair:
+            unmask(case, function, range(3))
     return case.finish(root)
 
 
@@ -1226,6 +1428,22 @@ def case_reset_core(root, vectors):
     traffic = traffic_setup(case, slices=(1, 4, 6), size=2)
     rng = case.random
 
+    # Every function holds an SQ, a CQ, two vectors with vector 0 unmasked and vector 1
+    # pending, and one limit at 0, so that each of them must be cleared by rst_n
+    model = case.model
+    sq_of = {f: free_queues(model, nm.SQ, f, f * 7 + 40)[0] for f in range(nm.FUNCTIONS)}
+    cq_of = {f: free_queues(model, nm.CQ, f, f * 3 + 20)[0] for f in range(nm.FUNCTIONS)}
+    for function in range(nm.FUNCTIONS):
+        case.queue(nm.QOP_SQ_CREATE, function=function, queue=sq_of[function])
+        case.queue(nm.QOP_VEC_ALLOC, function=function, count=2)
+        case.queue(nm.QOP_CQ_CREATE, function=function, queue=cq_of[function], vector=1, enable=1)
+    case.barrier()
+    for function in range(nm.FUNCTIONS):
+        case.event(nm.EVT_MASK_CLEAR, function, 0)
+        completion(case, function, cq_of[function])
+        case.write(nm.function_address(function, (nm.FR_SQ_LIMIT, nm.FR_CQ_LIMIT, nm.FR_VEC_LIMIT)[function % 3]), 0)
+    case.barrier()
+
     # Values that rst_n must undo
     case.write(nm.REG_RAW_HIGH, 3)
     case.write(nm.REG_POOL_SIZE + nm.CQ, 77)
@@ -1259,6 +1477,21 @@ def case_reset_core(root, vectors):
     case.read(nm.cq_map_address(3, 9))
     case.read(nm.extent_address(traffic.tenants[1].slice, 0))
     case.read(nm.raw_address(traffic.tenants[1].slice, 1))
+    case.barrier()
+
+    # The same queues and vectors again: counts start from 0, vector 0 is masked and vector 1
+    # has nothing pending, so only the completion on vector 0 fires and only on its unmask
+    for function in range(nm.FUNCTIONS):
+        case.queue(nm.QOP_SQ_CREATE, function=function, queue=sq_of[function])
+        case.queue(nm.QOP_VEC_ALLOC, function=function, count=2)
+        case.queue(nm.QOP_CQ_CREATE, function=function, queue=cq_of[function], vector=0, enable=1)
+    case.barrier()
+    for function in range(nm.FUNCTIONS):
+        completion(case, function, cq_of[function])
+        case.event(nm.EVT_MASK_CLEAR, function, 1)
+    case.barrier()
+    for function in range(nm.FUNCTIONS):
+        case.event(nm.EVT_MASK_CLEAR, function, 0)
     case.barrier()
 
     # From random points of random traffic, each followed by an access in its first cycle

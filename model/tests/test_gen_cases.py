@@ -195,3 +195,11 @@ def test_replay_of_stimulus(name):
             assert sorted(outputs[interface]) == sorted(expected)
         else:
             assert outputs[interface] == expected, f"{interface} outputs of {name}"
+
+
+def test_case_longer_than_the_bench_loads_is_refused(tmp_path):
+    case = gc.Case("scratch", seed=0)
+    for _ in range(gc.BENCH_WORDS):
+        case.idle(1)
+    with pytest.raises(ValueError):
+        case.finish(str(tmp_path))
