@@ -550,6 +550,19 @@ def case_boundaries(root, vectors):
     case.queue(nm.QOP_SQ_CREATE, function=21, queue=64)
     case.barrier()
 
+    # Function 40: namespaces ending at entry 1023 from bases with one bit clear or low bits clear
+    reach = [(1023 ^ 1 << bit, (1 << bit) + 1) for bit in range(10)]
+    reach += [(1024 - (1 << bits), 1 << bits) for bits in range(4, 10)]
+    for nsid, (base, size) in enumerate(reach, start=1):
+        attach(case, 40, nsid, base=base, size=size + 1)
+        attach(case, 40, nsid, base=base, size=size)
+    mapped = set(range(992, 1024)) | {base for base, _ in reach}
+    for index in sorted(mapped):
+        case.write(nm.extent_address(2, index), 1 << 26 | (0x5000 + index))
+    case.queue(nm.QOP_SQ_CREATE, function=40, queue=0)
+    case.read(nm.REG_ATTACH_REFUSED)
+    case.barrier()
+
     tag = iter(range(0x1000, 0x2000))
 
     def command(**fields):
@@ -580,6 +593,12 @@ def case_boundaries(root, vectors):
     command(function=0, nsid=1, slba=0xFFFF)
     command(function=0, nsid=1, slba=0xFFFF, nlb=1)
     command(function=0, nsid=2, slba=0)
+
+    # Last extent on entry 1023 and its neighbours, alone and as the second part of a split
+    for nsid, (base, size) in enumerate(reach, start=1):
+        for extent, offset, nlb in ((size - 1, 0x0100, 0), (size - 2, 0xFFF0, 0x1F), (size - 2, 0x0200, 0),
+                                    (size - 1, 0xFFFF, 1), (size, 0, 0), (0, 0x0300, 0)):
+            command(function=40, nsid=nsid, slba=extent << 16 | offset, nlb=nlb)
 
     # Largest commands and a carry out of bit 63
     command(function=21, nsid=1, slba=0x1_0000, nlb=0xFFFF)
@@ -817,6 +836,9 @@ def case_queues(root, vectors):
 
     # Every function of every slice: its limits written and read back, then reached
     limits_sweep(case, vectors)
+
+    # Every SQ and CQ ID of every function of slice 6
+    valid_sweep(case, 6)
     return case.finish(root)
 
 
@@ -873,6 +895,48 @@ def limits_sweep(case, vectors):
                           (nm.QOP_VEC_FREE, extra[function])):
             case.queue(op, function=function, count=count, tag=count)
     case.barrier()
+
+
+def valid_sweep(case, slice_number):
+    """Every SQ and CQ ID of every function of one slice created, read back and deleted, with
+    a command on every SQ ID before the creates, after them and after the deletes."""
+    functions = range(nm.SLICE_FUNCTIONS * slice_number, nm.SLICE_FUNCTIONS * (slice_number + 1))
+    for function in functions:
+        case.write(nm.function_address(function, nm.FR_SQ_LIMIT), nm.QUEUES)
+        case.write(nm.function_address(function, nm.FR_CQ_LIMIT), nm.QUEUES)
+    case.barrier()
+
+    # NSID 1 is not attached: status 0x2 without the SQ, 0x3 with it
+    def commands():
+        for queue in range(nm.QUEUES):
+            for function in functions:
+                case.command(function=function, nsid=1, sqid=queue, tag=function << 8 | queue)
+        case.barrier()
+
+    def readback():
+        registers = (nm.FR_SQ_COUNT, nm.FR_CQ_COUNT, nm.FR_SQ_VALID, nm.FR_SQ_VALID + 1,
+                     nm.FR_CQ_VALID, nm.FR_CQ_VALID + 1)
+        for function in functions:
+            read_function(case, function, registers)
+        case.barrier()
+
+    commands()
+    case.sink(q=RANDOM_MOSTLY)
+    for queue in range(nm.QUEUES):
+        for function in functions:
+            case.queue(nm.QOP_SQ_CREATE, function=function, queue=queue, tag=queue)
+            case.queue(nm.QOP_CQ_CREATE, function=function, queue=queue, vector=queue, tag=queue)
+    case.barrier()
+    case.sink()
+    readback()
+    commands()
+    for function in functions:
+        for queue in reversed(range(nm.QUEUES)):
+            case.queue(nm.QOP_CQ_DELETE, function=function, queue=queue, tag=queue)
+            case.queue(nm.QOP_SQ_DELETE, function=function, queue=queue, tag=queue)
+    case.barrier()
+    readback()
+    commands()
 
 
 def case_interrupts(root, vectors):
@@ -973,12 +1037,13 @@ def case_interrupts(root, vectors):
     case.barrier()
 
     # Every vector of every function in every slice
-    vectors_sweep(case, vectors)
+    queue_of = vectors_sweep(case, vectors)
+    free_sweep(case, vectors, queue_of)
     return case.finish(root)
 
 
-def read_vector_bits(case, vectors):
-    registers = (nm.FR_MASK, nm.FR_PENDING) if vectors <= 32 else (nm.FR_MASK, nm.FR_MASK + 1, nm.FR_PENDING, nm.FR_PENDING + 1)
+def read_vector_bits(case, vectors, kinds=(nm.FR_MASK, nm.FR_PENDING)):
+    registers = [kind + word for kind in kinds for word in range(1 if vectors <= 32 else 2)]
     for function in range(nm.FUNCTIONS):
         read_function(case, function, registers)
 
@@ -1049,6 +1114,38 @@ def vectors_sweep(case, vectors):
     mask(nm.EVT_MASK_CLEAR, sorted(set(pattern) | set(released)))
     case.barrier()
     complete(released)
+    case.barrier()
+    return queue_of
+
+
+def free_sweep(case, vectors, queue_of):
+    """Every function frees all its vectors while vector 0 and one vector in eight (a different
+    eighth in each slice) are pending, so every local function clears every pending bit."""
+    pending = [(f, v) for f in range(nm.FUNCTIONS) for v in range(vectors)
+               if v == 0 or v % nm.SLICES == f // nm.SLICE_FUNCTIONS]
+    for function, vector in pending:
+        case.event(nm.EVT_MASK_SET, function, vector)
+    case.barrier()
+    for function, vector in pending:
+        completion(case, function, queue_of[function, vector])
+    case.barrier()
+    read_vector_bits(case, vectors, (nm.FR_PENDING,))
+    case.barrier()
+    for function in range(nm.FUNCTIONS):
+        case.queue(nm.QOP_VEC_FREE, function=function, count=case.model.count[nm.VEC][function])
+    case.barrier()
+    read_vector_bits(case, vectors)
+    case.barrier()
+
+    # Completions on freed vectors set nothing, so the unmask after the allocate sends nothing
+    for function, vector in pending:
+        completion(case, function, queue_of[function, vector])
+    case.barrier()
+    for function in range(nm.FUNCTIONS):
+        case.queue(nm.QOP_VEC_ALLOC, function=function, count=vectors)
+    case.barrier()
+    for function, vector in pending:
+        case.event(nm.EVT_MASK_CLEAR, function, vector)
     case.barrier()
 
 
