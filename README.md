@@ -32,8 +32,8 @@ uncertainty, with ideal clocks.
 | Insertion delay, skew, hold buffers | 595 ps, 100 ps, under 10% | not measured | open: no clock tree yet |
 | SLVT share | 35% or less | 0% slice, 0.3% top | met at placement |
 | Static IR drop | 1% slice, 2% top | not measured | open |
-| Coverage (lines, branches) | 90% | 99.4%, 98.8% | met |
-| Mutants caught | 26 of 30, 14 of 20 | 21 of 30, 8 of 20 | open |
+| Coverage (lines, branches) | 90% | 99.6%, 99.0% (commit 18d67bd) | met |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 at both levels (commit 18d67bd) | met |
 
 ## What is open
 
