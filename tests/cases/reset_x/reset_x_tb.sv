@@ -59,6 +59,14 @@ module reset_x_tb;
     end
   endtask
 
+  // Icarus loses strings chosen by ?:, so this is an if.
+  function automatic string noted(input string text, input string problem);
+    if (problem == "") begin
+      return text;
+    end
+    return {text, ", ", problem};
+  endfunction
+
   // Control outputs of the core_clk domain
   wire [6+CHAINS-1:0] core_controls = {cmd_in_ready, cmd_out_valid, q_req_ready, q_resp_valid, evt_ready, vec_valid,
                                        scan_out};
@@ -152,10 +160,10 @@ module reset_x_tb;
 
     register_read(16'h0000, data, problem);
     report({name, "_id"}, problem == "" && !unknown(data) && data[31:8] == 24'h4E5308,
-           $sformatf("ID %h %s", data, problem));
+           noted($sformatf("ID %h", data), problem));
     vectors = unknown(data[7:0]) ? 32 : data[7:0];
     register_read(16'h0001, data, problem);
-    report({name, "_status"}, problem == "" && data === 32'h1, $sformatf("STATUS %h %s", data, problem));
+    report({name, "_status"}, problem == "" && data === 32'h1, noted($sformatf("STATUS %h", data), problem));
 
     for (int function_number = 0; function_number < FUNCTIONS; function_number++) begin
       for (int r = 12; r < 16; r++) begin
@@ -170,8 +178,8 @@ module reset_x_tb;
         if (problem != "" || data !== expected) begin
           wrong++;
           if (first == "") begin
-            first = $sformatf(", first function %0d register %0d read %h, expected %h %s",
-                              function_number, r, data, expected, problem);
+            first = noted($sformatf(", first function %0d register %0d read %h, expected %h",
+                                    function_number, r, data, expected), problem);
           end
         end
       end
@@ -201,7 +209,7 @@ module reset_x_tb;
     logic [31:0] data;
     string problem;
     register_read(16'h0001, data, problem);
-    report(name, problem == "" && data === 32'h1, $sformatf("STATUS %h %s", data, problem));
+    report(name, problem == "" && data === 32'h1, noted($sformatf("STATUS %h", data), problem));
   endtask
 
   string sequence_name;
@@ -216,29 +224,29 @@ module reset_x_tb;
 
     if (sequence_name == "together") begin
       reset_pulse(1'b1, 1'b1);
-      watch("reset_x_both_outputs", SWEEP_CYCLES + SETTLE_CYCLES, 1'b1, 1'b1);
-      idle_values("reset_x_both_idle", 1'b1);
-      read_vector_bits("reset_x_both");
+      watch("both_outputs", SWEEP_CYCLES + SETTLE_CYCLES, 1'b1, 1'b1);
+      idle_values("both_idle", 1'b1);
+      read_vector_bits("both");
 
       reset_pulse(1'b0, 1'b1);
-      watch("reset_x_reg_outputs", SETTLE_CYCLES, 1'b1, 1'b1);
-      status_read("reset_x_reg_access");
+      watch("reg_outputs", SETTLE_CYCLES, 1'b1, 1'b1);
+      status_read("reg_access");
 
       reset_pulse(1'b1, 1'b0);
-      watch("reset_x_core_outputs", SWEEP_CYCLES + SETTLE_CYCLES, 1'b1, 1'b1);
-      idle_values("reset_x_core_idle", 1'b1);
-      status_read("reset_x_core_access");
+      watch("core_outputs", SWEEP_CYCLES + SETTLE_CYCLES, 1'b1, 1'b1);
+      idle_values("core_idle", 1'b1);
+      status_read("core_access");
     end else if (sequence_name == "apart") begin
       // reg_rst_n alone with the core_clk domain still unknown, then rst_n alone
       reset_pulse(1'b0, 1'b1);
-      watch("reset_x_first_reg_outputs", SETTLE_CYCLES, 1'b0, 1'b1);
+      watch("first_reg_outputs", SETTLE_CYCLES, 1'b0, 1'b1);
 
       reset_pulse(1'b1, 1'b0);
-      watch("reset_x_first_core_outputs", SWEEP_CYCLES + SETTLE_CYCLES, 1'b1, 1'b1);
-      idle_values("reset_x_first_core_idle", 1'b1);
-      read_vector_bits("reset_x_first_core");
+      watch("first_core_outputs", SWEEP_CYCLES + SETTLE_CYCLES, 1'b1, 1'b1);
+      idle_values("first_core_idle", 1'b1);
+      read_vector_bits("first_core");
     end else begin
-      report("reset_x_sequence", 1'b0, {"unknown sequence ", sequence_name});
+      report("sequence", 1'b0, {"unknown sequence ", sequence_name});
     end
 
     $display("reset_x %s: %0d failed", sequence_name, failures);

@@ -1,0 +1,140 @@
+# Flat session of one mode and corner, driven by flat_timing.py
+proc emit {args} {
+  puts "FLAT [join $args { }]"
+}
+
+proc ps {value} {
+  if {$value eq "" || ![string is double -strict $value]} {
+    return nan
+  }
+  return [format %.1f $value]
+}
+
+# Liberty of the corner: every Vt, the memories
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set corner $::env(FLAT_CORNER)
+foreach vt {RVT LVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE} {
+    read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] 0]
+  }
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+}
+foreach ram {fakeram_256x64 fakeram7_256x34 fakeram7_128x64} {
+  read_liberty $lib_dir/$ram.lib
+}
+
+# Both levels' netlists, linked from the top
+read_verilog $::env(FLAT_BLOCK_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design $::env(FLAT_TOP)
+
+set instances [lsort [lmap cell [get_cells -filter "ref_name == $::env(FLAT_BLOCK)"] { get_full_name $cell }]]
+emit instances [llength $instances] {*}$instances
+
+# Parasitics, each block instance from its own level's SPEF
+proc read_parasitics {} {
+  read_spef $::env(FLAT_TOP_SPEF)
+  foreach instance $::instances {
+    read_spef -path $instance $::env(FLAT_BLOCK_SPEF)
+  }
+}
+read_parasitics
+
+# Constraints of the top, with the clocks propagated
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
+# The SDC's set_load comes after the parasitics, and is only timed right once
+# they have been read again. The top's SPEF alone is not enough, because it
+# would drop what the block SPEFs added to the nets through the block pins.
+read_parasitics
+
+# Annotation and clocking
+sta::redirect_string_begin
+report_parasitic_annotation
+set annotation [sta::redirect_string_end]
+if {[regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+  emit unannotated $unannotated
+}
+if {[regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  emit partially_unannotated $partial
+}
+set unclocked {}
+foreach pin [get_pins [all_registers -edge_triggered -clock_pins]] {
+  if {[get_property $pin clocks] eq ""} {
+    lappend unclocked [get_full_name $pin]
+  }
+}
+emit unclocked [llength $unclocked] {*}[lrange $unclocked 0 2]
+
+# Slack
+proc worst {side} {
+  set ends [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack]
+  if {[llength $ends] == 0} {
+    return "none none"
+  }
+  set end [lindex $ends 0]
+  return "[get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]"
+}
+emit setup_wns [ps [worst_slack -max]]
+emit setup_tns [ps [total_negative_slack -max]]
+emit setup_path [worst max]
+emit hold_wns [ps [worst_slack -min]]
+emit hold_tns [ps [total_negative_slack -min]]
+emit hold_path [worst min]
+
+# Insertion delay of core_clk at every flop and memory clock pin, late rise
+if {$::env(FLAT_LATENCY)} {
+  set sinks [get_pins [all_registers -clock core_clk -edge_triggered -clock_pins]]
+  foreach memory [get_cells -hierarchical -filter "ref_name =~ fakeram*"] {
+    lappend sinks [get_pins -of_objects $memory -filter "direction == input && name == clk"]
+  }
+  set groups [dict create]
+  foreach pin $sinks {
+    set name [get_full_name $pin]
+    set group top
+    foreach instance $instances {
+      if {[string first "$instance/" $name] == 0} {
+        set group $instance
+        break
+      }
+    }
+    dict lappend groups $group [list [get_property $pin arrival_max_rise] $name]
+  }
+  dict for {group arrivals} $groups {
+    set sorted [lsort -real -index 0 $arrivals]
+    lassign [lindex $sorted 0] least least_pin
+    lassign [lindex $sorted end] most most_pin
+    emit latency $group [llength $arrivals] [ps $least] [ps $most] $least_pin $most_pin
+  }
+}
+
+# Clock tree slew, where the SDC limits it
+if {$::env(FLAT_CLOCK_SLEW_PS) ne ""} {
+  set limit $::env(FLAT_CLOCK_SLEW_PS)
+  set measured 0
+  set over {}
+  set worst_slew 0
+  set worst_pin none
+  foreach cell [get_cells -hierarchical *] {
+    if {[get_property $cell is_hierarchical]} {
+      continue
+    }
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin clocks] eq ""} {
+        continue
+      }
+      incr measured
+      set slew [get_property $pin slew_max]
+      if {$slew > $worst_slew} {
+        set worst_slew $slew
+        set worst_pin [get_full_name $pin]
+      }
+      if {$slew > $limit} {
+        lappend over [get_full_name $pin]
+      }
+    }
+  }
+  emit clock_slew $measured [llength $over] [ps $worst_slew] $worst_pin
+}
+
+emit done

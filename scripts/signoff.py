@@ -1,0 +1,211 @@
+"""Sign-off of both levels and the project's own checks, as make signoff runs them."""
+
+import argparse
+import fnmatch
+import glob
+import os
+import shutil
+import subprocess
+import sys
+import time
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+OUT = "build/signoff"
+OWN = f"{OUT}/own"
+SLICE = "build/nsrm_slice"
+TOP = "build/nsrm_top"
+PENDING = "signoff/pending"
+OPENROAD_PYTHON = ["openroad", "-python", "-no_splash", "-exit"]
+
+
+def level_run(level):
+    return f"{OUT}/{level}"
+
+
+def own_checks(rtl):
+    """Name and command of every own check, on the files that the sign-off runs wrote."""
+    slice_run = level_run("nsrm_slice")
+    top_run = level_run("nsrm_top")
+    spefs = []
+    for corner in ("SS", "FF"):
+        spefs += ["--top-spef", f"{corner}={top_run}/parasitics/{corner}.spef",
+                  "--block-spef", f"{corner}={slice_run}/parasitics/{corner}.spef"]
+    return [
+        ("check_floorplan_slice", OPENROAD_PYTHON + ["scripts/check_floorplan.py", "nsrm_slice", f"{SLICE}/final.odb"]),
+        ("check_floorplan_top", OPENROAD_PYTHON + ["scripts/check_floorplan.py", "nsrm_top", f"{TOP}/final.odb"]),
+        ("flat_timing", ["python3", "scripts/flat_timing.py",
+                         "--top-netlist", f"{top_run}/layout/final.v",
+                         "--block-netlist", f"{slice_run}/layout/final.v"] + spefs +
+         ["--sdc", "sdc/nsrm_top.sdc", "--out", f"{OWN}/flat_timing"]),
+        ("cell_mix", OPENROAD_PYTHON + ["scripts/cell_mix.py", "--block", f"{SLICE}/final.odb", "--top", f"{TOP}/final.odb",
+                                        "--block-logs"] + sorted(glob.glob(f"{SLICE}/*.log")) +
+         ["--top-logs"] + sorted(glob.glob(f"{TOP}/*.log"))),
+        ("reset_x_rtl", ["python3", "scripts/reset_x.py", "--out", f"{OWN}/reset_x_rtl"] + rtl),
+        ("reset_x_netlist", ["python3", "scripts/reset_x.py", "--netlist", "--out", f"{OWN}/reset_x_netlist",
+                             f"{SLICE}/synth.v", f"{TOP}/synth.v"]),
+        ("scan_shift_slice", ["python3", "scripts/scan_shift.py", "--out", f"{OWN}/scan_shift_slice",
+                              "--top", "nsrm_slice", "--chains", f"{SLICE}/scan_chains.txt",
+                              f"{slice_run}/layout/final.v"]),
+        ("scan_shift_top", ["python3", "scripts/scan_shift.py", "--out", f"{OWN}/scan_shift_top",
+                            "--top", "nsrm_top", "--chains", f"{TOP}/scan_chains.txt",
+                            "--block", "nsrm_slice", "--block-chains", f"{SLICE}/scan_chains.txt",
+                            f"{top_run}/layout/final.v", f"{slice_run}/layout/final.v"]),
+    ]
+
+
+def pending_keys():
+    """Keys of signoff/pending that belong to the project's own checks (no colon)."""
+    keys = []
+    for line in open(os.path.join(ROOT, PENDING)):
+        words = line.split()
+        if words and not words[0].startswith("#") and ":" not in words[0]:
+            keys.append(words[0])
+    return keys
+
+
+def run(name, command, log):
+    os.makedirs(os.path.dirname(log), exist_ok=True)
+    start = time.time()
+    with open(log, "w") as out:
+        out.write(" ".join(command) + "\n")
+        out.flush()
+        status = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, cwd=ROOT).returncode
+    lines = open(log, errors="replace").read().splitlines()[1:]
+    return status, lines, time.time() - start
+
+
+def failed_keys(lines):
+    return [line.split()[1].rstrip(":") for line in lines if line.startswith("FAIL ") and len(line.split()) > 1]
+
+
+def judge_own(name, status, lines, pending):
+    """PASS, OPEN where every miss is listed in signoff/pending, else FAIL."""
+    if status == 0:
+        return "PASS"
+    keys = failed_keys(lines)
+    listed = lambda key: any(fnmatch.fnmatchcase(key, row) for row in pending)
+    if listed(name) or (keys and all(listed(key) for key in keys)):
+        return "OPEN"
+    return "FAIL"
+
+
+def judge_signoff(lines):
+    verdicts = [line.split()[1] for line in lines if line.startswith("SIGNOFF ") and len(line.split()) > 1]
+    verdict = verdicts[-1] if verdicts else "none"
+    return {"PASS": "PASS", "OPEN": "OPEN"}.get(verdict, "FAIL"), verdict
+
+
+def signoff_all(args):
+    results = []
+    pending = pending_keys()
+    steps = []
+    if args.part == "all":
+        for level in ("nsrm_slice", "nsrm_top"):
+            steps.append((f"signoff_{level}", ["signoff", "run", f"signoff/{level}.toml", "-j", "4",
+                                                "--out", level_run(level)], "signoff"))
+    steps += [(name, command, "own") for name, command in own_checks(args.rtl)]
+
+    for name, command, kind in steps:
+        log = f"{OWN}/{name}.log" if kind == "own" else f"{OUT}/{name}.log"
+        print(f"== {name}", flush=True)
+        status, lines, seconds = run(name, command, log)
+        if kind == "signoff":
+            verdict, said = judge_signoff(lines)
+            detail = f"SIGNOFF {said}"
+        else:
+            verdict = judge_own(name, status, lines, pending)
+            keys = failed_keys(lines)
+            detail = f"exit {status}" + (f", misses {' '.join(sorted(set(keys)))}" if keys else "")
+        for line in lines:
+            if line.startswith(("FAIL ", "SKIP ")) or line.startswith("SIGNOFF "):
+                print(f"  {line}")
+        if status != 0 and kind == "own" and not failed_keys(lines) and lines:
+            print(f"  {lines[-1]}")
+        print(f"{verdict} {name} ({seconds:.0f} s): {detail}, log in {log}", flush=True)
+        results.append((name, verdict))
+
+    print()
+    for name, verdict in results:
+        print(f"{verdict:5} {name}")
+    verdicts = [verdict for _, verdict in results]
+    if "FAIL" in verdicts:
+        print("signoff: FAIL")
+        return 1
+    if "OPEN" in verdicts:
+        print("signoff: OPEN, every miss is listed in signoff/pending; not signed off")
+        return 0
+    print("signoff: PASS")
+    return 0
+
+
+def bad_inputs(args):
+    """Each own check on its kept bad input, which it must reject on its target."""
+    work = f"{OWN}/bad_inputs"
+    shutil.rmtree(os.path.join(ROOT, work), ignore_errors=True)
+    os.makedirs(os.path.join(ROOT, work))
+
+    # Inputs that the cases build from the committed ones
+    subprocess.run(["python3", "tests/cases/flat_timing/make_parasitics.py", f"{work}/flat_timing"], cwd=ROOT,
+                   check=True)
+    for level, count in (("block", 3), ("top", 1)):
+        with open(os.path.join(ROOT, work, f"{level}_repair.log"), "w") as out:
+            out.write(f"[INFO RSZ-0032] Inserted {count} hold buffers.\n")
+    shutil.copytree(os.path.join(ROOT, "rtl"), os.path.join(ROOT, work, "rtl"))
+    subprocess.run(["patch", "-p1", "-s", "-d", work, "-i",
+                    os.path.join(ROOT, "tests/cases/reset_x/clock_gate_without_reset.patch")], cwd=ROOT, check=True)
+    patched_rtl = [path.replace("rtl/", f"{work}/rtl/", 1) for path in args.rtl]
+
+    flat = "tests/cases/flat_timing"
+    cases = [
+        ("flat_timing", ["python3", "scripts/flat_timing.py", "--top", "tiny_top", "--block", "tiny_block",
+                         "--top-netlist", f"{flat}/top.v", "--block-netlist", f"{flat}/block.v",
+                         "--top-spef", f"SS={work}/flat_timing/top.spef", "--top-spef", f"FF={work}/flat_timing/top.spef",
+                         "--block-spef", f"SS={work}/flat_timing/block.spef",
+                         "--block-spef", f"FF={work}/flat_timing/block.spef",
+                         "--sdc", f"{flat}/tiny.sdc", "--modes", "func", "--out", f"{work}/flat_timing"],
+         ["flat_timing_setup_ss", "flat_timing_hold_ss", "flat_timing_hold_ff", "clock_latency_ss", "clock_skew_ss",
+          "clock_slew_func_ss"],
+         ["flat_timing_session_func_SS", "flat_timing_session_func_FF"]),
+        ("cell_mix", OPENROAD_PYTHON + ["scripts/cell_mix.py", "--block", "tests/cases/cell_mix/block.def",
+                                        "--top", "tests/cases/cell_mix/top.def",
+                                        "--lef", "tests/cases/cell_mix/tiny_block.lef",
+                                        "--block-logs", f"{work}/block_repair.log",
+                                        "--top-logs", f"{work}/top_repair.log"],
+         ["hold_buffer_area", "slvt_share"], ["hold_buffer_names_tiny_block", "hold_buffer_names_tiny_top"]),
+        ("reset_x", ["python3", "scripts/reset_x.py", "--out", f"{work}/reset_x"] + patched_rtl,
+         ["reset_x_rtl_both_masks", "reset_x_rtl_first_core_masks"], ["reset_x_rtl_both_status"]),
+        ("scan_shift", ["python3", "scripts/scan_shift.py", "--out", f"{work}/scan_shift", "--top", "scan_case",
+                        "--chains", "tests/cases/scan_shift/chains.txt", "tests/cases/scan_shift/cut_chain.v"],
+         ["scan_shift_scan_case"], ["scan_shift_scan_case"]),
+    ]
+
+    failed = 0
+    for name, command, must_fail, must_pass in cases:
+        status, lines, seconds = run(name, command, f"{work}/{name}.log")
+        failures = set(failed_keys(lines))
+        passes = {line.split()[1].rstrip(":") for line in lines if line.startswith("PASS ") and len(line.split()) > 1}
+        missing = [key for key in must_fail if key not in failures]
+        unmet = [key for key in must_pass if key not in passes]
+        rejected = status != 0 and not missing and not unmet
+        for line in lines:
+            if line.startswith(("PASS ", "FAIL ")):
+                print(f"  {line}")
+        print(f"{'PASS' if rejected else 'FAIL'} {name}_bad_input ({seconds:.0f} s): exit {status}"
+              + (f", expected misses not reported {missing}" if missing else "")
+              + (f", expected passes not reported {unmet}" if unmet else ""), flush=True)
+        failed += not rejected
+    print(f"bad inputs: {len(cases) - failed} rejected as they must be, {failed} not")
+    return 1 if failed else 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Sign-off of both levels and the own checks.")
+    parser.add_argument("part", choices=["all", "own", "bad-inputs"])
+    parser.add_argument("--rtl", nargs="+", required=True, help="RTL of the top, package first")
+    args = parser.parse_args()
+    os.chdir(ROOT)
+    sys.exit(bad_inputs(args) if args.part == "bad-inputs" else signoff_all(args))
+
+
+if __name__ == "__main__":
+    main()
