@@ -105,19 +105,66 @@ slice-place: slice-global
 	@grep -E "^(tns|wns)|utilization" $(SLICE)/5_report.log
 	@grep -A12 "Final congestion report" $(SLICE)/5_congestion.log | tail -3
 
-# The top reads the slice as a macro: its abstract, and timing models written
-# from the views mode of the constraints, one corner a session.
-slice-abstract: slice-place
-	@$(STAGE) $(SLICE) 6_lef "$(SLICE)/4_4_place.hash flow/abstract.tcl" "$(SLICE)/nsrm_slice.lef" \
-	  env $(SLICE_ENV) STAGE_IN=$(SLICE)/placed.odb STAGE_OUT=$(SLICE)/nsrm_slice.lef VIEW=lef \
+# Clock tree, with timing and hold repair at SS and FF
+SLICE_CTS := $(SLICE)/4_4_place.hash flow/nsrm_slice/cts.tcl flow/corners.tcl flow/design_setup.tcl $(SLICE_SDC)
+CLOCK_REPORT := flow/clock_report.tcl $(PLACE_SCRIPTS) $(SLICE_SDC)
+
+.PHONY: slice-cts slice-route slice-gds
+slice-cts: slice-place
+	@$(STAGE) $(SLICE) 7_1_cts "$(SLICE_CTS)" "$(SLICE)/cts.odb" \
+	  env $(SLICE_ENV) STAGE_IN=$(SLICE)/placed.odb STAGE_OUT=$(SLICE)/cts.odb MAX_UTILIZATION=70 HOLD_MARGIN=8 \
+	  $(OPENROAD) flow/nsrm_slice/cts.tcl
+	@$(STAGE) $(SLICE) 7_2_clock_ss "$(SLICE)/7_1_cts.hash $(CLOCK_REPORT)" "$(SLICE)/cts_clock_SS.rpt" \
+	  env $(SLICE_ENV) CORNER=SS PARASITICS=estimated STAGE_IN=$(SLICE)/cts.odb STAGE_OUT=$(SLICE)/cts_clock_SS.rpt \
+	  $(OPENROAD) flow/clock_report.tcl
+	@$(STAGE) $(SLICE) 7_2_clock_ff "$(SLICE)/7_1_cts.hash $(CLOCK_REPORT)" "$(SLICE)/cts_clock_FF.rpt" \
+	  env $(SLICE_ENV) CORNER=FF PARASITICS=estimated STAGE_IN=$(SLICE)/cts.odb STAGE_OUT=$(SLICE)/cts_clock_FF.rpt \
+	  $(OPENROAD) flow/clock_report.tcl
+	@cat $(SLICE)/cts_clock_SS.rpt $(SLICE)/cts_clock_FF.rpt
+
+# Global route with repair, detailed route, fill
+slice-route: slice-cts
+	@$(STAGE) $(SLICE) 8_1_global "$(SLICE)/7_1_cts.hash flow/global_route.tcl flow/corners.tcl flow/design_setup.tcl $(SLICE_SDC)" \
+	  "$(SLICE)/global_route.odb" \
+	  env $(SLICE_ENV) STAGE_IN=$(SLICE)/cts.odb STAGE_OUT=$(SLICE)/global_route.odb LAYER_ADJUSTMENT=0.25 \
+	  MAX_UTILIZATION=70 HOLD_MARGIN=8 $(OPENROAD) flow/global_route.tcl
+	@$(STAGE) $(SLICE) 8_2_detail "$(SLICE)/8_1_global.hash flow/detail_route.tcl" "$(SLICE)/routed.odb" \
+	  env $(SLICE_ENV) STAGE_IN=$(SLICE)/global_route.odb STAGE_OUT=$(SLICE)/routed.odb \
+	  $(OPENROAD) flow/detail_route.tcl
+	@$(STAGE) $(SLICE) 8_3_fill "$(SLICE)/8_2_detail.hash flow/fill.tcl" "$(SLICE)/final.odb $(SLICE)/final.def" \
+	  env $(SLICE_ENV) STAGE_IN=$(SLICE)/routed.odb $(OPENROAD) flow/fill.tcl
+	@$(STAGE) $(SLICE) 8_4_clock_ss "$(SLICE)/8_3_fill.hash $(CLOCK_REPORT)" "$(SLICE)/final_clock_SS.rpt" \
+	  env $(SLICE_ENV) CORNER=SS PARASITICS=extracted STAGE_IN=$(SLICE)/final.odb \
+	  STAGE_OUT=$(SLICE)/final_clock_SS.rpt $(OPENROAD) flow/clock_report.tcl
+	@$(STAGE) $(SLICE) 8_4_clock_ff "$(SLICE)/8_3_fill.hash $(CLOCK_REPORT)" "$(SLICE)/final_clock_FF.rpt" \
+	  env $(SLICE_ENV) CORNER=FF PARASITICS=extracted STAGE_IN=$(SLICE)/final.odb \
+	  STAGE_OUT=$(SLICE)/final_clock_FF.rpt $(OPENROAD) flow/clock_report.tcl
+	@$(STAGE) $(SLICE) 8_5_image "$(SLICE)/8_3_fill.hash flow/image.tcl" "$(SLICE)/routed.png" \
+	  env $(SLICE_ENV) STAGE_IN=$(SLICE)/final.odb STAGE_OUT=$(SLICE)/routed.png IMAGE_RESOLUTION=0.08 \
+	  $(OPENROAD) flow/image.tcl
+	@cat $(SLICE)/final_clock_SS.rpt $(SLICE)/final_clock_FF.rpt
+
+slice-gds: slice-route
+	@$(STAGE) $(SLICE) 8_6_gds "$(SLICE)/8_3_fill.hash flow/stream.sh" "$(SLICE)/final.gds" \
+	  flow/stream.sh $(SLICE) nsrm_slice "$(addprefix $(FLOW_HOME)/platforms/asap7/lef/,$(addsuffix .lef,$(SRAMS)))" ""
+
+# The top reads the routed slice as a macro: its abstract, and timing models
+# written from the views mode of the constraints, one corner a session.
+SLICE_VIEW_INPUTS := $(SLICE)/8_3_fill.hash flow/abstract.tcl $(PLACE_SCRIPTS) $(SLICE_SDC)
+
+.PHONY: slice-abstract
+slice-abstract: slice-gds
+	@$(STAGE) $(SLICE) 9_lef "$(SLICE)/8_3_fill.hash flow/abstract.tcl" "$(SLICE)/nsrm_slice.lef" \
+	  env $(SLICE_ENV) STAGE_IN=$(SLICE)/final.odb STAGE_OUT=$(SLICE)/nsrm_slice.lef VIEW=lef \
 	  $(OPENROAD) flow/abstract.tcl
-	@$(STAGE) $(SLICE) 6_lib_ss "$(SLICE)/4_4_place.hash flow/abstract.tcl $(PLACE_SCRIPTS) $(SLICE_SDC)" \
-	  "$(SLICE)/nsrm_slice_SS.lib" \
-	  env $(SLICE_ENV) SDC_MODE=views CORNER=SS STAGE_IN=$(SLICE)/placed.odb \
+	@$(STAGE) $(SLICE) 9_lib_ss "$(SLICE_VIEW_INPUTS)" "$(SLICE)/nsrm_slice_SS.lib" \
+	  env $(SLICE_ENV) SDC_MODE=views CORNER=SS STAGE_IN=$(SLICE)/final.odb \
 	  STAGE_OUT=$(SLICE)/nsrm_slice_SS.lib VIEW=lib $(OPENROAD) flow/abstract.tcl
-	@$(STAGE) $(SLICE) 6_lib_ff "$(SLICE)/4_4_place.hash flow/abstract.tcl $(PLACE_SCRIPTS) $(SLICE_SDC)" \
-	  "$(SLICE)/nsrm_slice_FF.lib" \
-	  env $(SLICE_ENV) SDC_MODE=views CORNER=FF STAGE_IN=$(SLICE)/placed.odb \
+	@$(STAGE) $(SLICE) 9_lib_tt "$(SLICE_VIEW_INPUTS)" "$(SLICE)/nsrm_slice_TT.lib" \
+	  env $(SLICE_ENV) SDC_MODE=views CORNER=TT STAGE_IN=$(SLICE)/final.odb \
+	  STAGE_OUT=$(SLICE)/nsrm_slice_TT.lib VIEW=lib $(OPENROAD) flow/abstract.tcl
+	@$(STAGE) $(SLICE) 9_lib_ff "$(SLICE_VIEW_INPUTS)" "$(SLICE)/nsrm_slice_FF.lib" \
+	  env $(SLICE_ENV) SDC_MODE=views CORNER=FF STAGE_IN=$(SLICE)/final.odb \
 	  STAGE_OUT=$(SLICE)/nsrm_slice_FF.lib VIEW=lib $(OPENROAD) flow/abstract.tcl
 
 # Top
@@ -126,7 +173,7 @@ TOP_SDC ?= sdc/nsrm_top.sdc
 TOP_ENV = $(COMMON_ENV) DESIGN=nsrm_top LEVEL_DIR=$(TOP) SRAMS= \
   BLOCK_LEFS=$(SLICE)/nsrm_slice.lef BLOCK_LIBS=$(SLICE)/nsrm_slice_SS.lib \
   SDC_FILE=$(TOP_SDC) SDC_MODE=flow TOP_ROUTING_LAYER=M7
-SLICE_VIEWS := $(SLICE)/6_lef.hash $(SLICE)/6_lib_ss.hash
+SLICE_VIEWS := $(SLICE)/9_lef.hash $(SLICE)/9_lib_ss.hash
 
 .PHONY: top-synth top-floorplan top-pdn top-global top-place
 top-synth:
@@ -189,6 +236,36 @@ top-place: top-global
 	@grep -E "^(tns|wns)|utilization" $(TOP)/5_report.log
 	@grep -A13 "Final congestion report" $(TOP)/5_congestion.log | tail -3
 
+# Clock tree, with timing and hold repair at SS and FF
+TOP_BLOCK_LIBS = BLOCK_LIBS_SS=$(SLICE)/nsrm_slice_SS.lib BLOCK_LIBS_FF=$(SLICE)/nsrm_slice_FF.lib
+TOP_VIEWS := $(SLICE)/9_lef.hash $(SLICE)/9_lib_ss.hash $(SLICE)/9_lib_ff.hash
+
+.PHONY: top-cts top-route top-gds
+top-cts: top-place
+	@$(STAGE) $(TOP) 7_1_cts "$(TOP)/4_4_place.hash $(TOP_VIEWS) flow/nsrm_top/cts.tcl flow/corners.tcl flow/design_setup.tcl $(TOP_SDC)" \
+	  "$(TOP)/cts.odb" \
+	  env $(TOP_ENV) $(TOP_BLOCK_LIBS) STAGE_IN=$(TOP)/placed.odb STAGE_OUT=$(TOP)/cts.odb MAX_UTILIZATION=90 HOLD_MARGIN=8 \
+	  $(OPENROAD) flow/nsrm_top/cts.tcl
+
+# Global route with repair, detailed route, fill
+top-route: top-cts
+	@$(STAGE) $(TOP) 8_1_global "$(TOP)/7_1_cts.hash flow/global_route.tcl flow/corners.tcl flow/design_setup.tcl $(TOP_SDC)" \
+	  "$(TOP)/global_route.odb" \
+	  env $(TOP_ENV) $(TOP_BLOCK_LIBS) STAGE_IN=$(TOP)/cts.odb STAGE_OUT=$(TOP)/global_route.odb LAYER_ADJUSTMENT=0.25 \
+	  MAX_UTILIZATION=90 HOLD_MARGIN=8 $(OPENROAD) flow/global_route.tcl
+	@$(STAGE) $(TOP) 8_2_detail "$(TOP)/8_1_global.hash flow/detail_route.tcl" "$(TOP)/routed.odb" \
+	  env $(TOP_ENV) STAGE_IN=$(TOP)/global_route.odb STAGE_OUT=$(TOP)/routed.odb \
+	  $(OPENROAD) flow/detail_route.tcl
+	@$(STAGE) $(TOP) 8_3_fill "$(TOP)/8_2_detail.hash flow/fill.tcl" "$(TOP)/final.odb $(TOP)/final.def" \
+	  env $(TOP_ENV) STAGE_IN=$(TOP)/routed.odb $(OPENROAD) flow/fill.tcl
+	@$(STAGE) $(TOP) 8_5_image "$(TOP)/8_3_fill.hash flow/image.tcl" "$(TOP)/routed.png" \
+	  env $(TOP_ENV) STAGE_IN=$(TOP)/final.odb STAGE_OUT=$(TOP)/routed.png IMAGE_RESOLUTION=0.25 \
+	  $(OPENROAD) flow/image.tcl
+
+top-gds: top-route slice-gds
+	@$(STAGE) $(TOP) 8_6_gds "$(TOP)/8_3_fill.hash $(SLICE)/8_6_gds.hash flow/stream.sh" "$(TOP)/final.gds" \
+	  flow/stream.sh $(TOP) nsrm_top $(SLICE)/nsrm_slice.lef $(SLICE)/final.gds
+
 # Pin files, regenerated only when a port list changes
 .PHONY: pins
 pins:
@@ -210,3 +287,20 @@ model-test:
 
 bench:
 	bash scripts/run_bench.sh --all --bind
+
+# Sign-off
+# Both levels are rebuilt, the sign-off command judges the slice and then the
+# top, and the own checks run on what those runs wrote (build/signoff). Every
+# step runs. As with the command, the target fails only on a miss that
+# signoff/pending does not list.
+.PHONY: signoff signoff-own signoff-bad-inputs
+signoff: slice-abstract top-gds
+	python3 scripts/signoff.py all --rtl $(TOP_RTL)
+
+# The own checks alone, on the last sign-off runs
+signoff-own:
+	python3 scripts/signoff.py own --rtl $(TOP_RTL)
+
+# Each own check on its kept bad input in tests/cases, which it must reject
+signoff-bad-inputs:
+	python3 scripts/signoff.py bad-inputs --rtl $(TOP_RTL)

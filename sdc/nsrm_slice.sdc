@@ -63,3 +63,11 @@ set_input_delay {*}$core_arrival -min 0 $slice_inputs
 set slice_outputs [get_ports {scan_out* init_done res_* qm_done qm_rsp ev_rsp_* irq_valid irq_data irq_confirm}]
 set_output_delay {*}$core_arrival -max $port_budget $slice_outputs
 set_output_delay {*}$core_arrival -min 0 $slice_outputs
+if {$sdc_mode eq "flow"} {
+  # scan_en only switches at the 10 ns shift clock, so the flow gives it ten
+  # cycles of core_clk, as the shift mode does, and repairs its hold at the
+  # launch edge.
+  set_multicycle_path 10 -setup -end -from [get_ports scan_en]
+  # The hold half of the same multicycle path.
+  set_multicycle_path 9 -hold -end -from [get_ports scan_en]
+}
