@@ -57,7 +57,9 @@ def build(root, loads, size, buffer, level):
         inst = odb.dbInst_create(block, buffer, name)
         inst.setLocation(x, y)
         inst.setPlacementStatus("PLACED")
-        net = odb.dbNet_create(block, name)
+        # Nets get a suffix: a net named like its buffer makes the written
+        # Verilog illegal and its parasitics unmatchable.
+        net = odb.dbNet_create(block, f"{name}_net")
         for term in cluster:
             term.disconnect()
             term.connect(net)
@@ -117,7 +119,7 @@ def repeat(root, port, loads):
         inst.setLocation(x, y)
         inst.setPlacementStatus("PLACED")
         inst.findITerm("A").connect(net)
-        net = odb.dbNet_create(block, name)
+        net = odb.dbNet_create(block, f"{name}_net")
         inst.findITerm("Y").connect(net)
     for term in loads:
         term.connect(net)
