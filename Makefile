@@ -236,20 +236,42 @@ top-place: top-global
 	@grep -E "^(tns|wns)|utilization" $(TOP)/5_report.log
 	@grep -A13 "Final congestion report" $(TOP)/5_congestion.log | tail -3
 
-# Clock tree, with timing and hold repair at SS and FF
+# Clock tree, balanced at SS against the slice's own insertion, its figures at
+# SS and FF, then timing and hold repair at both corners
 TOP_BLOCK_LIBS = BLOCK_LIBS_SS=$(SLICE)/nsrm_slice_SS.lib BLOCK_LIBS_FF=$(SLICE)/nsrm_slice_FF.lib
 TOP_VIEWS := $(SLICE)/9_lef.hash $(SLICE)/9_lib_ss.hash $(SLICE)/9_lib_ff.hash
+SLICE_CLOCK := $(SLICE)/8_4_clock_ss.hash $(SLICE)/8_4_clock_ff.hash
+TOP_CLOCK_REPORT := flow/nsrm_top/clock_report.tcl $(PLACE_SCRIPTS) $(TOP_SDC)
+TOP_CLOCK_SS = CORNER=SS BLOCK_CLOCK_REPORT=$(SLICE)/final_clock_SS.rpt
+TOP_CLOCK_FF = CORNER=FF BLOCK_LIBS=$(SLICE)/nsrm_slice_FF.lib BLOCK_CLOCK_REPORT=$(SLICE)/final_clock_FF.rpt
 
 .PHONY: top-cts top-route top-gds
 top-cts: top-place
-	@$(STAGE) $(TOP) 7_1_cts "$(TOP)/4_4_place.hash $(TOP_VIEWS) flow/nsrm_top/cts.tcl flow/corners.tcl flow/design_setup.tcl $(TOP_SDC)" \
+	@$(STAGE) $(TOP) 7_1_cts "$(TOP)/4_4_place.hash $(TOP_VIEWS) $(SLICE_CLOCK) flow/nsrm_top/cts.tcl $(PLACE_SCRIPTS) $(TOP_SDC)" \
+	  "$(TOP)/clock_tree.odb" \
+	  env $(TOP_ENV) BLOCK_CLOCK_REPORT=$(SLICE)/final_clock_SS.rpt STAGE_IN=$(TOP)/placed.odb \
+	  STAGE_OUT=$(TOP)/clock_tree.odb $(OPENROAD) flow/nsrm_top/cts.tcl
+	@$(STAGE) $(TOP) 7_2_clock_ss "$(TOP)/7_1_cts.hash $(TOP_CLOCK_REPORT)" "$(TOP)/tree_clock_SS.rpt" \
+	  env $(TOP_ENV) $(TOP_CLOCK_SS) PARASITICS=estimated STAGE_IN=$(TOP)/clock_tree.odb \
+	  STAGE_OUT=$(TOP)/tree_clock_SS.rpt $(OPENROAD) flow/nsrm_top/clock_report.tcl
+	@$(STAGE) $(TOP) 7_2_clock_ff "$(TOP)/7_1_cts.hash $(TOP_CLOCK_REPORT)" "$(TOP)/tree_clock_FF.rpt" \
+	  env $(TOP_ENV) $(TOP_CLOCK_FF) PARASITICS=estimated STAGE_IN=$(TOP)/clock_tree.odb \
+	  STAGE_OUT=$(TOP)/tree_clock_FF.rpt $(OPENROAD) flow/nsrm_top/clock_report.tcl
+	@$(STAGE) $(TOP) 7_3_repair "$(TOP)/7_1_cts.hash flow/nsrm_top/repair.tcl flow/corners.tcl flow/design_setup.tcl $(TOP_SDC)" \
 	  "$(TOP)/cts.odb" \
-	  env $(TOP_ENV) $(TOP_BLOCK_LIBS) STAGE_IN=$(TOP)/placed.odb STAGE_OUT=$(TOP)/cts.odb MAX_UTILIZATION=90 HOLD_MARGIN=8 \
-	  $(OPENROAD) flow/nsrm_top/cts.tcl
+	  env $(TOP_ENV) $(TOP_BLOCK_LIBS) STAGE_IN=$(TOP)/clock_tree.odb STAGE_OUT=$(TOP)/cts.odb \
+	  MAX_UTILIZATION=90 HOLD_MARGIN=8 $(OPENROAD) flow/nsrm_top/repair.tcl
+	@$(STAGE) $(TOP) 7_4_clock_ss "$(TOP)/7_3_repair.hash $(TOP_CLOCK_REPORT)" "$(TOP)/cts_clock_SS.rpt" \
+	  env $(TOP_ENV) $(TOP_CLOCK_SS) PARASITICS=estimated STAGE_IN=$(TOP)/cts.odb \
+	  STAGE_OUT=$(TOP)/cts_clock_SS.rpt $(OPENROAD) flow/nsrm_top/clock_report.tcl
+	@$(STAGE) $(TOP) 7_4_clock_ff "$(TOP)/7_3_repair.hash $(TOP_CLOCK_REPORT)" "$(TOP)/cts_clock_FF.rpt" \
+	  env $(TOP_ENV) $(TOP_CLOCK_FF) PARASITICS=estimated STAGE_IN=$(TOP)/cts.odb \
+	  STAGE_OUT=$(TOP)/cts_clock_FF.rpt $(OPENROAD) flow/nsrm_top/clock_report.tcl
+	@cat $(TOP)/cts_clock_SS.rpt $(TOP)/cts_clock_FF.rpt
 
 # Global route with repair, detailed route, fill
 top-route: top-cts
-	@$(STAGE) $(TOP) 8_1_global "$(TOP)/7_1_cts.hash flow/global_route.tcl flow/corners.tcl flow/design_setup.tcl $(TOP_SDC)" \
+	@$(STAGE) $(TOP) 8_1_global "$(TOP)/7_3_repair.hash flow/global_route.tcl flow/corners.tcl flow/design_setup.tcl $(TOP_SDC)" \
 	  "$(TOP)/global_route.odb" \
 	  env $(TOP_ENV) $(TOP_BLOCK_LIBS) STAGE_IN=$(TOP)/cts.odb STAGE_OUT=$(TOP)/global_route.odb LAYER_ADJUSTMENT=0.25 \
 	  MAX_UTILIZATION=90 HOLD_MARGIN=8 $(OPENROAD) flow/global_route.tcl
@@ -258,9 +280,16 @@ top-route: top-cts
 	  $(OPENROAD) flow/detail_route.tcl
 	@$(STAGE) $(TOP) 8_3_fill "$(TOP)/8_2_detail.hash flow/fill.tcl" "$(TOP)/final.odb $(TOP)/final.def" \
 	  env $(TOP_ENV) STAGE_IN=$(TOP)/routed.odb $(OPENROAD) flow/fill.tcl
+	@$(STAGE) $(TOP) 8_4_clock_ss "$(TOP)/8_3_fill.hash $(TOP_CLOCK_REPORT)" "$(TOP)/final_clock_SS.rpt" \
+	  env $(TOP_ENV) $(TOP_CLOCK_SS) PARASITICS=extracted STAGE_IN=$(TOP)/final.odb \
+	  STAGE_OUT=$(TOP)/final_clock_SS.rpt $(OPENROAD) flow/nsrm_top/clock_report.tcl
+	@$(STAGE) $(TOP) 8_4_clock_ff "$(TOP)/8_3_fill.hash $(TOP_CLOCK_REPORT)" "$(TOP)/final_clock_FF.rpt" \
+	  env $(TOP_ENV) $(TOP_CLOCK_FF) PARASITICS=extracted STAGE_IN=$(TOP)/final.odb \
+	  STAGE_OUT=$(TOP)/final_clock_FF.rpt $(OPENROAD) flow/nsrm_top/clock_report.tcl
 	@$(STAGE) $(TOP) 8_5_image "$(TOP)/8_3_fill.hash flow/image.tcl" "$(TOP)/routed.png" \
 	  env $(TOP_ENV) STAGE_IN=$(TOP)/final.odb STAGE_OUT=$(TOP)/routed.png IMAGE_RESOLUTION=0.25 \
 	  $(OPENROAD) flow/image.tcl
+	@cat $(TOP)/final_clock_SS.rpt $(TOP)/final_clock_FF.rpt
 
 top-gds: top-route slice-gds
 	@$(STAGE) $(TOP) 8_6_gds "$(TOP)/8_3_fill.hash $(SLICE)/8_6_gds.hash flow/stream.sh" "$(TOP)/final.gds" \

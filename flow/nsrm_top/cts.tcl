@@ -1,7 +1,8 @@
-# Top clock tree: the top's own registers by the tree builder, the slices by
-# a trunk of their own, balanced to each other at SS
+# Top clock tree: a trunk of placed buffers to the slice clock pins, taps for
+# the top's own registers on the branch of the slice they serve, the tree
+# builder below the taps, and delay cells that balance it all at SS
 read_db $::env(STAGE_IN)
-source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/libs.tcl
 source $::env(FLOW_DIR)/design_setup.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -11,40 +12,10 @@ set_routing_layers -signal M2-$::env(TOP_ROUTING_LAYER) -clock M4-$::env(TOP_ROU
 # to M7, so it is estimated as M5 (19 ohm/um).
 set_wire_rc -clock -layer M5
 
-# Slice clock pins
-# The tree builder would put the slices on a macro tree clocked apart from the
-# registers, so their clock pins leave the net until the register tree is built.
-set slices {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "nsrm_slice"} {
-    lappend slices $inst
-    [$inst findITerm core_clk] disconnect
-  }
-}
-set slices [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $slices]
-
-# Register taps
-# The top's registers lie mostly in the north strip, with the far-row stations
-# in the channels and margins, so a tree over their bounding box runs through
-# the middle of the die and back. Instead a one-dimensional H-tree along the
-# strip feeds one tap above each column, every register and clock gate joins
-# the tap of its column, and the tree builder grows the taps' trees.
-repair_clock_inverters
-set root_net [[$block findBTerm core_clk] getNet]
-set root_box [[$block findBTerm core_clk] getBBox]
-set die [$block getDieArea]
-set strip_y [expr {[$die yMax] - 17 * $dbu}]
-set tap_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-set column_x {}
-foreach slice [lrange $slices 0 3] {
-  set box [[$slice findITerm core_clk] getBBox]
-  lappend column_x [expr {([$box xMin] + [$box xMax]) / 2}]
-}
-
 proc clock_buffer {name master x y input} {
   set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block $master $name]
-  $inst setLocation $x $y
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
   $inst setPlacementStatus PLACED
   set net [odb::dbNet_create $block clknet_[string range $name 7 end]]
   $net setSigType CLOCK
@@ -53,191 +24,353 @@ proc clock_buffer {name master x y input} {
   return $net
 }
 
-set register_loads {}
-foreach term [$root_net getITerms] {
-  lappend register_loads $term
+# A delay cell beside the cell of one clock pin, between the pin and its net
+proc delay_before {term master} {
+  set inst [$term getInst]
+  set location [$inst getLocation]
+  set name clkdelay_$::delay_count
+  incr ::delay_count
+  set net [clock_buffer $name $master [lindex $location 0] [lindex $location 1] [$term getNet]]
+  $term disconnect
+  $term connect $net
 }
-set register_root [clock_buffer clkbuf_register_root $tap_master [$root_box xMin] $strip_y $root_net]
-set west [clock_buffer clkbuf_register_west $tap_master \
-  [expr {([lindex $column_x 0] + [lindex $column_x 1]) / 2}] $strip_y $register_root]
-set east [clock_buffer clkbuf_register_east $tap_master \
-  [expr {([lindex $column_x 2] + [lindex $column_x 3]) / 2}] $strip_y $register_root]
-set tap_nets {}
-foreach x $column_x half [list $west $west $east $east] column {0 1 2 3} {
-  lappend tap_nets [clock_buffer clkbuf_register_tap$column $tap_master $x $strip_y $half]
+set delay_count 0
+
+# Slices and their clock pins
+set slices {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend slices $inst
+  }
 }
-foreach term $register_loads {
-  set box [$term getBBox]
+set slices [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $slices]
+set near_y [tcl::mathfunc::max {*}[lmap slice $slices {[$slice getBBox] yMin}]]
+set near {}
+set far {}
+foreach slice $slices {
+  set box [[$slice findITerm core_clk] getBBox]
+  set pin_x([$slice getName]) [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y([$slice getName]) [$box yMin]
+  if {[[$slice getBBox] yMin] == $near_y} {
+    lappend near $slice
+  } else {
+    lappend far $slice
+  }
+}
+set near_top [[lindex $near 0] getBBox]
+set far_top [[lindex $far 0] getBBox]
+set row_y [expr {([$near_top yMin] + [$far_top yMax]) / 2}]
+set strip_y [expr {[$near_top yMax] + 14 * $dbu}]
+
+# Clock sinks leave the root nets while the trunk is built
+set root_net [[$block findBTerm core_clk] getNet]
+set root_box [[$block findBTerm core_clk] getBBox]
+set sinks [$root_net getITerms]
+foreach term $sinks {
+  $term disconnect
+}
+set register_net [[$block findBTerm reg_clk] getNet]
+set register_sinks [$register_net getITerms]
+foreach term $register_sinks {
+  $term disconnect
+}
+
+# Trunk
+# The root drives a hub in the strip above the channel of each pair of
+# columns. A hub drives the near row's branches along the strip and the far
+# row's down that channel to the channel between the rows. Both have five
+# stages to the slice pin. The near branches' two middle stages stand in for
+# the far row's two channel stages, and delay cells ahead of them make up the
+# rest of the far row's longer wire.
+set root_out [clock_buffer clkbuf_trunk_root BUFx16f_ASAP7_75t_L \
+  [$root_box xMin] [expr {[$root_box yMin] - 5 * $dbu}] $root_net]
+foreach half {west east} pair {{0 1} {2 3}} {
+  set left [lindex $near [lindex $pair 0]]
+  set right [lindex $near [lindex $pair 1]]
+  set channel_x [expr {([[$left getBBox] xMax] + [[$right getBBox] xMin]) / 2}]
+  set hub_out [clock_buffer clkbuf_trunk_$half BUFx16f_ASAP7_75t_L $channel_x $strip_y $root_out]
+  set channel_out [clock_buffer clkbuf_trunk_${half}_channel BUFx12f_ASAP7_75t_L \
+    $channel_x [expr {($strip_y + $row_y) / 2}] $hub_out]
+  set row_out [clock_buffer clkbuf_trunk_${half}_row BUFx12f_ASAP7_75t_L $channel_x $row_y $channel_out]
+  foreach column $pair {
+    set slice [lindex $near $column]
+    set name [$slice getName]
+    set x $pin_x($name)
+    set y [expr {$pin_y($name) + 8 * $dbu}]
+    set first [clock_buffer clkbuf_branch_${name}_0 BUFx12f_ASAP7_75t_L \
+      [expr {$x + ($channel_x - $x) * 2 / 3}] $y $hub_out]
+    set node($name) [clock_buffer clkbuf_branch_${name}_1 BUFx12f_ASAP7_75t_L \
+      [expr {$x + ($channel_x - $x) / 3}] $y $first]
+    set branch_in($name) [[$block findInst clkbuf_branch_${name}_0] findITerm A]
+
+    set slice [lindex $far $column]
+    set name [$slice getName]
+    set node($name) $row_out
+    set branch_in($name) {}
+  }
+}
+foreach slice $slices {
+  set name [$slice getName]
+  set pin_net [clock_buffer clkbuf_slice_$name BUFx12f_ASAP7_75t_L \
+    $pin_x($name) [expr {$pin_y($name) + 3 * $dbu}] $node($name)]
+  [$slice findITerm core_clk] connect $pin_net
+  if {$branch_in($name) eq ""} {
+    set branch_in($name) [[$block findInst clkbuf_slice_$name] findITerm A]
+  }
+}
+
+# Taps of the top's registers
+# Stations take the branch of their slice, by the index in their name. Other
+# registers take the near-row branch of their column, or the far-row one when
+# they sit in the channel between the rows. Clock gates and plain registers
+# get separate taps, because the tree builder does not balance a gate's
+# branch against the registers beside it.
+set columns [lmap slice $near {set pin_x([$slice getName])}]
+foreach term $sinks {
+  set inst [$term getInst]
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set nearest 0
-  foreach column {1 2 3} {
-    if {abs($x - [lindex $column_x $column]) < abs($x - [lindex $column_x $nearest])} {
-      set nearest $column
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set column 0
+  foreach index {1 2 3} {
+    if {abs($x - [lindex $columns $index]) < abs($x - [lindex $columns $column])} {
+      set column $index
     }
   }
-  $term disconnect
-  $term connect [lindex $tap_nets $nearest]
+  if {[regexp {g_(station|return)\\?\[([0-7])\\?\]} [$inst getName] -> kind index]} {
+    set region [[lindex $slices $index] getName]
+  } elseif {$y < $near_y} {
+    set region [[lindex $far $column] getName]
+  } else {
+    set region [[lindex $near $column] getName]
+  }
+  set gated [string match ICG* [[$inst getMaster] getName]]
+  lappend tap_terms($region,$gated) $term
+}
+# The reg_clk registers are balanced to the core_clk registers too. The
+# scan enable's input delay is given against both clocks, so with a short
+# reg_clk tree its reg_clk copy would break hold at every core_clk register.
+set node(reg_clk) $register_net
+foreach term $register_sinks {
+  lappend tap_terms(reg_clk,[string match ICG* [[[$term getInst] getMaster] getName]]) $term
+}
+set taps {}
+foreach key [lsort [array names tap_terms]] {
+  lassign [split $key ,] region gated
+  set x 0
+  set y 0
+  foreach term $tap_terms($key) {
+    set location [[$term getInst] getLocation]
+    set x [expr {$x + [lindex $location 0]}]
+    set y [expr {$y + [lindex $location 1]}]
+  }
+  set count [llength $tap_terms($key)]
+  set name clkbuf_tap_${region}_[expr {$gated ? "gated" : "plain"}]
+  set tap_net($key) [clock_buffer $name BUFx12f_ASAP7_75t_L [expr {$x / $count}] [expr {$y / $count}] $node($region)]
+  set tap_in($key) [[$block findInst $name] findITerm A]
+  foreach term $tap_terms($key) {
+    $term connect $tap_net($key)
+  }
+  lappend taps $key
 }
 
-# Slice trunk
-# A root buffer beside the clock port drives a net of the eight slice clock
-# pins, which the tree builder buffers with the rest. The far row's longer
-# wire is then made up on the near row.
-set trunk_root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] clkbuf_slice_root]
-$trunk_root setLocation [$root_box xMin] [expr {[$die yMax] - 4 * $dbu}]
-$trunk_root setPlacementStatus PLACED
-set trunk_net [odb::dbNet_create $block clknet_slice_root]
-$trunk_net setSigType CLOCK
-[$trunk_root findITerm A] connect $root_net
-[$trunk_root findITerm Y] connect $trunk_net
-foreach slice $slices {
-  [$slice findITerm core_clk] connect $trunk_net
-}
-
-# Tap and gated trees
-set clock_nets {}
-foreach net $tap_nets {
-  lappend clock_nets [$net getName]
-}
+# Trees below the taps and the clock gates
+set clock_nets [lmap key $taps {$tap_net($key) getName}]
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend clock_nets [[$inst findITerm GCLK] getNet]
+    set gated_net [[$inst findITerm GCLK] getNet]
+    lappend clock_nets [$gated_net getName]
+    set gate_registers($inst) {}
+    foreach load [$gated_net getITerms] {
+      if {[$load getInst] ne $inst} {
+        lappend gate_registers($inst) $load
+      }
+    }
   }
 }
-set gated {}
-foreach net [lrange $clock_nets 4 end] {
-  lappend gated [$net getName]
-}
 # One call for every net: a second call in the same session stops at CTS-0065
-set clock_nets [concat [lrange $clock_nets 0 3] $gated clknet_slice_root \
-  [[[$block findBTerm reg_clk] getNet] getName]]
 clock_tree_synthesis \
   -clk_nets [join $clock_nets " "] \
   -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable \
-  -dont_use_dummy_load \
-  -repair_clock_nets
-estimate_parasitics -placement
-set_propagated_clock [all_clocks]
-report_clock_latency -clocks core_clk -digits 1 > $::env(LEVEL_DIR)/cts_register_latency.rpt
-
-set_placement_padding -global -left 0 -right 0
-detailed_placement
+  -dont_use_dummy_load
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-estimate_parasitics -placement
-
-# Slice insertion inside the block, from its SS timing view
-set view [open [lindex $::env(BLOCK_LIBS_SS) 0]]
-regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"} [read $view] -> slice_internal
-close $view
-puts "slice insertion from its view: $slice_internal ps"
-
-# Mean arrival of the top's own registers and of the slices' registers at SS
-proc top_register_mean {} {
-  set sum 0.0
-  set count 0
-  foreach pin [all_registers -clock core_clk -clock_pins] {
-    set cell [get_cells -of_objects $pin]
-    if {[string match ICG* [get_property $cell ref_name]] || [get_property $cell ref_name] eq "nsrm_slice"} {
-      continue
-    }
-    set early [get_property $pin arrival_min_rise]
-    set late [get_property $pin arrival_max_rise]
-    set sum [expr {$sum + ($early + $late) / 2.0}]
-    incr count
-  }
-  return [expr {$sum / $count}]
-}
-proc slice_pin_arrivals {slices} {
-  set arrivals {}
-  foreach slice $slices {
-    set pin [get_pins [$slice getName]/core_clk]
-    lappend arrivals [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
-  }
-  return $arrivals
-}
-
-# Near-row branches get delay buffers until they reach the far row
-set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-set arrivals [slice_pin_arrivals $slices]
-puts "slice clock pins before balancing: $arrivals"
-set far [tcl::mathfunc::max {*}$arrivals]
-set added 0
-foreach slice $slices arrival $arrivals {
-  set pin [$slice findITerm core_clk]
-  set stages 0
-  while {$far - $arrival > 10 && $stages < 8} {
-    incr stages
-    set net [$pin getNet]
-    set box [$pin getBBox]
-    set delay [odb::dbInst_create $block $delay_master clkbuf_delay_[$slice getName]_$added]
-    $delay setLocation [$box xMin] [expr {[$box yMax] + 5 * $dbu}]
-    $delay setPlacementStatus PLACED
-    set delay_net [odb::dbNet_create $block clknet_delay_[$slice getName]_$added]
-    $delay_net setSigType CLOCK
-    $pin disconnect
-    [$delay findITerm A] connect $net
-    [$delay findITerm Y] connect $delay_net
-    $pin connect $delay_net
-    incr added
-    estimate_parasitics -placement
-    set arrival [lindex [slice_pin_arrivals [list $slice]] 0]
-  }
-}
-set arrivals [slice_pin_arrivals $slices]
-puts "slice clock pins after balancing: $arrivals"
-
-# The top's registers wait for the slices' registers: delay buffers go in
-# between the root and the register tree until the means meet
-set slice_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] + $slice_internal}]
-set root_loads {}
-foreach term [$root_net getITerms] {
-  if {[[$term getInst] getName] eq "clkbuf_register_root"} {
-    lappend root_loads $term
-  }
-}
-set top_mean [top_register_mean]
-puts "top registers [format %.1f $top_mean] ps, slice registers [format %.1f $slice_mean] ps"
-set feed $root_net
-set index 0
-while {$slice_mean - $top_mean > 8} {
-  set delay [odb::dbInst_create $block $delay_master clkbuf_register_delay_$index]
-  $delay setLocation [expr {[$root_box xMin] + (2 + $index) * $dbu}] [expr {[$die yMax] - 6 * $dbu}]
-  $delay setPlacementStatus PLACED
-  set delay_net [odb::dbNet_create $block clknet_register_delay_$index]
-  $delay_net setSigType CLOCK
-  [$delay findITerm A] connect $feed
-  [$delay findITerm Y] connect $delay_net
-  foreach term $root_loads {
-    $term disconnect
-    $term connect $delay_net
-  }
-  set feed $delay_net
-  incr index
-  estimate_parasitics -placement
-  set top_mean [top_register_mean]
-}
-puts "after $index root delay buffers: top registers [format %.1f $top_mean] ps, slice registers [format %.1f $slice_mean] ps"
-
+# The tree builder leaves its buffers where the tree wants them, which can be
+# over a slice or in a full channel. Balance on legal positions only.
+set_placement_padding -global -left 0 -right 0
 detailed_placement
-read_sdc $::env(SDC_FILE)
-estimate_parasitics -placement
-report_clock_skew -include_internal_latency -digits 1
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
 
-# Setup, then hold at both corners with a margin for extraction
-repair_timing -setup -repair_tns 100 -max_utilization $::env(MAX_UTILIZATION)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
+# Balance
+# The slice's own insertion at SS comes from its clock report, as the mean
+# over its registers. That report reads each pin midway between early and
+# late, while the arrivals here are late ones, as flat timing reads them.
+set report [open $::env(BLOCK_CLOCK_REPORT)]
+regexp {insertion flops SS +(\d+) pins +min +[0-9.]+ +mean +([0-9.]+)} [read $report] -> flop_count slice_mean
+close $report
+set slice_mean [expr {$slice_mean * 1.05}]
+puts "slice insertion, mean late arrival inside the slice: [format %.1f $slice_mean] ps"
+
+proc late {term} {
+  set pin [sta::find_pin "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+  return [get_property $pin arrival_max_rise]
+}
+proc mean_late {terms} {
+  set sum 0.0
+  foreach term $terms {
+    set sum [expr {$sum + [late $term]}]
+  }
+  return [expr {$sum / [llength $terms]}]
+}
+
+set delay_master BUFx2_ASAP7_75t_L
+set step 20.0
+# A long chain is built in two passes, because the cells' delays vary by a
+# picosecond or two and only more can be added
+proc add_delay {term deficit {round_up 0.2}} {
+  set cells [expr {int($deficit / $::step + $round_up)}]
+  if {$cells > 5} {
+    set cells [expr {int(0.85 * $deficit / $::step)}]
+  }
+  for {set cell 0} {$cell < $cells} {incr cell} {
+    delay_before $term $::delay_master
+  }
+  return $cells
+}
+
+# Register clusters: the registers of each tap, grouped by the net that
+# clocks them. Delay cells go in front of the net's driver, and where that
+# driver also feeds other branches of the tree, a buffer of their own takes
+# the cluster first.
+set split_count 0
+foreach key $taps {
+  set registers $tap_terms($key)
+  if {[lindex [split $key ,] 1]} {
+    set registers [concat {*}[lmap gate $tap_terms($key) {set gate_registers([$gate getInst])}]]
+  }
+  set groups [dict create]
+  foreach term $registers {
+    dict lappend groups [$term getNet] $term
+  }
+  set clusters($key) {}
+  dict for {net terms} $groups {
+    set driver [[$net getFirstOutput] getInst]
+    if {[llength [$net getITerms]] > [llength $terms] + 1} {
+      set x 0
+      set y 0
+      foreach term $terms {
+        $term disconnect
+        set location [[$term getInst] getLocation]
+        set x [expr {$x + [lindex $location 0]}]
+        set y [expr {$y + [lindex $location 1]}]
+      }
+      set count [llength $terms]
+      set split [clock_buffer clkbuf_split_$split_count BUFx4f_ASAP7_75t_L [expr {$x / $count}] [expr {$y / $count}] $net]
+      foreach term $terms {
+        $term connect $split
+      }
+      set driver [$block findInst clkbuf_split_$split_count]
+      incr split_count
+    }
+    set input [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
+    lappend clusters($key) $input $terms
+  }
+}
+puts "clusters split from shared nets: $split_count"
+
+proc slice_pins {} {
+  detailed_placement
+  estimate_parasitics -placement
+  return [lmap slice $::slices {late [$slice findITerm core_clk]}]
+}
+
+# The last few picoseconds at each slice pin come from the size of its driver
+proc size_slice_drivers {} {
+  detailed_placement
+  set sizes {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+  foreach slice $::slices {
+    set driver [[ord::get_db_block] findInst clkbuf_slice_[$slice getName]]
+    set best {}
+    foreach size $sizes {
+      $driver swapMaster [[ord::get_db] findMaster $size]
+      estimate_parasitics -placement
+      set error [expr {abs([late [$slice findITerm core_clk]] - $::trunk_target)}]
+      if {$best eq "" || $error < [lindex $best 1]} {
+        set best [list $size $error]
+      }
+    }
+    $driver swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+    puts [format "  %s driven by %s, %.1f ps from the latest pin" [$slice getName] {*}$best]
+  }
+}
+
+# Slice pins to the latest one, never past it, since the size of each pin's
+# driver takes up what is left
+for {set pass 0} {$pass < 4} {incr pass} {
+  set pins [slice_pins]
+  puts "trunk pass $pass: slice pins [lmap pin $pins {format %.1f $pin}]"
+  if {$pass == 0} {
+    set trunk_target [tcl::mathfunc::max {*}$pins]
+  }
+  set added 0
+  foreach slice $slices pin $pins {
+    if {$trunk_target - $pin > 0.8 * $step} {
+      incr added [add_delay $branch_in([$slice getName]) [expr {$trunk_target - $pin}] 0.0]
+    }
+  }
+  if {$added == 0} {
+    break
+  }
+}
+size_slice_drivers
+
+# Each tap's latest cluster, then every other cluster, to the mean of the
+# slices' registers
+set target [expr {$trunk_target + $slice_mean}]
+puts "register target [format %.1f $target] ps"
+foreach phase {taps clusters} {
+  for {set pass 0} {$pass < 4} {incr pass} {
+    detailed_placement
+    estimate_parasitics -placement
+    set added 0
+    foreach key $taps {
+      set means [lsort -real -index 1 [lmap {input registers} $clusters($key) {list $input [mean_late $registers]}]]
+      set earliest [lindex $means 0 1]
+      set last [lindex $means end 1]
+      puts [format "  %s pass %d %-16s clusters %3d  earliest %6.1f  latest %6.1f" $phase $pass $key \
+        [llength $means] $earliest $last]
+      if {$phase eq "taps" && $target - $last > 0.8 * $step} {
+        incr added [add_delay $tap_in($key) [expr {$target - $last}]]
+      }
+      if {$phase eq "clusters"} {
+        foreach mean $means {
+          lassign $mean input arrival
+          if {$target - $arrival > 0.8 * $step} {
+            incr added [add_delay $input [expr {$target - $arrival}]]
+          }
+        }
+      }
+    }
+    puts "  $added delay cells"
+    if {$added == 0} {
+      break
+    }
+  }
+}
+puts "trimming slice drivers again after the register taps"
+size_slice_drivers
+puts "delay cells in the tree: $delay_count"
+estimate_parasitics -placement
+
 detailed_placement
 check_placement -verbose
-global_connect
+read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-report_tns -digits 1
-report_design_area
 
 write_db $::env(STAGE_OUT)

@@ -12,7 +12,8 @@ logic.
 ![Placed subsystem](runs/pictures/top_placed.png)
 
 The design is at its trial netlist: both levels are placed at full size with
-every unit and all 48 SRAMs. It is not routed and not signed off.
+every unit and all 48 SRAMs, and the slice has its clock tree. Neither level is
+routed to a clean database yet, and nothing is signed off.
 
 ## Targets and results
 
@@ -29,7 +30,10 @@ uncertainty, with ideal clocks.
 | Slice placed WNS at SS | 0 | +9.6 ps | met at placement, estimate |
 | Top placed WNS at SS | 0 | +1.8 ps | met at placement, estimate |
 | Slice utilization | 53% | 48.2% placed | open until routed |
-| Insertion delay, skew, hold buffers | 595 ps, 100 ps, under 10% | not measured | open: no clock tree yet |
+| Insertion delay in the slice, SS | 595 ps with the top's trunk | 234 to 272 ps (commit b79e260, estimated parasitics) | slice only, see runs/slice_clock_tree.rst |
+| Insertion delay, all instances, SS | 595 ps or less | 516 to 562 ps (estimate on the placed slice view) | met as estimated, see runs/top_clock_tree.rst |
+| Skew across all slices and the top | 100 ps or less | 45.5 ps SS, 40.3 ps FF (same estimate) | met as estimated |
+| Hold buffers, share of cell area | under 10% | 5.6% in the slice | open: top not repaired |
 | SLVT share | 35% or less | 0% slice, 0.3% top | met at placement |
 | Static IR drop | 1% slice, 2% top | not measured | open |
 | Coverage (lines, branches) | 90% | 99.6%, 99.0% (commit 18d67bd) | met |
@@ -37,9 +41,21 @@ uncertainty, with ideal clocks.
 
 ## What is open
 
-Clock trees, routing, GDS and the full sign-off at both levels have not been
-run. Everything that `signoff` cannot judge yet is listed with its reason in
-`signoff/pending`.
+- The slice's detailed route converged to 6 violations and had not finished
+  when this was written, so there is no final database, GDS or routed
+  timing view of the slice yet.
+- The top's clock tree meets the insertion and skew targets only as estimated
+  on the placed slice's view, the top misses setup by 280 ps (the `rst_n`
+  recovery bound and cross-die `scan_out` budgets, not clock faults), and it is
+  not routed.
+- No whole `signoff run` has been made at either level. Every check that cannot
+  pass yet stands in `signoff/pending` with its reason, and the project's own
+  checks (flat timing, insertion and skew per instance, hold-buffer and SLVT
+  shares, four-state reset, scan shift) wait for the final netlists. They have
+  been seen to fail on their bad inputs (`make signoff-bad-inputs`).
+- RTL freeze is not declared: the clock-gate enables in the slice's interrupt
+  unit and the top's `vec_ready` and `evt_data` input paths are the first
+  candidates for an RTL change once routed timing is known.
 
 ## Using it
 
