@@ -354,7 +354,17 @@ the middle of the north edge to the eight slice clock pins and aims at 200 ps
 at SS. The near-row branches get the delay that the far row spends in its
 longer route, and the top's own flops are balanced to the slice flops. That
 gives about 500 ps against the 595 ps cap, and all sinks across the levels must
-lie within 100 ps. Each station is clocked from the branch of the position it
+lie within 100 ps.
+
+As built, the slice tree gives 234 to 272 ps at SS (mean 253 ps), with each
+SRAM hung on the register tree through a leaf buffer of its own. The top's
+trunk is built by hand down to taps: placed buffers run along the strip to a
+hub above each pair of columns, far-row branches go down their column's
+channel, and the eight slice pins land at 271 to 276 ps. The top's registers
+are trimmed to the slice pin plus the slice's mean insertion, so every sink
+lies between 516 and 562 ps at SS. The trunk costs more than the planned
+200 ps because the far row's branch runs 150 um down its channel, and the near
+row is delayed to match it. Each station is clocked from the branch of the position it
 serves, so that launch and capture share most of the trunk and OCV costs little
 hold.
 

@@ -43,3 +43,25 @@ before the clock tree. Area is standard-cell area without macros.
      - not routed
      - 3,413
      - trial_placement.rst
+   * - slice clock tree
+     - b79e260
+     - slice
+     - global route
+     - +0.3
+     - 0
+     - +8.0 (SS and FF)
+     - 0
+     - 6 after pass 4, 3 after pass 14, run not finished
+     - 4,185 after the tree
+     - slice_clock_tree.rst
+   * - top clock tree
+     - 1e306b9
+     - top
+     - clock tree and repair
+     - -280.5
+     - not recorded
+     - +4.7 SS, +0.3 FF
+     - 0 (trial)
+     - 10,873 after pass 0, stopped
+     - 3,704
+     - top_clock_tree.rst
