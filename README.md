@@ -33,7 +33,7 @@ uncertainty, with ideal clocks.
 | Insertion delay in the slice, SS | 595 ps with the top's trunk | 234 to 272 ps (commit b79e260, estimated parasitics) | slice only, see runs/slice_clock_tree.rst |
 | Insertion delay, all instances, SS | 595 ps or less | 516 to 562 ps (estimate on the placed slice view) | met as estimated, see runs/top_clock_tree.rst |
 | Skew across all slices and the top | 100 ps or less | 45.5 ps SS, 40.3 ps FF (same estimate) | met as estimated |
-| Hold buffers, share of cell area | under 10% | 5.6% in the slice | open: top not repaired |
+| Hold buffers, share of cell area, flat | under 10% | about 6% (slice 5.6%, top 10.45% of its own area; estimate, commit 1e306b9) | met as estimated |
 | SLVT share | 35% or less | 0% slice, 0.3% top | met at placement |
 | Static IR drop | 1% slice, 2% top | not measured | open |
 | Coverage (lines, branches) | 90% | 99.6%, 99.0% (commit 18d67bd) | met |
@@ -41,9 +41,9 @@ uncertainty, with ideal clocks.
 
 ## What is open
 
-- The slice's detailed route converged to 6 violations and had not finished
-  when this was written, so there is no final database, GDS or routed
-  timing view of the slice yet.
+- The slice's first detailed route was down to 3 violations at pass 24 and had
+  not finished when this was written, so there is no final database, GDS or
+  routed timing view of the slice yet.
 - The top's clock tree meets the insertion and skew targets only as estimated
   on the placed slice's view, the top misses setup by 280 ps (the `rst_n`
   recovery bound and cross-die `scan_out` budgets, not clock faults), and it is
