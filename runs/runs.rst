@@ -51,7 +51,7 @@ before the clock tree. Area is standard-cell area without macros.
      - 0
      - +8.0 (SS and FF)
      - 0
-     - 6 after pass 4, 3 after pass 14, run not finished
+     - 6 after pass 4, 3 from pass 14 to 33, run not finished
      - 4,185 after the tree
      - slice_clock_tree.rst
    * - top clock tree

@@ -67,9 +67,12 @@ timing is known.
      - not measured
      - 3,357
 
-Global routing had no overflow (258,328 um of wire). The first detailed route
-pass ended with 12,609 violations (mostly M2 end-of-line keep-out and shorts)
-and the second with 2,428.
+Global routing had no overflow (258,328 um of wire). Detailed routing on four
+threads went from 12,609 violations after the first pass (mostly M2
+end-of-line keep-out and shorts, 18 minutes) to 2,428, 1,943, 73 and 6 after
+the next four (about 60 minutes in all), and then held 3 violations from pass
+14 to pass 33, when the run was stopped with the session. The passes after
+the fourth took one to five minutes each.
 
 Not checked
 -----------

@@ -41,7 +41,7 @@ uncertainty, with ideal clocks.
 
 ## What is open
 
-- The slice's first detailed route was down to 3 violations at pass 24 and had
+- The slice's first detailed route was down to 3 violations at pass 33 and had
   not finished when this was written, so there is no final database, GDS or
   routed timing view of the slice yet.
 - The top's clock tree meets the insertion and skew targets only as estimated
