@@ -10,6 +10,9 @@ export QT_QPA_PLATFORM := offscreen
 
 BUILD := build
 THREADS := 4
+# Detailed routing runs on its own pinned thread count: it is most of a run.
+ROUTE_THREADS := 8
+ROUTE_OPENROAD := openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit
 STAGE := flow/stage.sh
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 OPENROAD_PYTHON := openroad -python -no_splash -threads $(THREADS) -exit
@@ -129,10 +132,14 @@ slice-route: slice-cts
 	  env $(SLICE_ENV) STAGE_IN=$(SLICE)/cts.odb STAGE_OUT=$(SLICE)/global_route.odb LAYER_ADJUSTMENT=0.25 \
 	  MAX_UTILIZATION=70 HOLD_MARGIN=8 $(OPENROAD) flow/global_route.tcl
 	@$(STAGE) $(SLICE) 8_2_detail "$(SLICE)/8_1_global.hash flow/detail_route.tcl" "$(SLICE)/routed.odb" \
-	  env $(SLICE_ENV) STAGE_IN=$(SLICE)/global_route.odb STAGE_OUT=$(SLICE)/routed.odb \
-	  $(OPENROAD) flow/detail_route.tcl
-	@$(STAGE) $(SLICE) 8_3_fill "$(SLICE)/8_2_detail.hash flow/fill.tcl" "$(SLICE)/final.odb $(SLICE)/final.def" \
-	  env $(SLICE_ENV) STAGE_IN=$(SLICE)/routed.odb $(OPENROAD) flow/fill.tcl
+	  env $(SLICE_ENV) THREADS=$(ROUTE_THREADS) STAGE_IN=$(SLICE)/global_route.odb STAGE_OUT=$(SLICE)/routed.odb \
+	  DROUTE_END_ITER=10 $(ROUTE_OPENROAD) flow/detail_route.tcl
+	@$(STAGE) $(SLICE) 8_2_eco "$(SLICE)/8_2_detail.hash flow/route_eco.tcl" "$(SLICE)/routed_eco.odb" \
+	  env $(SLICE_ENV) THREADS=$(ROUTE_THREADS) STAGE_IN=$(SLICE)/routed.odb STAGE_OUT=$(SLICE)/routed_eco.odb \
+	  DROUTE_END_ITER=10 ECO_ROUNDS=3 $(ROUTE_OPENROAD) flow/route_eco.tcl
+	@grep '^route_eco:' $(SLICE)/8_2_eco.log
+	@$(STAGE) $(SLICE) 8_3_fill "$(SLICE)/8_2_eco.hash flow/fill.tcl" "$(SLICE)/final.odb $(SLICE)/final.def" \
+	  env $(SLICE_ENV) STAGE_IN=$(SLICE)/routed_eco.odb $(OPENROAD) flow/fill.tcl
 	@$(STAGE) $(SLICE) 8_4_clock_ss "$(SLICE)/8_3_fill.hash $(CLOCK_REPORT)" "$(SLICE)/final_clock_SS.rpt" \
 	  env $(SLICE_ENV) CORNER=SS PARASITICS=extracted STAGE_IN=$(SLICE)/final.odb \
 	  STAGE_OUT=$(SLICE)/final_clock_SS.rpt $(OPENROAD) flow/clock_report.tcl
@@ -276,10 +283,14 @@ top-route: top-cts
 	  env $(TOP_ENV) $(TOP_BLOCK_LIBS) STAGE_IN=$(TOP)/cts.odb STAGE_OUT=$(TOP)/global_route.odb LAYER_ADJUSTMENT=0.25 \
 	  MAX_UTILIZATION=90 HOLD_MARGIN=8 $(OPENROAD) flow/global_route.tcl
 	@$(STAGE) $(TOP) 8_2_detail "$(TOP)/8_1_global.hash flow/detail_route.tcl" "$(TOP)/routed.odb" \
-	  env $(TOP_ENV) STAGE_IN=$(TOP)/global_route.odb STAGE_OUT=$(TOP)/routed.odb \
-	  $(OPENROAD) flow/detail_route.tcl
-	@$(STAGE) $(TOP) 8_3_fill "$(TOP)/8_2_detail.hash flow/fill.tcl" "$(TOP)/final.odb $(TOP)/final.def" \
-	  env $(TOP_ENV) STAGE_IN=$(TOP)/routed.odb $(OPENROAD) flow/fill.tcl
+	  env $(TOP_ENV) THREADS=$(ROUTE_THREADS) STAGE_IN=$(TOP)/global_route.odb STAGE_OUT=$(TOP)/routed.odb \
+	  DROUTE_END_ITER=10 $(ROUTE_OPENROAD) flow/detail_route.tcl
+	@$(STAGE) $(TOP) 8_2_eco "$(TOP)/8_2_detail.hash flow/route_eco.tcl" "$(TOP)/routed_eco.odb" \
+	  env $(TOP_ENV) THREADS=$(ROUTE_THREADS) STAGE_IN=$(TOP)/routed.odb STAGE_OUT=$(TOP)/routed_eco.odb \
+	  DROUTE_END_ITER=10 ECO_ROUNDS=3 $(ROUTE_OPENROAD) flow/route_eco.tcl
+	@grep '^route_eco:' $(TOP)/8_2_eco.log
+	@$(STAGE) $(TOP) 8_3_fill "$(TOP)/8_2_eco.hash flow/fill.tcl" "$(TOP)/final.odb $(TOP)/final.def" \
+	  env $(TOP_ENV) STAGE_IN=$(TOP)/routed_eco.odb $(OPENROAD) flow/fill.tcl
 	@$(STAGE) $(TOP) 8_4_clock_ss "$(TOP)/8_3_fill.hash $(TOP_CLOCK_REPORT)" "$(TOP)/final_clock_SS.rpt" \
 	  env $(TOP_ENV) $(TOP_CLOCK_SS) PARASITICS=extracted STAGE_IN=$(TOP)/final.odb \
 	  STAGE_OUT=$(TOP)/final_clock_SS.rpt $(OPENROAD) flow/nsrm_top/clock_report.tcl

@@ -94,7 +94,8 @@ Ports
      - in, out
      - 37, 37
      -
-     - scan chains (see the plan)
+     - scan chains (see the plan); the slices' chains (5 to 36) drive
+       ``scan_out`` only while ``scan_en`` is 1 and hold it at 0 otherwise
 
 Command in
 ----------

@@ -103,6 +103,19 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set_output_delay {*}$arrival -max $other_budget [get_ports "scan_out\[$chain\]"]
   set_output_delay {*}$arrival -min 0 [get_ports "scan_out\[$chain\]"]
 }
+if {$sdc_mode eq "flow"} {
+  # The slices' chains drive scan_out only while scan_en is high (bench
+  # assertion SCAN_OUT_QUIET), so func, which holds scan_en at 0, times no path
+  # to them and shift times them at its 10 ns period. The flow, which leaves
+  # scan_en free, gives them the same ten cycles.
+  set slice_scan_outs {}
+  for {set chain [expr {$reg_chain + 1}]} {$chain < $chains} {incr chain} {
+    lappend slice_scan_outs [get_ports "scan_out\[$chain\]"]
+  }
+  set_multicycle_path 10 -setup -end -to $slice_scan_outs
+  # The hold half of the same multicycle path.
+  set_multicycle_path 9 -hold -end -to $slice_scan_outs
+}
 
 # Scan enable, which reaches registers of both clocks
 set_input_delay {*}$core_arrival -max $other_budget [get_ports scan_en]
@@ -120,10 +133,23 @@ if {$sdc_mode eq "flow"} {
 }
 
 # Resets and scan_mode
-set_input_delay {*}$core_arrival -max $other_budget [get_ports {rst_n scan_mode}]
-set_input_delay {*}$core_arrival -min 0 [get_ports {rst_n scan_mode}]
-set_input_delay {*}$reg_arrival -max $other_budget [get_ports reg_rst_n]
-set_input_delay {*}$reg_arrival -min 0 [get_ports reg_rst_n]
+set_input_delay {*}$core_arrival -max $other_budget [get_ports scan_mode]
+set_input_delay {*}$core_arrival -min 0 [get_ports scan_mode]
+if {$sdc_mode eq "shift"} {
+  # The tester drives the resets on the shift clock, into every register
+  # past the scan_mode bypass.
+  set_input_delay {*}$core_arrival -max $other_budget [get_ports rst_n]
+  set_input_delay {*}$core_arrival -min 0 [get_ports rst_n]
+  set_input_delay {*}$reg_arrival -max $other_budget [get_ports reg_rst_n]
+  set_input_delay {*}$reg_arrival -min 0 [get_ports reg_rst_n]
+} else {
+  # Asserted asynchronously, each reset reaches only the asynchronous pins of
+  # its synchronizer, under the bound below, which leaves it no budget to hold
+  # to. Its delay counts from the mean clock arrival like every port's, with
+  # nothing spent outside, so the die gets the rest of the bound.
+  set_input_delay {*}$core_arrival 0 [get_ports rst_n]
+  set_input_delay {*}$reg_arrival 0 [get_ports reg_rst_n]
+}
 if {$sdc_mode eq "shift"} {
   # scan_mode deselects both reset synchronizers, so their flops feed nothing
   # and the removal check at their asynchronous pins is not needed.

@@ -904,6 +904,11 @@ module nsrm_tb;
   a_queue_solicited: assert property (@(posedge core_clk) disable iff (!rst_n) q_resp_valid |-> q_busy)
     else $error("QUEUE_RESPONSE_SOLICITED: q_resp_valid with no request outstanding");
 
+  // The slices' scan outputs are held low in functional use. The flow-mode
+  // constraints time these ports at the shift period on this rule.
+  a_scan_out_quiet: assert property (@(posedge core_clk) !scan_en |-> scan_out[SCAN_CHAINS-1:TOP_CHAINS] == '0)
+    else $error("SCAN_OUT_QUIET: a slice chain's scan_out is not low while scan_en is low");
+
   // Register port rules
 
   always @(posedge reg_clk) begin : register_reset_edges

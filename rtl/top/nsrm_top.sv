@@ -428,6 +428,11 @@ module nsrm_top
   // The top's own chains are stitched by the flow, so their ports are only
   // tied off here.
   assign scan_out[TOP_CHAINS-1:0] = '0;
+  // The slices' chains end up to a die's width from the west-edge scan ports.
+  // Their scan_out is driven only while scan_en is high and held low in
+  // functional use, so a slice's chain end is no functional output path.
+  logic [SLICES*SLICE_CHAINS-1:0] slice_scan_out;
+  assign scan_out[SCAN_CHAINS-1:TOP_CHAINS] = slice_scan_out & {SLICES*SLICE_CHAINS{scan_en}};
 
   // Slices
   nsrm_slice u_slice0 (
@@ -435,7 +440,7 @@ module nsrm_top
     .rst_n(slice_rst_n[0]),
     .scan_en(scan_en),
     .scan_in(scan_in[TOP_CHAINS + 0 * SLICE_CHAINS +: SLICE_CHAINS]),
-    .scan_out(scan_out[TOP_CHAINS + 0 * SLICE_CHAINS +: SLICE_CHAINS]),
+    .scan_out(slice_scan_out[0 * SLICE_CHAINS +: SLICE_CHAINS]),
     .init_done(init_done[0]),
     .dsp_valid(dsp_valid[0]),
     .dsp_data(dsp_data[0]),
@@ -462,7 +467,7 @@ module nsrm_top
     .rst_n(slice_rst_n[1]),
     .scan_en(scan_en),
     .scan_in(scan_in[TOP_CHAINS + 1 * SLICE_CHAINS +: SLICE_CHAINS]),
-    .scan_out(scan_out[TOP_CHAINS + 1 * SLICE_CHAINS +: SLICE_CHAINS]),
+    .scan_out(slice_scan_out[1 * SLICE_CHAINS +: SLICE_CHAINS]),
     .init_done(init_done[1]),
     .dsp_valid(dsp_valid[1]),
     .dsp_data(dsp_data[1]),
@@ -489,7 +494,7 @@ module nsrm_top
     .rst_n(slice_rst_n[2]),
     .scan_en(scan_en),
     .scan_in(scan_in[TOP_CHAINS + 2 * SLICE_CHAINS +: SLICE_CHAINS]),
-    .scan_out(scan_out[TOP_CHAINS + 2 * SLICE_CHAINS +: SLICE_CHAINS]),
+    .scan_out(slice_scan_out[2 * SLICE_CHAINS +: SLICE_CHAINS]),
     .init_done(init_done[2]),
     .dsp_valid(dsp_valid[2]),
     .dsp_data(dsp_data[2]),
@@ -516,7 +521,7 @@ module nsrm_top
     .rst_n(slice_rst_n[3]),
     .scan_en(scan_en),
     .scan_in(scan_in[TOP_CHAINS + 3 * SLICE_CHAINS +: SLICE_CHAINS]),
-    .scan_out(scan_out[TOP_CHAINS + 3 * SLICE_CHAINS +: SLICE_CHAINS]),
+    .scan_out(slice_scan_out[3 * SLICE_CHAINS +: SLICE_CHAINS]),
     .init_done(init_done[3]),
     .dsp_valid(dsp_valid[3]),
     .dsp_data(dsp_data[3]),
@@ -543,7 +548,7 @@ module nsrm_top
     .rst_n(slice_rst_n[4]),
     .scan_en(scan_en),
     .scan_in(scan_in[TOP_CHAINS + 4 * SLICE_CHAINS +: SLICE_CHAINS]),
-    .scan_out(scan_out[TOP_CHAINS + 4 * SLICE_CHAINS +: SLICE_CHAINS]),
+    .scan_out(slice_scan_out[4 * SLICE_CHAINS +: SLICE_CHAINS]),
     .init_done(init_done[4]),
     .dsp_valid(dsp_valid[4]),
     .dsp_data(dsp_data[4]),
@@ -570,7 +575,7 @@ module nsrm_top
     .rst_n(slice_rst_n[5]),
     .scan_en(scan_en),
     .scan_in(scan_in[TOP_CHAINS + 5 * SLICE_CHAINS +: SLICE_CHAINS]),
-    .scan_out(scan_out[TOP_CHAINS + 5 * SLICE_CHAINS +: SLICE_CHAINS]),
+    .scan_out(slice_scan_out[5 * SLICE_CHAINS +: SLICE_CHAINS]),
     .init_done(init_done[5]),
     .dsp_valid(dsp_valid[5]),
     .dsp_data(dsp_data[5]),
@@ -597,7 +602,7 @@ module nsrm_top
     .rst_n(slice_rst_n[6]),
     .scan_en(scan_en),
     .scan_in(scan_in[TOP_CHAINS + 6 * SLICE_CHAINS +: SLICE_CHAINS]),
-    .scan_out(scan_out[TOP_CHAINS + 6 * SLICE_CHAINS +: SLICE_CHAINS]),
+    .scan_out(slice_scan_out[6 * SLICE_CHAINS +: SLICE_CHAINS]),
     .init_done(init_done[6]),
     .dsp_valid(dsp_valid[6]),
     .dsp_data(dsp_data[6]),
@@ -624,7 +629,7 @@ module nsrm_top
     .rst_n(slice_rst_n[7]),
     .scan_en(scan_en),
     .scan_in(scan_in[TOP_CHAINS + 7 * SLICE_CHAINS +: SLICE_CHAINS]),
-    .scan_out(scan_out[TOP_CHAINS + 7 * SLICE_CHAINS +: SLICE_CHAINS]),
+    .scan_out(slice_scan_out[7 * SLICE_CHAINS +: SLICE_CHAINS]),
     .init_done(init_done[7]),
     .dsp_valid(dsp_valid[7]),
     .dsp_data(dsp_data[7]),
