@@ -104,14 +104,20 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set_output_delay {*}$arrival -min 0 [get_ports "scan_out\[$chain\]"]
 }
 if {$sdc_mode eq "flow"} {
-  # The slices' chains drive scan_out only while scan_en is high (bench
-  # assertion SCAN_OUT_QUIET), so func, which holds scan_en at 0, times no path
-  # to them and shift times them at its 10 ns period. The flow, which leaves
-  # scan_en free, gives them the same ten cycles.
+  # The top passes the slices' chains between their pins and these ports only
+  # while scan_en is high (bench assertions SCAN_OUT_QUIET and
+  # LINK_SCAN_IN_QUIET), so func, which holds scan_en at 0, times no path
+  # through them and shift times them at its 10 ns period. The flow, which
+  # leaves scan_en free, gives them the same ten cycles.
+  set slice_scan_ins {}
   set slice_scan_outs {}
   for {set chain [expr {$reg_chain + 1}]} {$chain < $chains} {incr chain} {
+    lappend slice_scan_ins [get_ports "scan_in\[$chain\]"]
     lappend slice_scan_outs [get_ports "scan_out\[$chain\]"]
   }
+  set_multicycle_path 10 -setup -end -from $slice_scan_ins
+  # The hold half of the same multicycle path.
+  set_multicycle_path 9 -hold -end -from $slice_scan_ins
   set_multicycle_path 10 -setup -end -to $slice_scan_outs
   # The hold half of the same multicycle path.
   set_multicycle_path 9 -hold -end -to $slice_scan_outs

@@ -23,10 +23,13 @@ module nsrm_bind_tb;
     .QM_RSP_W(nsrm_pkg::QM_RSP_W),
     .SEV_W(nsrm_pkg::SEV_W),
     .IRQ_W(nsrm_pkg::IRQ_W),
-    .LOCAL_FUNCTION_W(4)
+    .LOCAL_FUNCTION_W(4),
+    .SCAN_W(nsrm_pkg::SLICE_CHAINS)
   ) u_link_checker (
     .clk(core_clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
     .init_done(init_done),
     .dsp_valid(dsp_valid),
     .dsp_data(dsp_data),

@@ -17,10 +17,13 @@ module nsrm_link_checker #(
   parameter int QM_RSP_W = 44,
   parameter int SEV_W = 21,
   parameter int IRQ_W = 10,
-  parameter int LOCAL_FUNCTION_W = 4
+  parameter int LOCAL_FUNCTION_W = 4,
+  parameter int SCAN_W = 4
 ) (
   input logic clk,
   input logic rst_n,
+  input logic scan_en,
+  input logic [SCAN_W-1:0] scan_in,
   input logic init_done,
   input logic dsp_valid,
   input logic [DSP_W-1:0] dsp_data,
@@ -102,6 +105,11 @@ module nsrm_link_checker #(
       end
     end
   end
+
+  // Scan: the top passes a chain's input to the slice only in shift. The
+  // flow-mode constraints time these pins at the shift period on this rule.
+  a_scan_in_quiet: assert property (@(posedge clk) !scan_en |-> scan_in == '0)
+    else $error("LINK_SCAN_IN_QUIET: %m: scan_in is not low while scan_en is low");
 
   // Sweep
   a_init_quiet_inputs: assert property (@(posedge clk) disable iff (!rst_n) !init_done |-> !(dsp_valid || qm_valid || ev_valid))

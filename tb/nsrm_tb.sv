@@ -904,6 +904,15 @@ module nsrm_tb;
   a_queue_solicited: assert property (@(posedge core_clk) disable iff (!rst_n) q_resp_valid |-> q_busy)
     else $error("QUEUE_RESPONSE_SOLICITED: q_resp_valid with no request outstanding");
 
+  // Functional use leaves the chains' inputs to whatever drives them, so the
+  // bench toggles scan_in with a 64-bit LFSR of its own, which leaves the
+  // random streams of the cases as they were.
+  logic [63:0] scan_lfsr = 64'h9E37_79B9_7F4A_7C15;
+  always @(posedge core_clk) begin
+    scan_lfsr <= {scan_lfsr[62:0], scan_lfsr[63] ^ scan_lfsr[62] ^ scan_lfsr[60] ^ scan_lfsr[59]};
+    scan_in <= scan_lfsr[SCAN_CHAINS-1:0];
+  end
+
   // The slices' scan outputs are held low in functional use. The flow-mode
   // constraints time these ports at the shift period on this rule.
   a_scan_out_quiet: assert property (@(posedge core_clk) !scan_en |-> scan_out[SCAN_CHAINS-1:TOP_CHAINS] == '0)

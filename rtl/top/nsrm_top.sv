@@ -428,10 +428,13 @@ module nsrm_top
   // The top's own chains are stitched by the flow, so their ports are only
   // tied off here.
   assign scan_out[TOP_CHAINS-1:0] = '0;
-  // The slices' chains end up to a die's width from the west-edge scan ports.
-  // Their scan_out is driven only while scan_en is high and held low in
-  // functional use, so a slice's chain end is no functional output path.
+  // The slices' chains begin and end up to a die's width from the west-edge
+  // scan ports. Their scan_in and scan_out pass only while scan_en is high and
+  // are held low in functional use, so no functional path crosses the die
+  // through a chain.
+  logic [SLICES*SLICE_CHAINS-1:0] slice_scan_in;
   logic [SLICES*SLICE_CHAINS-1:0] slice_scan_out;
+  assign slice_scan_in = scan_in[SCAN_CHAINS-1:TOP_CHAINS] & {SLICES*SLICE_CHAINS{scan_en}};
   assign scan_out[SCAN_CHAINS-1:TOP_CHAINS] = slice_scan_out & {SLICES*SLICE_CHAINS{scan_en}};
 
   // Slices
@@ -439,7 +442,7 @@ module nsrm_top
     .core_clk(core_clk),
     .rst_n(slice_rst_n[0]),
     .scan_en(scan_en),
-    .scan_in(scan_in[TOP_CHAINS + 0 * SLICE_CHAINS +: SLICE_CHAINS]),
+    .scan_in(slice_scan_in[0 * SLICE_CHAINS +: SLICE_CHAINS]),
     .scan_out(slice_scan_out[0 * SLICE_CHAINS +: SLICE_CHAINS]),
     .init_done(init_done[0]),
     .dsp_valid(dsp_valid[0]),
@@ -466,7 +469,7 @@ module nsrm_top
     .core_clk(core_clk),
     .rst_n(slice_rst_n[1]),
     .scan_en(scan_en),
-    .scan_in(scan_in[TOP_CHAINS + 1 * SLICE_CHAINS +: SLICE_CHAINS]),
+    .scan_in(slice_scan_in[1 * SLICE_CHAINS +: SLICE_CHAINS]),
     .scan_out(slice_scan_out[1 * SLICE_CHAINS +: SLICE_CHAINS]),
     .init_done(init_done[1]),
     .dsp_valid(dsp_valid[1]),
@@ -493,7 +496,7 @@ module nsrm_top
     .core_clk(core_clk),
     .rst_n(slice_rst_n[2]),
     .scan_en(scan_en),
-    .scan_in(scan_in[TOP_CHAINS + 2 * SLICE_CHAINS +: SLICE_CHAINS]),
+    .scan_in(slice_scan_in[2 * SLICE_CHAINS +: SLICE_CHAINS]),
     .scan_out(slice_scan_out[2 * SLICE_CHAINS +: SLICE_CHAINS]),
     .init_done(init_done[2]),
     .dsp_valid(dsp_valid[2]),
@@ -520,7 +523,7 @@ module nsrm_top
     .core_clk(core_clk),
     .rst_n(slice_rst_n[3]),
     .scan_en(scan_en),
-    .scan_in(scan_in[TOP_CHAINS + 3 * SLICE_CHAINS +: SLICE_CHAINS]),
+    .scan_in(slice_scan_in[3 * SLICE_CHAINS +: SLICE_CHAINS]),
     .scan_out(slice_scan_out[3 * SLICE_CHAINS +: SLICE_CHAINS]),
     .init_done(init_done[3]),
     .dsp_valid(dsp_valid[3]),
@@ -547,7 +550,7 @@ module nsrm_top
     .core_clk(core_clk),
     .rst_n(slice_rst_n[4]),
     .scan_en(scan_en),
-    .scan_in(scan_in[TOP_CHAINS + 4 * SLICE_CHAINS +: SLICE_CHAINS]),
+    .scan_in(slice_scan_in[4 * SLICE_CHAINS +: SLICE_CHAINS]),
     .scan_out(slice_scan_out[4 * SLICE_CHAINS +: SLICE_CHAINS]),
     .init_done(init_done[4]),
     .dsp_valid(dsp_valid[4]),
@@ -574,7 +577,7 @@ module nsrm_top
     .core_clk(core_clk),
     .rst_n(slice_rst_n[5]),
     .scan_en(scan_en),
-    .scan_in(scan_in[TOP_CHAINS + 5 * SLICE_CHAINS +: SLICE_CHAINS]),
+    .scan_in(slice_scan_in[5 * SLICE_CHAINS +: SLICE_CHAINS]),
     .scan_out(slice_scan_out[5 * SLICE_CHAINS +: SLICE_CHAINS]),
     .init_done(init_done[5]),
     .dsp_valid(dsp_valid[5]),
@@ -601,7 +604,7 @@ module nsrm_top
     .core_clk(core_clk),
     .rst_n(slice_rst_n[6]),
     .scan_en(scan_en),
-    .scan_in(scan_in[TOP_CHAINS + 6 * SLICE_CHAINS +: SLICE_CHAINS]),
+    .scan_in(slice_scan_in[6 * SLICE_CHAINS +: SLICE_CHAINS]),
     .scan_out(slice_scan_out[6 * SLICE_CHAINS +: SLICE_CHAINS]),
     .init_done(init_done[6]),
     .dsp_valid(dsp_valid[6]),
@@ -628,7 +631,7 @@ module nsrm_top
     .core_clk(core_clk),
     .rst_n(slice_rst_n[7]),
     .scan_en(scan_en),
-    .scan_in(scan_in[TOP_CHAINS + 7 * SLICE_CHAINS +: SLICE_CHAINS]),
+    .scan_in(slice_scan_in[7 * SLICE_CHAINS +: SLICE_CHAINS]),
     .scan_out(slice_scan_out[7 * SLICE_CHAINS +: SLICE_CHAINS]),
     .init_done(init_done[7]),
     .dsp_valid(dsp_valid[7]),
