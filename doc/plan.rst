@@ -268,14 +268,16 @@ synchronizer's first stage. Each slice has four chains. The top has four
 ``scan_in`` and ``scan_out`` ports: 0 to 3 for the top's ``core_clk`` chains, 4 for
 its ``reg_clk`` chain, and ``5 + 4s + k`` for chain ``k`` of slice ``s``.
 
-A slice's chain ends at its own edge, up to the die's width from the west-edge
-scan ports, and the wire across the die does not fit the 450 ps output budget
-that ``func`` gives every port (the clocked top missed it by about 260 ps). The
-top therefore drives ports 5 to 36 only while ``scan_en`` is 1 (an AND gate
-each), so ``func``, which holds ``scan_en`` at 0, times no path to them and
-``shift`` times them at 10 ns. The bench assertion ``SCAN_OUT_QUIET`` holds the
-rule, and the flow's own mode, which leaves ``scan_en`` free, gives these ports
-the same ten cycles.
+A slice's chains begin and end at its own edge, up to the die's width from the
+west-edge scan ports, and the wire across the die does not fit the 450 ps
+budget that ``func`` gives every port (the clocked top missed it by about
+260 ps on ``scan_out`` and the placed top by 20 ps on ``scan_in``). The top
+therefore passes ports 5 to 36 to and from the slices only while ``scan_en`` is
+1 (an AND gate each way), so ``func``, which holds ``scan_en`` at 0, times no
+path through them and ``shift`` times them at 10 ns. The bench assertions
+``SCAN_OUT_QUIET`` and ``LINK_SCAN_IN_QUIET`` hold the rule while the bench
+toggles ``scan_in``, and the flow's own mode, which leaves ``scan_en`` free,
+gives these ports the same ten cycles.
 
 Size
 ----
