@@ -94,8 +94,9 @@ Ports
      - in, out
      - 37, 37
      -
-     - scan chains (see the plan); the slices' chains (5 to 36) drive
-       ``scan_out`` only while ``scan_en`` is 1 and hold it at 0 otherwise
+     - scan chains (see the plan); the slices' chains (5 to 36) take
+       ``scan_in`` and drive ``scan_out`` only while ``scan_en`` is 1, and
+       ``scan_out`` is 0 otherwise
 
 Command in
 ----------
