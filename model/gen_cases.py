@@ -1014,6 +1014,13 @@ def case_interrupts(root, vectors):
                  nm.pack_event(nm.EVT_COMPLETION, functions[2], 64),
                  nm.pack_event(nm.EVT_COMPLETION, functions[2], 0x8000),
                  nm.pack_event(nm.EVT_MASK_SET, functions[2], vectors),
+                 # More malformed mask-sets than the four tracking entries:
+                 # each one's reservation must be given back
+                 nm.pack_event(nm.EVT_MASK_SET, functions[2], 0, reserved=0x20),
+                 nm.pack_event(nm.EVT_MASK_SET, 128, 0),
+                 nm.pack_event(nm.EVT_MASK_SET, functions[2], vectors + 1),
+                 nm.pack_event(nm.EVT_MASK_SET, 255, 1),
+                 nm.pack_event(nm.EVT_MASK_SET, functions[2], 0x8000),
                  nm.pack_event(nm.EVT_MASK_CLEAR, functions[2], vectors),
                  nm.pack_event(nm.EVT_MASK_CLEAR, functions[2], 0xFFFF)):
         case.event_word(data)

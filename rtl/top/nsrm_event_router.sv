@@ -55,7 +55,10 @@ module nsrm_event_router
   assign port_id_bad = (port_kind == EVT_COMPLETION) ? (port_id[15:6] != '0) : (port_id >= 16'(NSRM_VECTORS));
   assign port_malformed = (port_kind == 2'd3) || (port_reserved != '0) || port_function[7] || port_id_bad;
   assign port_transfer = evt_valid && evt_ready;
-  assign port_mask_set = port_transfer && port_kind == EVT_MASK_SET && !port_malformed;
+  // Any mask-set transfer reserves a tracking entry, so that the port's data
+  // reaches the reservation through its kind bits alone. A malformed one gives
+  // its reservation back from the input register in the next cycle.
+  assign port_mask_set = port_transfer && port_kind == EVT_MASK_SET;
 
   // Input register
   logic input_valid;
@@ -150,13 +153,16 @@ module nsrm_event_router
   // Ready
   // The reservation count covers the tracked mask-set events and the one that
   // may sit in the input register, so it never passes four.
-  // The retirements are taken off first, so that the port's own mask-set flag
-  // only selects between two ready conditions.
+  // The retirements and a malformed mask-set event's reservation are taken off
+  // first, so that the port's own mask-set flag only selects between two ready
+  // conditions.
   logic [2:0] reserved;
   logic [2:0] reserved_kept;
+  logic reserved_malformed;
   logic room;
 
-  assign reserved_kept = reserved - mask_retire_count;
+  assign reserved_malformed = input_valid && input_malformed && input_kind == EVT_MASK_SET;
+  assign reserved_kept = reserved - mask_retire_count - {2'b0, reserved_malformed};
   assign room = port_mask_set ? (reserved_kept < 3'(TRACKED - 1)) : (reserved_kept < 3'(TRACKED));
 
   always_ff @(posedge clk) begin

@@ -4,7 +4,9 @@
 // matching message in a slot, and is then tracked until its slice confirms
 // it, so that a matching message still on its way is withdrawn on arrival.
 // A withdrawn message goes back to its slice as a cancel, and every message
-// that leaves a slot returns one credit.
+// that leaves a slot returns one credit. A slot taken into the output register
+// is freed in the next cycle, so that vec_ready reaches only the output
+// register, the round-robin mask and one flop a slice.
 module nsrm_irq_arbiter
   import nsrm_pkg::*;
 (
@@ -127,6 +129,9 @@ module nsrm_irq_arbiter
     logic cancel_any;
     logic cancel_pick;
     logic take_pick;
+    logic taken_last;
+    logic taken_slot;
+    logic [1:0] taking;
     logic arrival_pick;
     logic [1:0] slot_free;
     logic [1:0] slot_arrival;
@@ -137,13 +142,18 @@ module nsrm_irq_arbiter
       end
     end
 
-    // A withdrawn message is returned first, and the slice makes no request in
-    // that cycle, so at most one credit goes back per cycle.
-    assign eligible = slot_valid & ~slot_withdrawn & ~mask_match;
-    assign cancel_candidates = slot_valid & slot_withdrawn;
-    assign cancel_any = |cancel_candidates;
+    // The slot taken in the previous cycle is freed now and takes no part.
+    assign taking[0] = taken_last && !taken_slot;
+    assign taking[1] = taken_last && taken_slot;
+
+    // A withdrawn message is returned first, and the slice makes no request
+    // while one waits. A cancel waits for a cycle that frees no taken slot, so
+    // at most one credit goes back per cycle.
+    assign eligible = slot_valid & ~slot_withdrawn & ~mask_match & ~taking;
+    assign cancel_candidates = slot_valid & slot_withdrawn & ~taking;
+    assign cancel_any = (|cancel_candidates) && !taken_last;
     assign cancel_pick = !cancel_candidates[0];
-    assign slice_request[s] = !cancel_any && (|eligible);
+    assign slice_request[s] = !(|cancel_candidates) && (|eligible);
     assign take_pick = eligible[slot_older] ? slot_older : !slot_older;
     assign slice_message[s] = slot_message[take_pick];
 
@@ -152,7 +162,7 @@ module nsrm_irq_arbiter
 
     always_comb begin
       for (int k = 0; k < 2; k++) begin
-        slot_free[k] = (taken[s] && take_pick == 1'(k)) || (cancel_any && cancel_pick == 1'(k));
+        slot_free[k] = taking[k] || (cancel_any && cancel_pick == 1'(k));
         slot_arrival[k] = irq_valid[s] && arrival_pick == 1'(k);
       end
     end
@@ -164,6 +174,7 @@ module nsrm_irq_arbiter
         slot_older <= 1'b0;
         irq_credit[s] <= 1'b0;
         irq_cancel_valid[s] <= 1'b0;
+        taken_last <= 1'b0;
       end else begin
         for (int k = 0; k < 2; k++) begin
           slot_valid[k] <= slot_arrival[k] || (slot_valid[k] && !slot_free[k]);
@@ -172,8 +183,9 @@ module nsrm_irq_arbiter
         if (irq_valid[s]) begin
           slot_older <= !arrival_pick;
         end
-        irq_credit[s] <= taken[s] || cancel_any;
+        irq_credit[s] <= taken_last || cancel_any;
         irq_cancel_valid[s] <= cancel_any;
+        taken_last <= taken[s];
       end
     end
 
@@ -186,6 +198,7 @@ module nsrm_irq_arbiter
       if (cancel_any) begin
         irq_cancel_data[s] <= slot_message[cancel_pick];
       end
+      taken_slot <= take_pick;
     end
   end
 
