@@ -411,7 +411,8 @@ already set are merged into that one message.
 
 ``evt_ready`` is low during reset and the initialization sweep, in the cycles
 that the subsystem itself uses for CQ map accesses, and while four mask-set
-events are still being tracked (see below).
+events are still being tracked (see below). A malformed mask-set event counts
+as tracked in the cycle after its transfer.
 
 Vector requests
 ---------------

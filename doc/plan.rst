@@ -231,7 +231,11 @@ waiting there when its mask bit is set is put back as pending. Each slice
 starts with ``SLICE_IRQ_CREDITS`` (2) credits, and the top keeps two message
 slots for each slice. The top's arbiter serves the eight slices' slots round
 robin into the ``vec`` output register and returns a credit for every message
-that leaves a slot.
+that leaves a slot. A slot taken into the output register is freed, and its
+credit sent, in the cycle after, so that ``vec_ready`` reaches only the output
+register, the round-robin mask and one flop for each slice: the arbiter sits
+among the slices' links, about 220 um from the ``vec`` pins, and the 550 ps
+port budget leaves no room for the slot logic behind that wire.
 
 The top keeps up to four mask-set events that their slice has not yet
 confirmed. A message that reaches a slot while a matching mask-set is tracked,
