@@ -134,9 +134,10 @@ slice-route: slice-cts
 	@$(STAGE) $(SLICE) 8_2_detail "$(SLICE)/8_1_global.hash flow/detail_route.tcl" "$(SLICE)/routed.odb" \
 	  env $(SLICE_ENV) THREADS=$(ROUTE_THREADS) STAGE_IN=$(SLICE)/global_route.odb STAGE_OUT=$(SLICE)/routed.odb \
 	  DROUTE_END_ITER=10 $(ROUTE_OPENROAD) flow/detail_route.tcl
-	@$(STAGE) $(SLICE) 8_2_eco "$(SLICE)/8_2_detail.hash flow/route_eco.tcl" "$(SLICE)/routed_eco.odb" \
+	@$(STAGE) $(SLICE) 8_2_eco "$(SLICE)/8_2_detail.hash flow/route_eco.tcl flow/corners.tcl flow/design_setup.tcl $(SLICE_SDC)" \
+	  "$(SLICE)/routed_eco.odb" \
 	  env $(SLICE_ENV) THREADS=$(ROUTE_THREADS) STAGE_IN=$(SLICE)/routed.odb STAGE_OUT=$(SLICE)/routed_eco.odb \
-	  DROUTE_END_ITER=10 ECO_ROUNDS=3 $(ROUTE_OPENROAD) flow/route_eco.tcl
+	  MAX_UTILIZATION=70 HOLD_MARGIN=10 DROUTE_END_ITER=10 ECO_ROUNDS=3 $(ROUTE_OPENROAD) flow/route_eco.tcl
 	@grep '^route_eco:' $(SLICE)/8_2_eco.log
 	@$(STAGE) $(SLICE) 8_3_fill "$(SLICE)/8_2_eco.hash flow/fill.tcl" "$(SLICE)/final.odb $(SLICE)/final.def" \
 	  env $(SLICE_ENV) STAGE_IN=$(SLICE)/routed_eco.odb $(OPENROAD) flow/fill.tcl
@@ -285,9 +286,10 @@ top-route: top-cts
 	@$(STAGE) $(TOP) 8_2_detail "$(TOP)/8_1_global.hash flow/detail_route.tcl" "$(TOP)/routed.odb" \
 	  env $(TOP_ENV) THREADS=$(ROUTE_THREADS) STAGE_IN=$(TOP)/global_route.odb STAGE_OUT=$(TOP)/routed.odb \
 	  DROUTE_END_ITER=10 $(ROUTE_OPENROAD) flow/detail_route.tcl
-	@$(STAGE) $(TOP) 8_2_eco "$(TOP)/8_2_detail.hash flow/route_eco.tcl" "$(TOP)/routed_eco.odb" \
-	  env $(TOP_ENV) THREADS=$(ROUTE_THREADS) STAGE_IN=$(TOP)/routed.odb STAGE_OUT=$(TOP)/routed_eco.odb \
-	  DROUTE_END_ITER=10 ECO_ROUNDS=3 $(ROUTE_OPENROAD) flow/route_eco.tcl
+	@$(STAGE) $(TOP) 8_2_eco "$(TOP)/8_2_detail.hash flow/route_eco.tcl flow/corners.tcl flow/design_setup.tcl $(TOP_SDC)" \
+	  "$(TOP)/routed_eco.odb" \
+	  env $(TOP_ENV) $(TOP_BLOCK_LIBS) THREADS=$(ROUTE_THREADS) STAGE_IN=$(TOP)/routed.odb STAGE_OUT=$(TOP)/routed_eco.odb \
+	  MAX_UTILIZATION=90 HOLD_MARGIN=10 DROUTE_END_ITER=10 ECO_ROUNDS=3 $(ROUTE_OPENROAD) flow/route_eco.tcl
 	@grep '^route_eco:' $(TOP)/8_2_eco.log
 	@$(STAGE) $(TOP) 8_3_fill "$(TOP)/8_2_eco.hash flow/fill.tcl" "$(TOP)/final.odb $(TOP)/final.def" \
 	  env $(TOP_ENV) STAGE_IN=$(TOP)/routed_eco.odb $(OPENROAD) flow/fill.tcl

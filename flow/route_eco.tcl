@@ -1,12 +1,32 @@
-# Route ECO on the detailed-routed database: the nets of the violations that
-# the router left are ripped up and routed again from their guides, in up to
-# ECO_ROUNDS rounds. Each round writes route_eco_N.rpt; the stage fails when
-# a report can't be read, and reports (without failing) what is left, which
-# the sign-off drc and routing checks then judge.
+# Route ECO on the detailed-routed database: timing repair on the extracted
+# parasitics at both corners, then the nets of the changed cells and of the
+# router's remaining violations are ripped up and routed again, in up to
+# ECO_ROUNDS rounds. Each round writes route_eco_N.rpt; the stage fails when a
+# report can't be read, and prints what is left, which the sign-off drc,
+# routing and slack checks then judge.
 read_db $::env(STAGE_IN)
+source $::env(FLOW_DIR)/corners.tcl
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/design_setup.tcl
 set level_dir $::env(LEVEL_DIR)
-set_thread_count $::env(THREADS)
+set block [ord::get_db_block]
 set_routing_layers -signal M2-$::env(TOP_ROUTING_LAYER) -clock M4-$::env(TOP_ROUTING_LAYER)
+
+# ASAP7 has one set of extraction rules, read for both corners
+define_process_corner -ext_model_index 0 X
+proc extract {name} {
+  global level_dir platform
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $level_dir/$name.spef
+  read_spef -corner SS $level_dir/$name.spef
+  read_spef -corner FF $level_dir/$name.spef
+}
+
+# Worst slack over both corners: setup binds at SS, hold at either
+proc report_slack {when} {
+  puts [format "route_eco: %s setup WNS %.1f ps, hold WNS %.1f ps" $when \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
 
 # Signal nets named in a router report, and the number of violations in it
 proc report_nets {path} {
@@ -31,16 +51,16 @@ proc report_nets {path} {
   return [list $violations [lsort -unique $nets]]
 }
 
-set block [ord::get_db_block]
-set report $level_dir/route_drc.rpt
-lassign [report_nets $report] violations nets
-puts "route_eco: $violations violations in $report"
-set round 0
-while {$violations > 0 && $round < $::env(ECO_ROUNDS)} {
-  incr round
+# Rips up the wires of the named signal nets; returns how many had one
+proc rip_up {names} {
+  global block
   set ripped 0
-  foreach name $nets {
+  foreach name $names {
+    # The router's report escapes brackets that the database may not
     set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
     if {$net eq "NULL"} {
       error "route_eco: no net $name in the database"
     }
@@ -53,11 +73,46 @@ while {$violations > 0 && $round < $::env(ECO_ROUNDS)} {
       incr ripped
     }
   }
-  puts "route_eco: round $round rips up $ripped nets: $nets"
-  if {$ripped == 0} {
-    puts "route_eco: no signal net to rip up; the violations stay"
-    break
+  return $ripped
+}
+
+# Timing repair
+extract eco_before
+report_slack before
+set placed [dict create]
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+global_route -start_incremental
+repair_timing -setup -repair_tns 100 -max_utilization $::env(MAX_UTILIZATION)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
+detailed_placement
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed $name] &&
+      [dict get $placed $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    continue
   }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      lappend changed [$net getName]
+    }
+  }
+}
+set changed [lsort -unique $changed]
+puts "route_eco: [rip_up $changed] nets of changed cells ripped up"
+global_route -end_incremental
+check_placement -verbose
+global_connect
+
+# Routing, with the router's remaining violations ripped up first
+lassign [report_nets $level_dir/route_drc.rpt] violations nets
+puts "route_eco: $violations violations in route_drc.rpt, [rip_up $nets] nets ripped up: $nets"
+set round 0
+while {1} {
+  incr round
   set report $level_dir/route_eco_$round.rpt
   detailed_route \
     -output_drc $report \
@@ -65,8 +120,18 @@ while {$violations > 0 && $round < $::env(ECO_ROUNDS)} {
     -verbose 1
   lassign [report_nets $report] violations nets
   puts "route_eco: $violations violations after round $round"
+  if {$violations == 0 || $round >= $::env(ECO_ROUNDS)} {
+    break
+  }
+  set ripped [rip_up $nets]
+  puts "route_eco: round [expr {$round + 1}] rips up $ripped nets: $nets"
+  if {$ripped == 0} {
+    break
+  }
 }
 puts "route_eco: $violations violations left"
 check_antennas -report_file $level_dir/antenna.rpt
 
+extract eco_after
+report_slack after
 write_db $::env(STAGE_OUT)

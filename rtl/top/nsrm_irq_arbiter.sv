@@ -203,26 +203,36 @@ module nsrm_irq_arbiter
   end
 
   // Round robin
+  // vec_ready arrives late from a pin about 220 um away. Every register that
+  // it steers has its next value formed without it on a kept wire, so that
+  // synthesis leaves vec_ready only the final select.
   logic [SLICES-1:0] rotate_mask;
   logic [SLICES-1:0] masked_request;
   logic [SLICES-1:0] candidates;
   logic [SLICES-1:0] grant;
+  (* keep *) logic [SLICES-1:0] rotate_next;
+  (* keep *) logic any_request;
   logic out_free;
-  logic out_load;
+  (* keep *) logic out_load;
 
   assign masked_request = slice_request & rotate_mask;
   assign candidates = (masked_request != '0) ? masked_request : slice_request;
   assign grant = candidates & ~(candidates - SLICES'(1));
+  assign rotate_next = ~(grant | (grant - SLICES'(1)));
+  assign any_request = slice_request != '0;
   assign out_free = !vec_valid || vec_ready;
-  assign out_load = out_free && (slice_request != '0);
+  assign out_load = out_free && any_request;
   assign taken = out_load ? grant : '0;
 
   // Output register
-  logic [2:0] grant_slice;
-  irq_message_t grant_message;
+  (* keep *) logic [2:0] grant_slice;
+  (* keep *) irq_message_t grant_message;
   logic [2:0] out_slice;
   irq_message_t out_message;
   logic [7:0] sent_count;
+  (* keep *) logic [7:0] sent_next;
+
+  assign sent_next = sent_count + 8'd1;
 
   always_comb begin
     grant_slice = '0;
@@ -244,15 +254,15 @@ module nsrm_irq_arbiter
       out_message <= '0;
     end else begin
       if (out_free) begin
-        vec_valid <= slice_request != '0;
+        vec_valid <= any_request;
       end
       if (out_load) begin
-        rotate_mask <= ~(grant | (grant - SLICES'(1)));
+        rotate_mask <= rotate_next;
         out_slice <= grant_slice;
         out_message <= grant_message;
       end
       if (vec_valid && vec_ready) begin
-        sent_count <= sent_count + 8'd1;
+        sent_count <= sent_next;
       end
     end
   end
