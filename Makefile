@@ -134,10 +134,10 @@ slice-route: slice-cts
 	@$(STAGE) $(SLICE) 8_2_detail "$(SLICE)/8_1_global.hash flow/detail_route.tcl" "$(SLICE)/routed.odb" \
 	  env $(SLICE_ENV) THREADS=$(ROUTE_THREADS) STAGE_IN=$(SLICE)/global_route.odb STAGE_OUT=$(SLICE)/routed.odb \
 	  DROUTE_END_ITER=10 $(ROUTE_OPENROAD) flow/detail_route.tcl
-	@$(STAGE) $(SLICE) 8_2_eco "$(SLICE)/8_2_detail.hash flow/vt_eco.tcl flow/corners.tcl flow/design_setup.tcl $(SLICE_SDC)" \
+	@$(STAGE) $(SLICE) 8_2_eco "$(SLICE)/8_2_detail.hash flow/vt_eco.tcl flow/apply_swaps.tcl flow/corners.tcl flow/design_setup.tcl $(SLICE_SDC)" \
 	  "$(SLICE)/routed_eco.odb" \
-	  env $(SLICE_ENV) STAGE_IN=$(SLICE)/routed.odb STAGE_OUT=$(SLICE)/routed_eco.odb \
-	  $(OPENROAD) flow/vt_eco.tcl
+	  env $(SLICE_ENV) STAGE_IN=$(SLICE)/routed.odb STAGE_OUT=$(SLICE)/routed_eco.odb SWAP_FILE=$(SLICE)/vt_eco_swaps.txt \
+	  bash -c '$(OPENROAD) flow/vt_eco.tcl && $(OPENROAD) flow/apply_swaps.tcl'
 	@grep '^vt_eco: .*WNS\|cells swapped' $(SLICE)/8_2_eco.log
 	@$(STAGE) $(SLICE) 8_3_fill "$(SLICE)/8_2_eco.hash flow/fill.tcl" "$(SLICE)/final.odb $(SLICE)/final.def" \
 	  env $(SLICE_ENV) STAGE_IN=$(SLICE)/routed_eco.odb $(OPENROAD) flow/fill.tcl
@@ -286,10 +286,10 @@ top-route: top-cts
 	@$(STAGE) $(TOP) 8_2_detail "$(TOP)/8_1_global.hash flow/detail_route.tcl" "$(TOP)/routed.odb" \
 	  env $(TOP_ENV) THREADS=$(ROUTE_THREADS) STAGE_IN=$(TOP)/global_route.odb STAGE_OUT=$(TOP)/routed.odb \
 	  DROUTE_END_ITER=10 $(ROUTE_OPENROAD) flow/detail_route.tcl
-	@$(STAGE) $(TOP) 8_2_eco "$(TOP)/8_2_detail.hash flow/vt_eco.tcl flow/corners.tcl flow/design_setup.tcl $(TOP_SDC)" \
+	@$(STAGE) $(TOP) 8_2_eco "$(TOP)/8_2_detail.hash flow/vt_eco.tcl flow/apply_swaps.tcl flow/corners.tcl flow/design_setup.tcl $(TOP_SDC)" \
 	  "$(TOP)/routed_eco.odb" \
-	  env $(TOP_ENV) $(TOP_BLOCK_LIBS) STAGE_IN=$(TOP)/routed.odb STAGE_OUT=$(TOP)/routed_eco.odb \
-	  $(OPENROAD) flow/vt_eco.tcl
+	  env $(TOP_ENV) $(TOP_BLOCK_LIBS) STAGE_IN=$(TOP)/routed.odb STAGE_OUT=$(TOP)/routed_eco.odb SWAP_FILE=$(TOP)/vt_eco_swaps.txt \
+	  bash -c '$(OPENROAD) flow/vt_eco.tcl && $(OPENROAD) flow/apply_swaps.tcl'
 	@grep '^vt_eco: .*WNS\|cells swapped' $(TOP)/8_2_eco.log
 	@$(STAGE) $(TOP) 8_3_fill "$(TOP)/8_2_eco.hash flow/fill.tcl" "$(TOP)/final.odb $(TOP)/final.def" \
 	  env $(TOP_ENV) STAGE_IN=$(TOP)/routed_eco.odb $(OPENROAD) flow/fill.tcl

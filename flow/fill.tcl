@@ -2,8 +2,17 @@
 read_db $::env(STAGE_IN)
 set level_dir $::env(LEVEL_DIR)
 
-# Each Vt has its own fillers, for the implant of the row beside them
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+# Each Vt has its own fillers, for the implant of the row beside them. RVT is
+# in the database only where the timing ECO swapped cells to it.
+set fillers {}
+foreach vt {L SL R} {
+  foreach name [list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt] {
+    if {[[ord::get_db] findMaster $name] ne "NULL"} {
+      lappend fillers $name
+    }
+  }
+}
+filler_placement $fillers
 check_placement -verbose
 global_connect
 

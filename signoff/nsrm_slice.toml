@@ -54,6 +54,20 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for a scan flop and stitches the four chains by location after global placement"
 
+[[allow]]
+what = "unread_input"
+names = ["qm_data[39]", "qm_data[40]", "qm_data[41]", "qm_data[42]", "qm_data[43]", "qm_data[44]",
+         "qm_data[45]", "qm_data[46]", "qm_data[47]", "qm_data[48]", "qm_data[49]", "qm_data[50]",
+         "qm_data[51]", "qm_data[52]", "qm_data[53]", "qm_data[54]", "qm_data[55]", "qm_data[56]",
+         "qm_data[57]", "qm_data[58]", "qm_data[59]", "qm_data[60]", "qm_data[61]", "qm_data[62]",
+         "qm_data[63]"]
+reason = "write data bits 7 to 31 of a register write; the slice's limit registers are bits [6:0]"
+
+[[allow]]
+what = "constant_output"
+names = ["irq_data[9]", "qm_rsp[11]"]
+reason = "the top bit of the 6-bit vector field (32 vectors) and of the 8-bit count field (counts reach 64)"
+
 [[extra_bench]]
 top = "nsrm_bind_tb"
 files = ["rtl/top/*.sv", "tb/nsrm_tb.sv", "tb/nsrm_link_checker.sv", "tb/nsrm_bind_tb.sv"]
