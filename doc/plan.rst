@@ -371,8 +371,9 @@ longer route, and the top's own flops are balanced to the slice flops. That
 gives about 500 ps against the 595 ps cap, and all sinks across the levels must
 lie within 100 ps.
 
-As built, the slice tree gives 234 to 272 ps at SS (mean 253 ps), with each
-SRAM hung on the register tree through a leaf buffer of its own. The top's
+As built and routed, the slice tree gives 213 to 258 ps at SS (mean 235 ps)
+and 124 to 149 ps at FF with extracted parasitics, with each SRAM hung on the
+register tree through a leaf buffer of its own. The top's
 trunk is built by hand down to taps: placed buffers run along the strip to a
 hub above each pair of columns, far-row branches go down their column's
 channel, and the eight slice pins land at 271 to 276 ps. The top's registers
@@ -396,3 +397,23 @@ and the top 620 ps, so a flat path keeps 30 ps in hand. The minimum delays are
 0, so the slice repairs hold at its own pins. Because each station is clocked
 from the branch of the slice it serves, one set of numbers holds in all eight
 positions. In ``shift`` every port gets 40% of the 10 ns period.
+
+Routing and timing ECO
+----------------------
+
+Both levels are routed globally with a layer adjustment of 0.25, repaired at
+SS and FF on the global-route parasitics with an 8 ps hold margin, and then
+routed in detail for 10 passes on 8 threads. The router clears almost every
+marker in its first five passes, and the passes after that only circle on the
+last few.
+
+Timing after detailed routing is closed by an ECO that only swaps threshold
+voltages, since a swap keeps each cell's outline and pins and so needs no new
+wire. On each failing setup path the LVT logic cells go to SLVT, a round at a
+time. The driver of a net over its slew limit goes to SLVT too. On each
+failing hold path the data-path cell with the most setup slack goes one
+flavour slower (SLVT to LVT, or a buffer or inverter from LVT to RVT), where
+setup through it keeps 40 ps. The swaps are chosen on extracted parasitics
+and made on the routed database in a second session, because extraction drops
+the router's patches. A miss that a swap cannot mend, such as hold at a port
+with no cell between pin and flop, needs a buffer and new routing.

@@ -65,3 +65,14 @@ before the clock tree. Area is standard-cell area without macros.
      - 10,873 after pass 0, stopped
      - 3,704
      - top_clock_tree.rst
+   * - slice route and ECO
+     - 86a75dc
+     - slice
+     - GDS, views and sign-off
+     - +0.45 (sign-off)
+     - 0
+     - +1.24 (sign-off)
+     - 0
+     - 3 router markers on M4; DRC deck clean
+     - 4,198
+     - slice_route.rst
