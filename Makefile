@@ -286,10 +286,10 @@ top-route: top-cts
 	@$(STAGE) $(TOP) 8_2_detail "$(TOP)/8_1_global.hash flow/detail_route.tcl" "$(TOP)/routed.odb" \
 	  env $(TOP_ENV) THREADS=$(ROUTE_THREADS) STAGE_IN=$(TOP)/global_route.odb STAGE_OUT=$(TOP)/routed.odb \
 	  DROUTE_END_ITER=10 $(ROUTE_OPENROAD) flow/detail_route.tcl
-	@$(STAGE) $(TOP) 8_2_eco "$(TOP)/8_2_detail.hash flow/vt_eco.tcl flow/apply_swaps.tcl flow/corners.tcl flow/design_setup.tcl $(TOP_SDC)" \
+	@$(STAGE) $(TOP) 8_2_eco "$(TOP)/8_2_detail.hash flow/timing_eco.tcl flow/apply_swaps.tcl flow/corners.tcl flow/design_setup.tcl $(TOP_SDC)" \
 	  "$(TOP)/routed_eco.odb" \
 	  env $(TOP_ENV) $(TOP_BLOCK_LIBS) STAGE_IN=$(TOP)/routed.odb STAGE_OUT=$(TOP)/routed_eco.odb SWAP_FILE=$(TOP)/vt_eco_swaps.txt \
-	  bash -c '$(OPENROAD) flow/vt_eco.tcl && $(OPENROAD) flow/apply_swaps.tcl'
+	  bash -c '$(OPENROAD) flow/timing_eco.tcl && $(OPENROAD) flow/apply_swaps.tcl'
 	@grep '^vt_eco: .*WNS\|cells swapped' $(TOP)/8_2_eco.log
 	@$(STAGE) $(TOP) 8_3_fill "$(TOP)/8_2_eco.hash flow/fill.tcl" "$(TOP)/final.odb $(TOP)/final.def" \
 	  env $(TOP_ENV) STAGE_IN=$(TOP)/routed_eco.odb $(OPENROAD) flow/fill.tcl
@@ -307,6 +307,27 @@ top-route: top-cts
 top-gds: top-route slice-gds
 	@$(STAGE) $(TOP) 8_6_gds "$(TOP)/8_3_fill.hash $(SLICE)/8_6_gds.hash flow/stream.sh" "$(TOP)/final.gds" \
 	  flow/stream.sh $(TOP) nsrm_top $(SLICE)/nsrm_slice.lef $(SLICE)/final.gds
+
+# Hand-off views of both levels, gathered from the builds
+HANDOFF := $(BUILD)/handoff
+
+.PHONY: handoff
+handoff: slice-abstract top-gds
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/nsrm_slice $(HANDOFF)/nsrm_top
+	cp $(SLICE)/final.gds $(HANDOFF)/nsrm_slice/nsrm_slice.gds
+	cp $(SLICE)/nsrm_slice.lef $(SLICE)/nsrm_slice_SS.lib $(SLICE)/nsrm_slice_TT.lib $(SLICE)/nsrm_slice_FF.lib \
+	  $(HANDOFF)/nsrm_slice/
+	cp $(SLICE)/final.v $(HANDOFF)/nsrm_slice/nsrm_slice.v
+	cp $(SLICE)/final_SS.spef $(HANDOFF)/nsrm_slice/nsrm_slice_SS.spef
+	cp $(SLICE)/final_FF.spef $(HANDOFF)/nsrm_slice/nsrm_slice_FF.spef
+	cp $(SLICE_SDC) flow/pins/nsrm_slice.pins $(HANDOFF)/nsrm_slice/
+	cp $(TOP)/final.gds $(HANDOFF)/nsrm_top/nsrm_top.gds
+	cp $(TOP)/final.v $(HANDOFF)/nsrm_top/nsrm_top.v
+	cp $(TOP)/final_SS.spef $(HANDOFF)/nsrm_top/nsrm_top_SS.spef
+	cp $(TOP)/final_FF.spef $(HANDOFF)/nsrm_top/nsrm_top_FF.spef
+	cp $(TOP_SDC) flow/pins/nsrm_top.pins $(HANDOFF)/nsrm_top/
+	cd $(HANDOFF) && find . -type f ! -name MANIFEST | sort | xargs sha256sum > MANIFEST
 
 # Pin files, regenerated only when a port list changes
 .PHONY: pins
