@@ -377,8 +377,11 @@ register tree through a leaf buffer of its own. The top's
 trunk is built by hand down to taps: placed buffers run along the strip to a
 hub above each pair of columns, far-row branches go down their column's
 channel, and the eight slice pins land at 271 to 276 ps. The top's registers
-are trimmed to the slice pin plus the slice's mean insertion, so every sink
-lies between 516 and 562 ps at SS. The trunk costs more than the planned
+are trimmed to the slice pin plus the slice's mean insertion. On estimated
+parasitics every sink lay between 493 and 549 ps at SS. Extracted after
+routing, the slice pins spread from 244.5 to 287.5 ps, and flat timing gives
+at most 548.9 ps of insertion and 111.6 ps of skew at SS, over the 100 ps
+target. The trunk costs more than the planned
 200 ps because the far row's branch runs 150 um down its channel, and the near
 row is delayed to match it. Each station is clocked from the branch of the position it
 serves, so that launch and capture share most of the trunk and OCV costs little

@@ -76,3 +76,14 @@ before the clock tree. Area is standard-cell area without macros.
      - 3 router markers on M4; DRC deck clean
      - 4,198
      - slice_route.rst
+   * - top route and ECO
+     - 6f9f708
+     - top
+     - GDS and sign-off
+     - -75.1 (sign-off)
+     - -311.9
+     - -1.3 SS, -5.9 FF (sign-off)
+     - 0
+     - 0 after pass 6
+     - 3,869
+     - top_route.rst

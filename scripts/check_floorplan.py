@@ -299,8 +299,23 @@ def top_slices(block):
     print(f"note margins: strip {strip:.3f} um, west {west:.3f} um, east {east:.3f} um, south {south:.3f} um")
 
 
+def driven_by_port(net, port, depth=0):
+    """Whether a net is the input port, or a buffered copy of it."""
+    if net is None or depth > 64:
+        return False
+    if any(bterm.getName() == port and bterm.getIoType() == "INPUT" for bterm in net.getBTerms()):
+        return True
+    for iterm in net.getITerms():
+        inst = iterm.getInst()
+        if iterm.isOutputSignal() and inst.getMaster().getName().startswith(("BUF", "HB")):
+            inputs = [pin for pin in inst.getITerms() if pin.isInputSignal()]
+            return any(driven_by_port(pin.getNet(), port, depth + 1) for pin in inputs)
+    return False
+
+
 def chain_step(net, seen):
-    """Scan inputs and output ports reached from a net through buffers and inverters."""
+    """Scan inputs and output ports reached from a net through buffers, inverters
+    and the AND gates that pass a chain only while scan_en is 1."""
     found = []
     stack = [net]
     while stack:
@@ -323,6 +338,13 @@ def chain_step(net, seen):
                 for output in inst.getITerms():
                     if output.isOutputSignal():
                         stack.append(output.getNet())
+            elif master.startswith("AND2"):
+                others = [other for other in inst.getITerms() if other.isInputSignal() and other is not iterm
+                          and other.getMTerm().getName() != pin]
+                if others and all(driven_by_port(other.getNet(), "scan_en") for other in others):
+                    for output in inst.getITerms():
+                        if output.isOutputSignal():
+                            stack.append(output.getNet())
             elif master == "nsrm_slice" and pin.startswith("scan_in"):
                 found.append(("slice", f"{inst.getName()}/{pin}"))
     return found

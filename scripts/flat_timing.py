@@ -136,7 +136,7 @@ def main():
             if key not in facts:
                 problems.append(f"no count of {what}")
             elif number(facts[key]) != 0:
-                problems.append(f"{facts[key][0]} {what}")
+                problems.append(f"{facts[key][0]} {what} ({' '.join(facts[key][1:4])})")
         if number(facts.get("unclocked")) != 0:
             problems.append(f"{facts.get('unclocked', ['no count of'])[0]} unclocked registers "
                             f"{' '.join(facts.get('unclocked', [])[1:])}")

@@ -50,10 +50,26 @@ read_parasitics
 
 # Annotation and clocking
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-if {[regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
-  emit unannotated $unannotated
+# A driver whose net has no load (an unused SRAM output) needs no parasitics
+if {[regexp {Found (\d+) unannotated drivers} $annotation]} {
+  set loaded {}
+  foreach line [split $annotation "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set pin [get_ports -quiet $name]
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+      lappend loaded $name
+    }
+  }
+  emit unannotated [llength $loaded] {*}[lrange $loaded 0 4]
 }
 if {[regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
   emit partially_unannotated $partial

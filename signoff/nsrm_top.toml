@@ -41,6 +41,18 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop of the top for a scan flop and stitches its chains by location after global placement"
 
+[[allow]]
+what = "constant_output"
+names = ["cmd_out_data[68]", "cmd_out_data[69]", "cmd_out_data[70]", "cmd_out_data[71]",
+         "vec_data[7]", "vec_data[14]", "vec_data[15]"]
+reason = "the top four status bits (every status code fits in four), the top function bit (128 functions) and the top two vector-number bits (32 vectors)"
+
+# The slices' constant field bits have no timing arc in the slice's views
+[[crossing]]
+scheme = "static"
+from = ["u_slice*.irq_data[9]", "u_slice*.qm_rsp[11]"]
+reason = "constant 0 inside every slice: the top bit of the 6-bit vector field and of the 8-bit count field"
+
 # Resets
 [[crossing]]
 scheme = "reset"
@@ -80,21 +92,22 @@ top = "nsrm_bind_tb"
 files = ["tb/nsrm_tb.sv", "tb/nsrm_link_checker.sv", "tb/nsrm_bind_tb.sv"]
 plusargs = ["+case=workload", "+case=map_row", "+case=mask_window", "+case=reset_core"]
 
-# Bump grid feed: VDD on the M9 straps at x = 25 + 50i um, VSS at x = 50 + 50i um
+# Bump grid feed at a 50 um pitch, on every other M9 strap: VDD at
+# x = 9.226 + 50i um, VSS at x = 31.026 + 50i um
 [power]
 sources.VDD = [
-  ["M9", 25.0, 25.0], ["M9", 75.0, 25.0], ["M9", 125.0, 25.0], ["M9", 175.0, 25.0], ["M9", 225.0, 25.0], ["M9", 275.0, 25.0], ["M9", 325.0, 25.0], ["M9", 375.0, 25.0], ["M9", 425.0, 25.0], ["M9", 475.0, 25.0],
-  ["M9", 25.0, 75.0], ["M9", 75.0, 75.0], ["M9", 125.0, 75.0], ["M9", 175.0, 75.0], ["M9", 225.0, 75.0], ["M9", 275.0, 75.0], ["M9", 325.0, 75.0], ["M9", 375.0, 75.0], ["M9", 425.0, 75.0], ["M9", 475.0, 75.0],
-  ["M9", 25.0, 125.0], ["M9", 75.0, 125.0], ["M9", 125.0, 125.0], ["M9", 175.0, 125.0], ["M9", 225.0, 125.0], ["M9", 275.0, 125.0], ["M9", 325.0, 125.0], ["M9", 375.0, 125.0], ["M9", 425.0, 125.0], ["M9", 475.0, 125.0],
-  ["M9", 25.0, 175.0], ["M9", 75.0, 175.0], ["M9", 125.0, 175.0], ["M9", 175.0, 175.0], ["M9", 225.0, 175.0], ["M9", 275.0, 175.0], ["M9", 325.0, 175.0], ["M9", 375.0, 175.0], ["M9", 425.0, 175.0], ["M9", 475.0, 175.0],
-  ["M9", 25.0, 225.0], ["M9", 75.0, 225.0], ["M9", 125.0, 225.0], ["M9", 175.0, 225.0], ["M9", 225.0, 225.0], ["M9", 275.0, 225.0], ["M9", 325.0, 225.0], ["M9", 375.0, 225.0], ["M9", 425.0, 225.0], ["M9", 475.0, 225.0],
-  ["M9", 25.0, 275.0], ["M9", 75.0, 275.0], ["M9", 125.0, 275.0], ["M9", 175.0, 275.0], ["M9", 225.0, 275.0], ["M9", 275.0, 275.0], ["M9", 325.0, 275.0], ["M9", 375.0, 275.0], ["M9", 425.0, 275.0], ["M9", 475.0, 275.0],
+  ["M9", 9.226, 25.0], ["M9", 59.226, 25.0], ["M9", 109.226, 25.0], ["M9", 159.226, 25.0], ["M9", 209.226, 25.0], ["M9", 259.226, 25.0], ["M9", 309.226, 25.0], ["M9", 359.226, 25.0], ["M9", 409.226, 25.0], ["M9", 459.226, 25.0],
+  ["M9", 9.226, 75.0], ["M9", 59.226, 75.0], ["M9", 109.226, 75.0], ["M9", 159.226, 75.0], ["M9", 209.226, 75.0], ["M9", 259.226, 75.0], ["M9", 309.226, 75.0], ["M9", 359.226, 75.0], ["M9", 409.226, 75.0], ["M9", 459.226, 75.0],
+  ["M9", 9.226, 125.0], ["M9", 59.226, 125.0], ["M9", 109.226, 125.0], ["M9", 159.226, 125.0], ["M9", 209.226, 125.0], ["M9", 259.226, 125.0], ["M9", 309.226, 125.0], ["M9", 359.226, 125.0], ["M9", 409.226, 125.0], ["M9", 459.226, 125.0],
+  ["M9", 9.226, 175.0], ["M9", 59.226, 175.0], ["M9", 109.226, 175.0], ["M9", 159.226, 175.0], ["M9", 209.226, 175.0], ["M9", 259.226, 175.0], ["M9", 309.226, 175.0], ["M9", 359.226, 175.0], ["M9", 409.226, 175.0], ["M9", 459.226, 175.0],
+  ["M9", 9.226, 225.0], ["M9", 59.226, 225.0], ["M9", 109.226, 225.0], ["M9", 159.226, 225.0], ["M9", 209.226, 225.0], ["M9", 259.226, 225.0], ["M9", 309.226, 225.0], ["M9", 359.226, 225.0], ["M9", 409.226, 225.0], ["M9", 459.226, 225.0],
+  ["M9", 9.226, 275.0], ["M9", 59.226, 275.0], ["M9", 109.226, 275.0], ["M9", 159.226, 275.0], ["M9", 209.226, 275.0], ["M9", 259.226, 275.0], ["M9", 309.226, 275.0], ["M9", 359.226, 275.0], ["M9", 409.226, 275.0], ["M9", 459.226, 275.0],
 ]
 sources.VSS = [
-  ["M9", 50.0, 25.0], ["M9", 100.0, 25.0], ["M9", 150.0, 25.0], ["M9", 200.0, 25.0], ["M9", 250.0, 25.0], ["M9", 300.0, 25.0], ["M9", 350.0, 25.0], ["M9", 400.0, 25.0], ["M9", 450.0, 25.0],
-  ["M9", 50.0, 75.0], ["M9", 100.0, 75.0], ["M9", 150.0, 75.0], ["M9", 200.0, 75.0], ["M9", 250.0, 75.0], ["M9", 300.0, 75.0], ["M9", 350.0, 75.0], ["M9", 400.0, 75.0], ["M9", 450.0, 75.0],
-  ["M9", 50.0, 125.0], ["M9", 100.0, 125.0], ["M9", 150.0, 125.0], ["M9", 200.0, 125.0], ["M9", 250.0, 125.0], ["M9", 300.0, 125.0], ["M9", 350.0, 125.0], ["M9", 400.0, 125.0], ["M9", 450.0, 125.0],
-  ["M9", 50.0, 175.0], ["M9", 100.0, 175.0], ["M9", 150.0, 175.0], ["M9", 200.0, 175.0], ["M9", 250.0, 175.0], ["M9", 300.0, 175.0], ["M9", 350.0, 175.0], ["M9", 400.0, 175.0], ["M9", 450.0, 175.0],
-  ["M9", 50.0, 225.0], ["M9", 100.0, 225.0], ["M9", 150.0, 225.0], ["M9", 200.0, 225.0], ["M9", 250.0, 225.0], ["M9", 300.0, 225.0], ["M9", 350.0, 225.0], ["M9", 400.0, 225.0], ["M9", 450.0, 225.0],
-  ["M9", 50.0, 275.0], ["M9", 100.0, 275.0], ["M9", 150.0, 275.0], ["M9", 200.0, 275.0], ["M9", 250.0, 275.0], ["M9", 300.0, 275.0], ["M9", 350.0, 275.0], ["M9", 400.0, 275.0], ["M9", 450.0, 275.0],
+  ["M9", 31.026, 25.0], ["M9", 81.026, 25.0], ["M9", 131.026, 25.0], ["M9", 181.026, 25.0], ["M9", 231.026, 25.0], ["M9", 281.026, 25.0], ["M9", 331.026, 25.0], ["M9", 381.026, 25.0], ["M9", 431.026, 25.0], ["M9", 481.026, 25.0],
+  ["M9", 31.026, 75.0], ["M9", 81.026, 75.0], ["M9", 131.026, 75.0], ["M9", 181.026, 75.0], ["M9", 231.026, 75.0], ["M9", 281.026, 75.0], ["M9", 331.026, 75.0], ["M9", 381.026, 75.0], ["M9", 431.026, 75.0], ["M9", 481.026, 75.0],
+  ["M9", 31.026, 125.0], ["M9", 81.026, 125.0], ["M9", 131.026, 125.0], ["M9", 181.026, 125.0], ["M9", 231.026, 125.0], ["M9", 281.026, 125.0], ["M9", 331.026, 125.0], ["M9", 381.026, 125.0], ["M9", 431.026, 125.0], ["M9", 481.026, 125.0],
+  ["M9", 31.026, 175.0], ["M9", 81.026, 175.0], ["M9", 131.026, 175.0], ["M9", 181.026, 175.0], ["M9", 231.026, 175.0], ["M9", 281.026, 175.0], ["M9", 331.026, 175.0], ["M9", 381.026, 175.0], ["M9", 431.026, 175.0], ["M9", 481.026, 175.0],
+  ["M9", 31.026, 225.0], ["M9", 81.026, 225.0], ["M9", 131.026, 225.0], ["M9", 181.026, 225.0], ["M9", 231.026, 225.0], ["M9", 281.026, 225.0], ["M9", 331.026, 225.0], ["M9", 381.026, 225.0], ["M9", 431.026, 225.0], ["M9", 481.026, 225.0],
+  ["M9", 31.026, 275.0], ["M9", 81.026, 275.0], ["M9", 131.026, 275.0], ["M9", 181.026, 275.0], ["M9", 231.026, 275.0], ["M9", 281.026, 275.0], ["M9", 331.026, 275.0], ["M9", 381.026, 275.0], ["M9", 431.026, 275.0], ["M9", 481.026, 275.0],
 ]
