@@ -115,3 +115,50 @@ it. Test names are the bench runs (``+case=NAME``) and the project's scripts.
        was clear. ``evt_ready`` is low while four are tracked.
      - bench ``mask_window`` (mask-set against messages in flight) and the
        bench's mask-window assertion; link checker rule on confirmations.
+
+The changes made after routing (the scan ports gated by ``scan_en`` at the
+top, and the arbiter freeing a taken slot one cycle later) were reviewed the
+same way, with a bounded proof and random runs of the arbiter and a
+simulation of the top's event port. No fault was found in their logic. The
+faults below were found against what the changes were meant to achieve.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - P1
+     - medium
+     - With the slot logic moved off ``vec_ready``, the routed top still
+       misses setup from ``vec_ready`` into ``vec_data[8]``: 383 ps of wire,
+       ``out_free``, ``out_load`` and its fanout buffers and the final select,
+       against a capture register clocked about 90 ps before the SDC's
+       reference register.
+     - Open. The output register and its final select go to the ``vec`` pins,
+       with the slots' state one cycle behind them.
+     - sign-off ``slack`` of the top and the own flat timing
+       (``runs/top_route.rst``).
+   * - P2
+     - medium
+     - Four mask-sets to one slice are accepted in cycles 0 to 3, and
+       ``evt_ready`` rises again at cycle 7. The specification says when
+       ``evt_ready`` is low but not when a tracked mask-set is released, so a
+       bench written from it cannot require cycle 7, and an ``evt_ready`` that
+       never rose again would also meet the text.
+     - Open. The specification must bound the release in cycles after the
+       mask-set's transfer.
+     - not covered yet
+   * - P3
+     - low
+     - The floorplan check followed a chain only through buffers and
+       inverters, so every slice chain stopped at the top's ``scan_en`` AND
+       gate and the check failed on a correct netlist.
+     - The check follows an AND gate whose other input is ``scan_en`` or a
+       buffered copy of it, and still fails on a gate held by another net.
+     - ``check_floorplan.py`` on the final top, and once on a copy with one
+       gate's other input moved to ``scan_mode`` (that copy is not kept).
+
