@@ -83,6 +83,29 @@ The cause was not found in this run.
 Hold buffers take 11.96% of the top's own cell area, and 6.46% counted flat
 with the eight slices (the own ``cell_mix`` check), under the 10% target.
 
+Sign-off
+--------
+
+The whole run passed 24 checks, DRC (4,512 s) and LVS among them. It ended
+SIGNOFF FAIL on two checks whose inputs changed while it ran: the bump points
+of ``[power]`` had been left off the M9 straps, and the row for the clock-pin
+slew was added to ``signoff/pending`` after its start. Slack, electrical and
+levels were open. Its figures::
+
+    setup/func/SS   -0.075131 ns, vec_ready to vec_data[8]$_SDFFE_PN0P_/D; 9 of 10877 endpoints miss
+    hold/func/FF    -0.005903 ns, irq_cancel_data[74]$_DFFE_PP_/QN to irq_cancel_data[76]$_DFFE_PP_/SI
+    slew/func/SS    93 pins over; worst dsp_data[354]$_DFF_P_/D 0.782 ns (at most 0.32)
+    slew/func/TT    78.073 ps (at most 60), reg_rdata[28]$_SDFFE_PN0P_/CLK; 16 of 4913 pins over
+
+With the bumps on every other M9 strap at a 50 um pitch, a run of ``ir``
+alone gave 4.43% on VDD and 3.59% on VSS, against 2%, worst inside
+``u_slice5`` and ``u_slice4``.
+
+Flat timing across both levels (the own check, read_spef -path for each
+slice) gave -50.6 ps of setup at SS, -6.1 ps of hold at SS and -5.9 ps at FF,
+insertion of at most 548.9 ps (SS) and 356.3 ps (FF), and 111.6 ps of skew at
+SS, over the 100 ps target.
+
 Not checked
 -----------
 

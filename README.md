@@ -30,7 +30,7 @@ typical view only, so every figure through an SRAM is an estimate.
 |---|---|---|---|
 | Throughput (bench workload) | 100% | 100% | met |
 | Latency, input to output | 14 cycles or less | 11 cycles | met |
-| Cells, slices and top as synthesized | about 206,000 | 205,545 (first synthesis) | met |
+| Cells, slices and top, logic | about 206,000 | 205,605 (8 x 23,898 + 14,421, sign-off) | met |
 | Slice setup and hold, every mode and corner | 0 or more | +0.45 ps, +1.24 ps | met |
 | Top setup, SS | 0 or more | -75.1 ps (9 endpoints) | open |
 | Top hold, SS and FF | 0 or more | -1.3 ps SS, -5.9 ps FF | open |
@@ -47,6 +47,21 @@ typical view only, so every figure through an SRAM is an estimate.
 | Slew, every pin | Liberty's 320 ps | slice 323.5 ps (14 pins at FF), top 782 ps (93 pins at SS) | open |
 | Coverage (lines, branches) | 90% | 99.4%, 98.2% slice; 99.6%, 99.0% top | met |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30 at both levels | met |
+
+## What is closed
+
+- The slice passes every sign-off check but routing and electrical, in both
+  modes at SS, TT and FF, with DRC and LVS clean.
+- The top routes with no marker, and its sign-off passes DRC, LVS,
+  equivalence, RTL comparison, crossings, gate-level simulation, placement,
+  grid and power (24 checks).
+- The own checks pass for the floorplans of both levels, the scan shift
+  through all 4 slice chains and all 37 top chains of the final netlists, the
+  four-state reset check on RTL and netlists, insertion delay, FF skew,
+  hold-buffer area and SLVT share.
+- CI runs the lock, design, bench, coverage and mutant checks, the model
+  tests, the slice flow through global placement and early sign-off of both
+  levels (11 of 11 steps pass at commit 8f7a539).
 
 ## What is open
 
@@ -67,8 +82,6 @@ typical view only, so every figure through an SRAM is an estimate.
   spread from 244.5 to 287.5 ps.
 - Static IR drop at the top is 4.43% on VDD and 3.59% on VSS against 2%, with
   a bump on every other M9 strap at a 50 um pitch, worst inside the slices.
-- The four-state reset check and the scan shift through all 37 chains of the
-  final netlists pass.
 - The slice keeps 3 M4 spacing markers where two SRAMs' pin edges face each
   other.
 - The slice's ECO stage runs `flow/vt_eco.tcl`, the top's `flow/timing_eco.tcl`,
