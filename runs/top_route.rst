@@ -97,9 +97,11 @@ levels were open. Its figures::
     slew/func/SS    93 pins over; worst dsp_data[354]$_DFF_P_/D 0.782 ns (at most 0.32)
     slew/func/TT    78.073 ps (at most 60), reg_rdata[28]$_SDFFE_PN0P_/CLK; 16 of 4913 pins over
 
-With the bumps on every other M9 strap at a 50 um pitch, a run of ``ir``
-alone gave 4.43% on VDD and 3.59% on VSS, against 2%, worst inside
-``u_slice5`` and ``u_slice4``.
+A run of ``ir`` and ``clocks`` alone on the same layout, with the bumps on
+every other M9 strap at a 50 um pitch and the current pending list, gave both
+as OPEN: 4.43% of drop on VDD and 3.59% on VSS against 2%, worst inside
+``u_slice5`` and ``u_slice4``, and the clock-pin slew above. So every check of
+the top either passes or is open on a listed miss, and none is signed off.
 
 Flat timing across both levels (the own check, read_spef -path for each
 slice) gave -50.6 ps of setup at SS, -6.1 ps of hold at SS and -5.9 ps at FF,

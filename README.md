@@ -13,8 +13,11 @@ logic.
 
 Both levels are built by make from RTL to GDS: the slice is routed with its
 LEF and three timing views, and the top is routed on them. Nothing is signed
-off. The slice's sign-off run is SIGNOFF OPEN, with two listed misses, and the
-top's run has the misses listed below. RTL freeze is not declared.
+off. The slice's sign-off run is SIGNOFF OPEN, with two listed misses. The
+top's whole run ended SIGNOFF FAIL on two checks whose inputs changed while it
+ran, and a run of those two alone gave both as open on listed misses, so
+every check of the top passes or is open (runs/top_route.rst). RTL freeze is
+not declared.
 
 ## Targets and results
 
