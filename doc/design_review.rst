@@ -149,9 +149,17 @@ faults below were found against what the changes were meant to achieve.
        ``evt_ready`` is low but not when a tracked mask-set is released, so a
        bench written from it cannot require cycle 7, and an ``evt_ready`` that
        never rose again would also meet the text.
-     - Open. The specification must bound the release in cycles after the
-       mask-set's transfer.
-     - not covered yet
+     - The specification now says that ``evt_ready`` is low only for its listed
+       reasons, and that a well-formed mask-set event is tracked for at most
+       the six cycles after its transfer, so one accepted in cycle ``t`` no
+       longer holds ``evt_ready`` low from cycle ``t + 7``. The release does
+       not wait for ``vec_ready``, other events or CQ map accesses, and
+       ``rst_n`` ends all tracking.
+     - bench assertion ``MASK_RELEASE`` in every run, and bench
+       ``mask_window`` (twelve mask-sets on four slices with ``vec_ready``
+       held low, ``rst_n`` while four are tracked, eight more after the
+       sweep), which fails if it never reaches four tracked. Checked once on a
+       copy with the slice's confirm one cycle later (that copy is not kept).
    * - P3
      - low
      - The floorplan check followed a chain only through buffers and

@@ -409,10 +409,16 @@ sets a pending bit that was clear is answered by exactly one message, possibly
 much later. Completions on the same vector that arrive while its pending bit is
 already set are merged into that one message.
 
-``evt_ready`` is low during reset and the initialization sweep, in the cycles
-that the subsystem itself uses for CQ map accesses, and while four mask-set
-events are still being tracked (see below). A malformed mask-set event counts
-as tracked in the cycle after its transfer.
+``evt_ready`` is low only during reset and the initialization sweep, in the
+cycles that the subsystem itself uses for CQ map accesses, and while four
+mask-set events are still being tracked (see below). A malformed mask-set event
+counts as tracked in the cycle after its transfer. A well-formed one counts as
+tracked for at most the six cycles after its transfer, so one accepted in cycle
+``t`` no longer holds ``evt_ready`` low from cycle ``t + 7`` on. The release
+does not wait for ``vec_ready``, other events or CQ map accesses, and an
+assertion of ``rst_n`` ends the tracking of every event. For example, after
+four mask-set events accepted in cycles 0 to 3 and no CQ map access,
+``evt_ready`` is high again by cycle 7.
 
 Vector requests
 ---------------

@@ -1345,6 +1345,39 @@ def case_mask_window(root, vectors):
     for pair in pairs:
         for function in pair:
             unmask(case, function, range(3))
+    case.barrier()
+
+    # Release of tracked mask-sets with vec_ready held low: one message parked on vec_valid and
+    # more waiting behind it, then twelve mask-sets on other vectors of four slices back to back,
+    # with completions and a malformed mask-set among them
+    case.sink(vec=LOW)
+    for queue in (0, 3, 6):
+        completion(case, near, queue)
+    case.idle(100)
+    for step in range(12):
+        case.event(nm.EVT_MASK_SET, (near, 18, 57, far)[step % 4], 10 + step // 4)
+        if step % 4 == 1:
+            completion(case, near, (1, 2, 4)[step // 4])
+        if step == 6:
+            case.event(nm.EVT_MASK_SET, far, vectors)
+    case.idle(20)
+    case.barrier()
+    case.sink()
+    case.barrier()
+    for function in (near, 18, 57, far):
+        read_function(case, function, (nm.FR_MASK,))
+    read_function(case, near, (nm.FR_PENDING,))
+    case.barrier()
+
+    # rst_n while four mask-sets are tracked, then eight to one slice that wait for the sweep
+    for vector in range(8):
+        case.event(nm.EVT_MASK_SET, 18, vector)
+    case.reset(K_RESET_CORE, CORE_RESET_CYCLES, delay=5)
+    case.barrier()
+    for vector in range(8):
+        case.event(nm.EVT_MASK_SET, 18, vector)
+    case.barrier()
+    read_function(case, 18, (nm.FR_MASK,))
     return case.finish(root)
 
 

@@ -26,6 +26,8 @@ module nsrm_tb;
   localparam int RESET_MIN_CYCLES = 16;
   localparam int REG_RESET_MIN_CYCLES = 8;
   localparam int FUNCTIONS = 128;
+  localparam int MASK_TRACKED = 4;
+  localparam int MASK_RELEASE_CYCLES = 6;
   localparam logic [15:0] STATUS_ADDRESS = 16'h0001;
 
   // Item kinds of stim.mem
@@ -197,6 +199,10 @@ module nsrm_tb;
 
   function automatic bit is_table_address(logic [15:0] address);
     return (address >= 16'h4000 && address < 16'h4800) || (address >= 16'h8000 && address < 16'hC000);
+  endfunction
+
+  function automatic bit is_map_address(logic [15:0] address);
+    return address >= 16'h2000 && address < 16'h4000;
   endfunction
 
   function automatic logic [31:0] next_random();
@@ -511,6 +517,19 @@ module nsrm_tb;
   bit vec_was_taken = 1'b0;
   logic [7:0] vec_sequence = '0;
 
+  // Mask-set release. Outside reset, the sweep and CQ map accesses, evt_ready
+  // may be low only while four mask-set events can still be tracked: every
+  // well-formed one accepted in the six cycles before, and a malformed one
+  // accepted in the cycle before.
+  int unsigned mask_set_cycles [$];
+  bit malformed_mask_set_last = 1'b0;
+  int mask_tracked_last = 0;
+  bit event_open = 1'b0;
+  bit queue_map_busy = 1'b0;
+  bit register_map_open = 1'b0;
+  bit register_map_orphan = 1'b0;
+  int unsigned mask_release_checks = 0;
+
   // Register port master
 
   typedef enum logic [1:0] {
@@ -713,6 +732,8 @@ module nsrm_tb;
     int unsigned latency;
     int unsigned function_index;
     int unsigned vector_index;
+    int mask_tracked;
+    bit mask_set_taken;
 
     cycle <= cycle + 1;
 
@@ -739,6 +760,13 @@ module nsrm_tb;
       for (int i = 0; i < FUNCTIONS * 64; i++) begin
         shadow_set_cycle[i] = 0;
       end
+      mask_set_cycles.delete();
+      malformed_mask_set_last = 1'b0;
+      mask_tracked_last = 0;
+      event_open = 1'b0;
+      queue_map_busy = 1'b0;
+      register_map_open = 1'b0;
+      register_map_orphan = 1'b0;
     end else begin
       if (since_release < 32'hFFFF_0000) begin
         since_release <= since_release + 1;
@@ -849,6 +877,54 @@ module nsrm_tb;
       end
       vec_was_valid = vec_valid;
       vec_was_taken = vec_taken;
+
+      // CQ map accesses in progress. A register access that reg_rst_n cut
+      // off may still be finished by the core side, which is certain only
+      // once a later access has been acknowledged.
+      if (reg_req && is_map_address(reg_addr)) begin
+        register_map_open = 1'b1;
+      end
+      if (register_map_open && !reg_rst_n) begin
+        register_map_orphan = 1'b1;
+      end
+      if (register_map_orphan && reg_rst_n && reg_ack) begin
+        register_map_orphan = 1'b0;
+      end
+
+      // Mask-set release
+      while (mask_set_cycles.size() > 0 && mask_set_cycles[0] + MASK_RELEASE_CYCLES < cycle) begin
+        void'(mask_set_cycles.pop_front());
+      end
+      mask_tracked = mask_set_cycles.size() + int'(malformed_mask_set_last);
+      if (evt_ready) begin
+        event_open = 1'b1;
+      end
+      if (since_release == SWEEP_MAX_CYCLES + 2) begin
+        a_event_open: assert (event_open)
+          else $error("EVENT_PORT_OPEN: evt_ready still low %0d cycles after the release of rst_n", since_release);
+      end
+      if (event_open && !queue_map_busy && !register_map_open && !register_map_orphan) begin
+        if (mask_tracked_last >= MASK_TRACKED && mask_tracked < MASK_TRACKED) begin
+          mask_release_checks++;
+        end
+        a_mask_release: assert (evt_ready || mask_tracked >= MASK_TRACKED)
+          else $error("MASK_RELEASE: evt_ready low in cycle %0d with %0d mask-set events that can still be tracked and no CQ map access", cycle, mask_tracked);
+      end
+      mask_tracked_last = mask_tracked;
+      mask_set_taken = evt_taken && evt_data[1:0] == 2'd1;
+      malformed_mask_set_last = mask_set_taken && event_malformed(evt_data);
+      if (mask_set_taken && !event_malformed(evt_data)) begin
+        mask_set_cycles.push_back(cycle);
+      end
+      if (!reg_req && !reg_ack) begin
+        register_map_open = 1'b0;
+      end
+      if (q_req_taken && (q_req_data[3:0] == 4'd2 || q_req_data[3:0] == 4'd3)) begin
+        queue_map_busy = 1'b1;
+      end
+      if (q_resp_taken) begin
+        queue_map_busy = 1'b0;
+      end
 
       if (evt_taken) begin
         transfers[4]++;
@@ -1149,8 +1225,12 @@ module nsrm_tb;
              case_name, segment, stim_count, transfers[0], transfers[1], transfers[2], transfers[3], transfers[4], transfers[5]);
     $display("SUMMARY latency max %0d cycles, %0d commands held to the limit of %0d, %0d of %0d offered cycles accepted",
              latency_max, latency_checked, LATENCY_LIMIT, accepted_commands, offered_cycles);
-    $display("SUMMARY %0d table accesses checked for order, %0d STATUS reads, %0d mask-set events, %0d messages raised inside a mask window, %0d rst_n and %0d reg_rst_n resets",
-             table_checks, status_checks, mask_sets, window_messages, core_resets, reg_resets);
+    $display("SUMMARY %0d table accesses checked for order, %0d STATUS reads, %0d mask-set events, %0d releases of four tracked checked, %0d messages raised inside a mask window, %0d rst_n and %0d reg_rst_n resets",
+             table_checks, status_checks, mask_sets, mask_release_checks, window_messages, core_resets, reg_resets);
+    // A mask_window run that never reaches four tracked events fails, so the release rule cannot pass unchecked
+    if (contains(case_name, "mask_window") && mask_release_checks == 0) begin
+      bench_error("MASK_RELEASE was never checked after four tracked mask-set events");
+    end
     if (contains(case_name, "workload")) begin
       $display("FIGURE throughput_pct %0.2f", (offered_cycles == 0) ? 0.0 : 100.0 * real'(accepted_commands) / real'(offered_cycles));
       $display("FIGURE latency_cycles %0d", latency_max);
