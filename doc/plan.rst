@@ -232,10 +232,13 @@ starts with ``SLICE_IRQ_CREDITS`` (2) credits, and the top keeps two message
 slots for each slice. The top's arbiter serves the eight slices' slots round
 robin into the ``vec`` output register and returns a credit for every message
 that leaves a slot. A slot taken into the output register is freed, and its
-credit sent, in the cycle after, so that ``vec_ready`` reaches only the output
-register, the round-robin mask and one flop for each slice: the arbiter sits
-among the slices' links, about 220 um from the ``vec`` pins, and the 550 ps
-port budget leaves no room for the slot logic behind that wire.
+credit sent, in the cycle after. The output stage registers whether it loaded
+and which slice it granted, and the slots and the round-robin mask read those
+two registers in the next cycle. So ``vec_ready`` steers only the output stage
+itself (``vec_valid``, the message, slice and count fields and the load flag),
+which placement keeps by the ``vec`` pins. The slots sit among the slices'
+links, about 220 um from those pins, and the 550 ps port budget leaves no room
+for that wire between ``vec_ready`` and the slot logic.
 
 The top keeps up to four mask-set events that their slice has not yet
 confirmed. A message that reaches a slot while a matching mask-set is tracked,

@@ -5,8 +5,10 @@
 // it, so that a matching message still on its way is withdrawn on arrival.
 // A withdrawn message goes back to its slice as a cancel, and every message
 // that leaves a slot returns one credit. A slot taken into the output register
-// is freed in the next cycle, so that vec_ready reaches only the output
-// register, the round-robin mask and one flop a slice.
+// is freed in the next cycle. The output stage registers whether it loaded and
+// which slice it granted, and the slots and the round-robin mask read those
+// two registers a cycle later, so that vec_ready steers only the output stage,
+// which the floorplan keeps at the vec pins.
 module nsrm_irq_arbiter
   import nsrm_pkg::*;
 (
@@ -115,8 +117,10 @@ module nsrm_irq_arbiter
 
   // Slots
   logic [SLICES-1:0] slice_request;
-  logic [SLICES-1:0] taken;
   irq_message_t [SLICES-1:0] slice_message;
+  // Output stage state, a cycle behind the output register
+  logic loaded_last;
+  logic [SLICES-1:0] granted_last;
 
   for (genvar s = 0; s < SLICES; s++) begin : g_slot
     logic [1:0] slot_valid;
@@ -143,6 +147,7 @@ module nsrm_irq_arbiter
     end
 
     // The slot taken in the previous cycle is freed now and takes no part.
+    assign taken_last = loaded_last && granted_last[s];
     assign taking[0] = taken_last && !taken_slot;
     assign taking[1] = taken_last && taken_slot;
 
@@ -174,7 +179,6 @@ module nsrm_irq_arbiter
         slot_older <= 1'b0;
         irq_credit[s] <= 1'b0;
         irq_cancel_valid[s] <= 1'b0;
-        taken_last <= 1'b0;
       end else begin
         for (int k = 0; k < 2; k++) begin
           slot_valid[k] <= slot_arrival[k] || (slot_valid[k] && !slot_free[k]);
@@ -185,7 +189,6 @@ module nsrm_irq_arbiter
         end
         irq_credit[s] <= taken_last || cancel_any;
         irq_cancel_valid[s] <= cancel_any;
-        taken_last <= taken[s];
       end
     end
 
@@ -202,29 +205,35 @@ module nsrm_irq_arbiter
     end
   end
 
-  // Round robin
-  // vec_ready arrives late from a pin about 220 um away. Every register that
-  // it steers has its next value formed without it on a kept wire, so that
-  // synthesis leaves vec_ready only the final select.
+  // Round robin. The mask after a load starts above the granted slice. It is
+  // formed from the output stage's two registers of the previous cycle, so
+  // that its own register does not wait for vec_ready.
+  logic [SLICES-1:0] rotate_held;
   logic [SLICES-1:0] rotate_mask;
   logic [SLICES-1:0] masked_request;
   logic [SLICES-1:0] candidates;
   logic [SLICES-1:0] grant;
-  (* keep *) logic [SLICES-1:0] rotate_next;
-  (* keep *) logic any_request;
-  logic out_free;
-  (* keep *) logic out_load;
+  logic any_request;
 
+  assign rotate_mask = loaded_last ? ~(granted_last | (granted_last - SLICES'(1))) : rotate_held;
   assign masked_request = slice_request & rotate_mask;
   assign candidates = (masked_request != '0) ? masked_request : slice_request;
   assign grant = candidates & ~(candidates - SLICES'(1));
-  assign rotate_next = ~(grant | (grant - SLICES'(1)));
   assign any_request = slice_request != '0;
-  assign out_free = !vec_valid || vec_ready;
-  assign out_load = out_free && any_request;
-  assign taken = out_load ? grant : '0;
 
-  // Output register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rotate_held <= '0;
+    end else begin
+      rotate_held <= rotate_mask;
+    end
+  end
+
+  // Output stage. vec_ready arrives late from its pin, and steers only the
+  // registers of this stage. Their next values are formed without it on kept
+  // wires, so that synthesis leaves vec_ready only the final select.
+  logic out_free;
+  (* keep *) logic out_load;
   (* keep *) logic [2:0] grant_slice;
   (* keep *) irq_message_t grant_message;
   logic [2:0] out_slice;
@@ -232,6 +241,8 @@ module nsrm_irq_arbiter
   logic [7:0] sent_count;
   (* keep *) logic [7:0] sent_next;
 
+  assign out_free = !vec_valid || vec_ready;
+  assign out_load = out_free && any_request;
   assign sent_next = sent_count + 8'd1;
 
   always_comb begin
@@ -248,7 +259,7 @@ module nsrm_irq_arbiter
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       vec_valid <= 1'b0;
-      rotate_mask <= '0;
+      loaded_last <= 1'b0;
       sent_count <= '0;
       out_slice <= '0;
       out_message <= '0;
@@ -256,8 +267,8 @@ module nsrm_irq_arbiter
       if (out_free) begin
         vec_valid <= any_request;
       end
+      loaded_last <= out_load;
       if (out_load) begin
-        rotate_mask <= rotate_next;
         out_slice <= grant_slice;
         out_message <= grant_message;
       end
@@ -265,6 +276,11 @@ module nsrm_irq_arbiter
         sent_count <= sent_next;
       end
     end
+  end
+
+  // The granted slice is read only where loaded_last is set
+  always_ff @(posedge clk) begin
+    granted_last <= grant;
   end
 
   assign vec_data = {sent_count, 2'b0, out_message.vector, 1'b0, out_slice, out_message.local_function};
