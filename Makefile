@@ -134,10 +134,10 @@ slice-route: slice-cts
 	@$(STAGE) $(SLICE) 8_2_detail "$(SLICE)/8_1_global.hash flow/detail_route.tcl" "$(SLICE)/routed.odb" \
 	  env $(SLICE_ENV) THREADS=$(ROUTE_THREADS) STAGE_IN=$(SLICE)/global_route.odb STAGE_OUT=$(SLICE)/routed.odb \
 	  DROUTE_END_ITER=10 $(ROUTE_OPENROAD) flow/detail_route.tcl
-	@$(STAGE) $(SLICE) 8_2_eco "$(SLICE)/8_2_detail.hash flow/vt_eco.tcl flow/apply_swaps.tcl flow/corners.tcl flow/design_setup.tcl $(SLICE_SDC)" \
+	@$(STAGE) $(SLICE) 8_2_eco "$(SLICE)/8_2_detail.hash flow/timing_eco.tcl flow/apply_swaps.tcl flow/corners.tcl flow/design_setup.tcl $(SLICE_SDC)" \
 	  "$(SLICE)/routed_eco.odb" \
 	  env $(SLICE_ENV) STAGE_IN=$(SLICE)/routed.odb STAGE_OUT=$(SLICE)/routed_eco.odb SWAP_FILE=$(SLICE)/vt_eco_swaps.txt \
-	  bash -c '$(OPENROAD) flow/vt_eco.tcl && $(OPENROAD) flow/apply_swaps.tcl'
+	  bash -c '$(OPENROAD) flow/timing_eco.tcl && $(OPENROAD) flow/apply_swaps.tcl'
 	@grep '^vt_eco: .*WNS\|cells swapped' $(SLICE)/8_2_eco.log
 	@$(STAGE) $(SLICE) 8_3_fill "$(SLICE)/8_2_eco.hash flow/fill.tcl" "$(SLICE)/final.odb $(SLICE)/final.def" \
 	  env $(SLICE_ENV) STAGE_IN=$(SLICE)/routed_eco.odb $(OPENROAD) flow/fill.tcl
@@ -282,7 +282,7 @@ top-route: top-cts
 	@$(STAGE) $(TOP) 8_1_global "$(TOP)/7_3_repair.hash flow/global_route.tcl flow/corners.tcl flow/design_setup.tcl $(TOP_SDC)" \
 	  "$(TOP)/global_route.odb" \
 	  env $(TOP_ENV) $(TOP_BLOCK_LIBS) STAGE_IN=$(TOP)/cts.odb STAGE_OUT=$(TOP)/global_route.odb LAYER_ADJUSTMENT=0.25 \
-	  MAX_UTILIZATION=90 HOLD_MARGIN=8 $(OPENROAD) flow/global_route.tcl
+	  MAX_UTILIZATION=90 HOLD_MARGIN=12 $(OPENROAD) flow/global_route.tcl
 	@$(STAGE) $(TOP) 8_2_detail "$(TOP)/8_1_global.hash flow/detail_route.tcl" "$(TOP)/routed.odb" \
 	  env $(TOP_ENV) THREADS=$(ROUTE_THREADS) STAGE_IN=$(TOP)/global_route.odb STAGE_OUT=$(TOP)/routed.odb \
 	  DROUTE_END_ITER=10 $(ROUTE_OPENROAD) flow/detail_route.tcl

@@ -20,6 +20,16 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $level_dir/congestion_repair.rpt
+
+# Timing and hold repair and the moves of legalisation change the routes of
+# nets that the first repair_design had left clean: long station and fanout
+# nets came out of the first pass with up to 700 ps of slew. A second pass,
+# with a margin, repairs them on the new routes.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+detailed_placement
+global_route -end_incremental -congestion_report_file $level_dir/congestion_repair.rpt
 check_placement -verbose
 global_connect
 

@@ -12,6 +12,7 @@ from pin_file import place_pins  # noqa: E402
 DIE_WIDTH_UM = 108.0
 DIE_HEIGHT_UM = 128.0
 CORE_MARGIN_UM = 1.0
+STACK_GAP_UM = 0.54
 
 tech = Tech()
 design = Design(tech)
@@ -60,10 +61,13 @@ place(cq_map, core_left, core_bottom, "MY")
 cq_top = core_bottom + size(cq_map)[1]
 
 # Extent banks: 0 and 1 on the east edge as they are, 2 and 3 on the west
-# edge mirrored, all four level with each other above the CQ map
+# edge mirrored, all four level with each other above the CQ map. A memory's
+# lowest pin (rd_out[0], on M4) sits 0.048 um above its bottom edge, so on a
+# memory stacked directly above another, that pin's wire runs too close to the
+# obstruction below. Stacked memories stand STACK_GAP_UM apart.
 bank_width, bank_height = size(banks[0])
 for row, (east, west) in enumerate([(banks[0], banks[2]), (banks[1], banks[3])]):
-    y = cq_top + (1 - row) * bank_height
+    y = cq_top + STACK_GAP_UM + (1 - row) * (bank_height + STACK_GAP_UM)
     place(east, core_right - bank_width, y, "R0")
     place(west, core_left, y, "MY")
 
