@@ -205,6 +205,58 @@ read_sdc $::env(SDC_FILE)
 set_placement_padding -global -left 0 -right 0
 detailed_placement
 
+# Leaf drivers beside their registers. The tree builder can leave a leaf net's
+# driver at a branch point, away from the registers that it clocks: in the
+# east margin, 16 reg_clk registers hung on 55 um of wire, with 78 ps of
+# clock-pin slew at TT where sign-off allows 60. The registers of each clock
+# net whose centre lies more than leaf_reach from the net's driver move to a
+# buffer of their own at that centre, ahead of the balancing below.
+set leaf_reach [expr {25 * $dbu}]
+set leaf_count 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set registers {}
+  set x 0
+  set y 0
+  foreach term [$net getITerms] {
+    if {[[$term getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF|ICG)} [[[$term getInst] getMaster] getName]]} {
+      lappend registers $term
+      set location [[$term getInst] getLocation]
+      set x [expr {$x + [lindex $location 0]}]
+      set y [expr {$y + [lindex $location 1]}]
+    }
+  }
+  if {$registers eq ""} {
+    continue
+  }
+  set count [llength $registers]
+  set x [expr {$x / $count}]
+  set y [expr {$y / $count}]
+  set origin [[$driver getInst] getLocation]
+  set reach [expr {abs($x - [lindex $origin 0]) + abs($y - [lindex $origin 1])}]
+  if {$reach <= $leaf_reach} {
+    continue
+  }
+  foreach term $registers {
+    $term disconnect
+  }
+  set leaf_net [clock_buffer clkbuf_near_$leaf_count BUFx4f_ASAP7_75t_L $x $y $net]
+  foreach term $registers {
+    $term connect $leaf_net
+  }
+  puts [format "  clkbuf_near_%d: %d registers of %s, %.1f um from its driver" $leaf_count $count \
+    [$net getName] [expr {double($reach) / $dbu}]]
+  incr leaf_count
+}
+puts "leaf nets moved to a driver beside their registers: $leaf_count"
+detailed_placement
+
 # Balance
 # The slice's own insertion at SS comes from its clock report, as the mean
 # over its registers. That report reads each pin midway between early and

@@ -11,7 +11,11 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-repair_design
+# Long nets from the strip to the channel between the rows cross the slices on
+# M7, and their routes vary from run to run: some came out of routing with
+# twice the slew that repair at placement had seen. A cap on wire length and a
+# margin keep them clear of the limit.
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 100
 repair_timing -setup -repair_tns 100 -max_utilization $::env(MAX_UTILIZATION)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
 detailed_placement
