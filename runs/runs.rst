@@ -87,3 +87,14 @@ before the clock tree. Area is standard-cell area without macros.
      - 0 after pass 6
      - 3,869
      - top_route.rst
+   * - slice rebuild, spaced SRAMs
+     - 481cec3
+     - slice
+     - GDS, views and sign-off (PASS)
+     - +11.1 (sign-off)
+     - 0
+     - +1.27 (sign-off)
+     - 0
+     - 0 after pass 6; DRC deck clean
+     - 4,202
+     - slice_rebuild.rst
