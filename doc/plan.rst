@@ -332,12 +332,21 @@ Top cells are placed only in the strip, the channels and the margins. The
 far-row buses run down the channel beside their column, with their stations in
 the strip, and may use M7 over the near row.
 
+The top's north pins follow the front end: the command ports west of the clock
+pin in the middle, then the ``vec``, event and queue ports to the east. The
+``vec`` port stands right beside the clock, over the arbiter that gathers the
+eight slices' messages, because ``vec_ready`` has only its 550 ps port budget
+to reach the output stage.
+
 Inside a slice the command path runs from the north pins down to the attach
 table and back up through the banks. Two extent banks stand on the east edge
 (R0, pins facing west) and two on the west edge (mirrored, pins facing east),
 the CQ map sits below the west banks, and the attach table stands in the middle
-of the south edge. Rows beside the SRAMs that would be shorter than 14 um are
-dropped, so that every placed cell lies within reach of a tap.
+of the south edge. Stacked SRAMs stand 0.54 um apart: a bank's lowest pin,
+``rd_out[0]`` on M4, lies 0.048 um above its bottom edge, and on a bank placed
+directly on another that pin's wire breaks M4 spacing to the obstruction
+below. Rows beside the SRAMs that would be shorter than 14 um are dropped, so
+that every placed cell lies within reach of a tap.
 
 Power grid
 ----------
@@ -354,12 +363,21 @@ Power grid
        straps, SRAM supply pins joined from M5
    * - Top
      - signal M1 to M7
-     - M7 straps at 10.8 um onto the slices' M6, M8 and M9 mesh at 25 um
+     - M7 straps at 10.8 um onto the slices' M6, M8 and M9 mesh of 2 um
+       straps, a VSS and a VDD strap every 6.4 um
 
 The IR limit of 3% is shared as 1% in the slice and 2% at the top, because the
 drops of the two levels add. The top is fed at source points on M9 every 50 um
 in x and y, as the chip's bump grid would feed it. SRAM power for IR is
 2.0 mW per 256x64, 1.2 mW per 256x34 and 1.0 mW per 128x64.
+
+Sign-off reads M7 to M9 at 0.4 ohm a square, so the upper mesh has to be wide
+where most of the current is the slices' own. With 1.6 um pairs every 25 um
+the top dropped 4.4%. M8 and M9 now carry 2 um straps (the layers' maximum
+width) in pairs every 6.4 um, four times the metal. Each bump is taken as a
+16 um pad on the M9 straps of its rail beneath it, fed at points every 2 um
+along each of them (``scripts/bump_points.py`` writes them into the top's
+sign-off configuration).
 
 Clock
 -----
@@ -380,7 +398,10 @@ register tree through a leaf buffer of its own. The top's
 trunk is built by hand down to taps: placed buffers run along the strip to a
 hub above each pair of columns, far-row branches go down their column's
 channel, and the eight slice pins land at 271 to 276 ps. The top's registers
-are trimmed to the slice pin plus the slice's mean insertion. On estimated
+are trimmed to the slice pin plus the slice's mean insertion. Before that,
+the registers of any leaf net whose centre lies more than 25 um from its
+driver move to a buffer of their own beside them, since the tree builder can
+leave a leaf's driver at a branch point far from its registers. On estimated
 parasitics every sink lay between 493 and 549 ps at SS. Extracted after
 routing, the slice pins spread from 244.5 to 287.5 ps, and flat timing gives
 at most 548.9 ps of insertion and 111.6 ps of skew at SS, over the 100 ps
@@ -408,8 +429,14 @@ Routing and timing ECO
 ----------------------
 
 Both levels are routed globally with a layer adjustment of 0.25, repaired at
-SS and FF on the global-route parasitics with an 8 ps hold margin, and then
-routed in detail for 10 passes on 8 threads. The router clears almost every
+SS and FF on the global-route parasitics with a hold margin of 8 ps in the
+slice and 12 ps at the top, and then routed in detail for 10 passes on 8
+threads. Extraction took up to 14 ps of hold from the top's scan hops after
+the first routing, hence its larger margin. Timing and hold repair and
+legalisation change routes, so a second ``repair_design`` with a 10% slew
+margin follows them. At the top, repair after the tree also caps wires at
+100 um with a 20% slew margin, since long nets across the slices came out of
+routing with up to twice the slew seen at placement. The router clears almost every
 marker in its first five passes, and the passes after that only circle on the
 last few.
 
