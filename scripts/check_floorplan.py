@@ -23,7 +23,7 @@ SLICE_CHAINS = 4
 TOP_CHAINS = 5
 SLICES = 8
 SLICE_SRAMS = {"fakeram7_256x34": 4, "fakeram_256x64": 1, "fakeram7_128x64": 1}
-NORTH_ORDER = ["cmd_in_", "cmd_out_", "q_req_", "q_resp_", "evt_", "vec_"]
+NORTH_ORDER = ["cmd_in_", "cmd_out_", "vec_", "evt_", "q_req_", "q_resp_"]
 REGISTER_PORT = ["reg_clk", "reg_req", "reg_we", "reg_addr", "reg_wdata", "reg_ack", "reg_rdata"]
 WEST_PORTS = ["rst_n", "reg_rst_n", "scan_en", "scan_mode", "scan_in", "scan_out"]
 
