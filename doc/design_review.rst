@@ -138,10 +138,14 @@ faults below were found against what the changes were meant to achieve.
        ``out_free``, ``out_load`` and its fanout buffers and the final select,
        against a capture register clocked about 90 ps before the SDC's
        reference register.
-     - Open. The output register and its final select go to the ``vec`` pins,
-       with the slots' state one cycle behind them.
-     - sign-off ``slack`` of the top and the own flat timing
-       (``runs/top_route.rst``).
+     - The output stage registers whether it loaded and which slice it
+       granted, and the slots and the round-robin mask read those registers a
+       cycle later, so ``vec_ready`` steers only the 23 registers of the
+       output stage. The ``vec`` pins moved beside ``core_clk`` in the middle
+       of the north edge, over the arbiter. The slots and the mask behave
+       cycle for cycle as before.
+     - the whole bench, unchanged, and sign-off ``slack`` of the rebuilt top,
+       where no path from ``vec_ready`` misses (``runs/top_rebuild.rst``).
    * - P2
      - medium
      - Four mask-sets to one slice are accepted in cycles 0 to 3, and

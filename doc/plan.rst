@@ -392,20 +392,20 @@ longer route, and the top's own flops are balanced to the slice flops. That
 gives about 500 ps against the 595 ps cap, and all sinks across the levels must
 lie within 100 ps.
 
-As built and routed, the slice tree gives 213 to 258 ps at SS (mean 235 ps)
-and 124 to 149 ps at FF with extracted parasitics, with each SRAM hung on the
+As built and routed, the slice tree gives 210 to 256 ps at SS (mean 238 ps)
+and 119 to 150 ps at FF with extracted parasitics, with each SRAM hung on the
 register tree through a leaf buffer of its own. The top's
 trunk is built by hand down to taps: placed buffers run along the strip to a
 hub above each pair of columns, far-row branches go down their column's
-channel, and the eight slice pins land at 271 to 276 ps. The top's registers
+channel, and the eight slice pins land at 270 to 280 ps on
+estimated parasitics. The top's registers
 are trimmed to the slice pin plus the slice's mean insertion. Before that,
 the registers of any leaf net whose centre lies more than 25 um from its
 driver move to a buffer of their own beside them, since the tree builder can
-leave a leaf's driver at a branch point far from its registers. On estimated
-parasitics every sink lay between 493 and 549 ps at SS. Extracted after
-routing, the slice pins spread from 244.5 to 287.5 ps, and flat timing gives
-at most 548.9 ps of insertion and 111.6 ps of skew at SS, over the 100 ps
-target. The trunk costs more than the planned
+leave a leaf's driver at a branch point far from its registers. Extracted
+after routing, the slice pins spread from 257.9 to 282.6 ps, and flat timing
+gives at most 546.0 ps of insertion and 102.0 ps of skew at SS, 2 ps over
+the 100 ps target. The trunk costs more than the planned
 200 ps because the far row's branch runs 150 um down its channel, and the near
 row is delayed to match it. Each station is clocked from the branch of the position it
 serves, so that launch and capture share most of the trunk and OCV costs little

@@ -98,3 +98,14 @@ before the clock tree. Area is standard-cell area without macros.
      - 0 after pass 6; DRC deck clean
      - 4,202
      - slice_rebuild.rst
+   * - top rebuild, vec output stage
+     - 47f00a4
+     - top
+     - GDS and sign-off
+     - -5.4 (sign-off)
+     - -5.4
+     - -6.4 FF (sign-off)
+     - 0
+     - 0 after pass 7; DRC deck clean
+     - 4,194
+     - top_rebuild.rst
