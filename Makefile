@@ -292,6 +292,13 @@ top-route: top-cts
 	  "$(TOP)/global_route.odb" \
 	  env $(TOP_ENV) $(TOP_BLOCK_LIBS) STAGE_IN=$(TOP)/cts.odb STAGE_OUT=$(TOP)/global_route.odb LAYER_ADJUSTMENT=0.25 \
 	  MAX_UTILIZATION=90 HOLD_MARGIN=12 $(TOP_OPENROAD) flow/global_route.tcl
+	@$(STAGE) $(TOP) 8_1_clock_ss "$(TOP)/8_1_global.hash $(TOP_CLOCK_REPORT)" "$(TOP)/global_clock_SS.rpt" \
+	  env $(TOP_ENV) $(TOP_CLOCK_SS) PARASITICS=global STAGE_IN=$(TOP)/global_route.odb \
+	  STAGE_OUT=$(TOP)/global_clock_SS.rpt $(TOP_OPENROAD) flow/nsrm_top/clock_report.tcl
+	@$(STAGE) $(TOP) 8_1_clock_ff "$(TOP)/8_1_global.hash $(TOP_CLOCK_REPORT)" "$(TOP)/global_clock_FF.rpt" \
+	  env $(TOP_ENV) $(TOP_CLOCK_FF) PARASITICS=global STAGE_IN=$(TOP)/global_route.odb \
+	  STAGE_OUT=$(TOP)/global_clock_FF.rpt $(TOP_OPENROAD) flow/nsrm_top/clock_report.tcl
+	@cat $(TOP)/global_clock_SS.rpt $(TOP)/global_clock_FF.rpt
 	@$(STAGE) $(TOP) 8_2_detail "$(TOP)/8_1_global.hash flow/detail_route.tcl" "$(TOP)/routed.odb" \
 	  env $(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) STAGE_IN=$(TOP)/global_route.odb STAGE_OUT=$(TOP)/routed.odb \
 	  DROUTE_END_ITER=10 $(TOP_ROUTE_OPENROAD) flow/detail_route.tcl
@@ -303,7 +310,7 @@ top-route: top-cts
 	@$(STAGE) $(TOP) 8_2_hold "$(TOP)/8_2_eco.hash flow/nsrm_top/hold_eco.tcl flow/nsrm_top/hold_eco_route.py flow/cell_record.tcl flow/corners.tcl flow/design_setup.tcl $(TOP_SDC)" \
 	  "$(TOP)/routed_hold.odb" \
 	  env $(TOP_ENV) $(TOP_BLOCK_LIBS) STAGE_IN=$(TOP)/routed_eco.odb STAGE_OUT=$(TOP)/routed_hold.odb \
-	  HOLD_ECO_MARGIN=5 HOLD_ECO_FILE=$(TOP)/hold_eco_cells.txt ROUTE_THREADS=$(TOP_ROUTE_THREADS) DROUTE_END_ITER=10 \
+	  HOLD_ECO_MARGIN=5 HOLD_ECO_PORT_MARGIN=15 HOLD_ECO_FILE=$(TOP)/hold_eco_cells.txt ROUTE_THREADS=$(TOP_ROUTE_THREADS) DROUTE_END_ITER=10 \
 	  bash -c 'rm -f $(TOP)/routed_hold.odb && $(TOP_OPENROAD) flow/nsrm_top/hold_eco.tcl && HOLD_ECO_STEP=place $(TOP_OPENROAD_PYTHON) flow/nsrm_top/hold_eco_route.py && for round in 1 2 3; do HOLD_ECO_STEP=route $(TOP_OPENROAD_PYTHON) flow/nsrm_top/hold_eco_route.py || exit 1; test -f $(TOP)/routed_hold.odb && break; done'
 	@grep '^hold_eco: .*WNS\|router markers' $(TOP)/8_2_hold.log
 	@$(STAGE) $(TOP) 8_3_fill "$(TOP)/8_2_hold.hash flow/fill.tcl" "$(TOP)/final.odb $(TOP)/final.def" \

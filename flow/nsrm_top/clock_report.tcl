@@ -12,6 +12,9 @@ if {$::env(PARASITICS) eq "extracted"} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $::env(LEVEL_DIR)/final_$corner.spef
   read_spef $::env(LEVEL_DIR)/final_$corner.spef
+} elseif {$::env(PARASITICS) eq "global"} {
+  # The global routes' layers and lengths, as a check before detailed routing
+  estimate_parasitics -global_routing
 } else {
   # The trunk's own wire model, as the tree was balanced with it
   set_wire_rc -clock -h_resistance 0.0226 -h_capacitance 0.11 -v_resistance 0.0208 -v_capacitance 0.11

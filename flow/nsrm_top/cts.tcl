@@ -237,6 +237,179 @@ detailed_placement
 set leaf_reach [expr {25 * $dbu}]
 set leaf_link [expr {20 * $dbu}]
 set leaf_count 0
+# A group far from its driver is not fed by one wire: on the return stations
+# of the merge such a wire ran 200 um from the strip down a channel to the
+# channel between the rows, which extraction read at 190 ps, with 572 ps of
+# slew at the buffer that it fed. The feed goes instead along a path that
+# keeps out of the slices (along the band of the driver to the nearest
+# vertical channel or side margin, along that channel to the band of the
+# group, then to the group), with a repeater every leaf_feed of it.
+set leaf_feed [expr {40 * $dbu}]
+set repeater_count 0
+set die [$block getDieArea]
+set corridors [list [expr {([$die xMin] + [[[lindex $near 0] getBBox] xMin]) / 2}]]
+foreach left [lrange $near 0 end-1] right [lrange $near 1 end] {
+  lappend corridors [expr {([[$left getBBox] xMax] + [[$right getBBox] xMin]) / 2}]
+}
+lappend corridors [expr {([[[lindex $near end] getBBox] xMax] + [$die xMax]) / 2}]
+# Points at the given spacing along a path of straight segments, its ends left out
+proc points_along {path spacing} {
+  set length 0
+  foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
+    set length [expr {$length + abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+  }
+  set count [expr {int(ceil(double($length) / $spacing)) - 1}]
+  if {$count < 1} {
+    return {}
+  }
+  set step [expr {double($length) / ($count + 1)}]
+  set points {}
+  set walked 0.0
+  set next $step
+  foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
+    lassign $a ax ay
+    lassign $b bx by
+    set segment [expr {abs($bx - $ax) + abs($by - $ay)}]
+    while {[llength $points] < $count && $next <= $walked + $segment + 1e-6} {
+      set fraction [expr {$segment > 0 ? ($next - $walked) / $segment : 0.0}]
+      lappend points [list [expr {$ax + ($bx - $ax) * $fraction}] [expr {$ay + ($by - $ay) * $fraction}]]
+      set next [expr {$next + $step}]
+    }
+    set walked [expr {$walked + $segment}]
+  }
+  return $points
+}
+# The free bands across the die: the strip above the near row, the channel
+# between the rows and the margin below the far row. A point outside them
+# lies in a vertical channel or a side margin, beside a slice.
+set near_box [[lindex $near 0] getBBox]
+set far_box [[lindex $far 0] getBBox]
+set band_y [list [expr {([$near_box yMax] + [$die yMax]) / 2}] $row_y [expr {([$die yMin] + [$far_box yMin]) / 2}]]
+proc band_of {y} {
+  if {$y >= [$::near_box yMax]} {
+    return 0
+  }
+  if {$y <= [$::near_box yMin] && $y >= [$::far_box yMax]} {
+    return 1
+  }
+  if {$y <= [$::far_box yMin]} {
+    return 2
+  }
+  return ""
+}
+# Bands that a point beside a slice reaches along its vertical channel
+proc bands_beside {y} {
+  return [expr {$y > [$::near_box yMin] ? {0 1} : {1 2}}]
+}
+proc nearest_corridor {x0 x1} {
+  set best {}
+  foreach corridor $::corridors {
+    set detour [expr {abs($x0 - $corridor) + abs($x1 - $corridor)}]
+    if {$best eq "" || $detour < [lindex $best 1]} {
+      set best [list $corridor $detour]
+    }
+  }
+  return [lindex $best 0]
+}
+# A path of straight segments between two legal points that crosses no slice
+proc feed_path {x0 y0 x1 y1} {
+  set b0 [band_of $y0]
+  set b1 [band_of $y1]
+  if {$b0 ne "" && $b1 ne ""} {
+    if {$b0 == $b1} {
+      return [list [list $x0 $y0] [list $x1 $y0] [list $x1 $y1]]
+    }
+    set cx [nearest_corridor $x0 $x1]
+    return [list [list $x0 $y0] [list $cx $y0] [list $cx $y1] [list $x1 $y1]]
+  }
+  if {$b0 eq "" && $b1 eq "" && abs($x1 - $x0) <= 6 * $::dbu} {
+    return [list [list $x0 $y0] [list $x1 $y1]]
+  }
+  # Through the band that both ends reach, or, where the ends reach none in
+  # common, through the channel between the rows by the nearest corridor
+  set reach0 [expr {$b0 eq "" ? [bands_beside $y0] : [list $b0]}]
+  set reach1 [expr {$b1 eq "" ? [bands_beside $y1] : [list $b1]}]
+  set best {}
+  foreach band $reach0 {
+    if {$band ni $reach1} {
+      continue
+    }
+    set y [lindex $::band_y $band]
+    set cost [expr {abs($y0 - $y) + abs($y1 - $y)}]
+    if {$best eq "" || $cost < [lindex $best 1]} {
+      set best [list $y $cost]
+    }
+  }
+  if {$best ne ""} {
+    # Along the band: at the height of the end that lies in it, if one does
+    set y [expr {$b0 ne "" ? $y0 : ($b1 ne "" ? $y1 : [lindex $best 0])}]
+    return [list [list $x0 $y0] [list $x0 $y] [list $x1 $y] [list $x1 $y1]]
+  }
+  set y [lindex $::band_y 1]
+  set cx [nearest_corridor $x0 $x1]
+  set path [list [list $x0 $y0]]
+  if {$b0 eq ""} {
+    lappend path [list $x0 $y]
+  } else {
+    lappend path [list $cx $y0] [list $cx $y]
+  }
+  if {$b1 eq ""} {
+    lappend path [list $x1 $y]
+  } else {
+    lappend path [list $cx $y] [list $cx $y1]
+  }
+  lappend path [list $x1 $y1]
+  return $path
+}
+# Groups further than leaf_far from their driver, such as the return
+# stations of the far row, whose registers lie between the slice and the
+# merge, don't hang from the tree that the tree builder made for them.
+set leaf_far [expr {50 * $dbu}]
+set copy_count 0
+# The tap and clock gate above a net of the tree: {plain REGION {}} or
+# {gate REGION GATE}, or empty where the net has neither
+proc tree_source {net} {
+  set gate ""
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return {}
+    }
+    set inst [$driver getInst]
+    if {[info exists ::region_of_net([$net getName])]} {
+      set region $::region_of_net([$net getName])
+      return [list [expr {$gate eq "" ? "plain" : "gate"}] $region $gate]
+    }
+    if {[regexp {^clkbuf_tap_(.+)_(plain|gated)$} [$inst getName] -> region]} {
+      return [list [expr {$gate eq "" ? "plain" : "gate"}] $region $gate]
+    }
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      if {$gate ne ""} {
+        return {}
+      }
+      set gate $inst
+      set input [$inst findITerm CLK]
+    } else {
+      set input [$inst findITerm A]
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return {}
+    }
+    set net [$input getNet]
+  }
+  return {}
+}
+# The net that a group at (x, y) hangs from: the driver's net, or the last of
+# a chain of repeaters towards the group
+proc feed_net {net origin x y} {
+  lassign $origin x0 y0
+  set feed $net
+  foreach point [points_along [feed_path $x0 $y0 $x $y] $::leaf_feed] {
+    set feed [clock_buffer clkbuf_feed_$::repeater_count BUFx6f_ASAP7_75t_L {*}$point $feed]
+    incr ::repeater_count
+  }
+  return $feed
+}
 proc register_groups {registers link} {
   set groups {}
   set left $registers
@@ -296,17 +469,81 @@ foreach net [$block getNets] {
     foreach term $group {
       $term disconnect
     }
-    set leaf_net [clock_buffer clkbuf_near_$leaf_count BUFx4f_ASAP7_75t_L $x $y $net]
+    set source [tree_source $net]
+    if {$reach > $leaf_far && $source ne "" && [lindex $source 1] ne "reg_clk"} {
+      # A far group takes its clock from the trunk node of its tap's branch,
+      # by a repeated feed, and a copy of its clock gate beside it when it is
+      # gated. It then arrives early, and the balancing below delays it.
+      lassign $source kind region gate
+      set node_net $node($region)
+      set feed [feed_net $node_net [[[$node_net getFirstOutput] getInst] getLocation] $x $y]
+      if {$kind eq "gate"} {
+        set copy [odb::dbInst_create $block [$gate getMaster] clkgate_copy_$copy_count]
+        $copy setLocation [expr {int($x)}] [expr {int($y)}]
+        $copy setPlacementStatus PLACED
+        [$copy findITerm CLK] connect $feed
+        foreach pin {ENA SE} {
+          set enable [[$gate findITerm $pin] getNet]
+          if {$enable ne "NULL"} {
+            [$copy findITerm $pin] connect $enable
+          }
+        }
+        set leaf_net [odb::dbNet_create $block clknet_gate_copy_$copy_count]
+        $leaf_net setSigType CLOCK
+        [$copy findITerm GCLK] connect $leaf_net
+        set driver_name clkgate_copy_$copy_count
+        incr copy_count
+      } else {
+        set leaf_net [clock_buffer clkbuf_near_$leaf_count BUFx4f_ASAP7_75t_L $x $y $feed]
+        set driver_name clkbuf_near_$leaf_count
+        incr leaf_count
+      }
+      set fed "from [$node_net getName]"
+      set region_of_net([$leaf_net getName]) $region
+    } else {
+      set leaf_net [clock_buffer clkbuf_near_$leaf_count BUFx4f_ASAP7_75t_L $x $y [feed_net $net $origin $x $y]]
+      set driver_name clkbuf_near_$leaf_count
+      set fed "from its driver"
+      incr leaf_count
+    }
     foreach term $group {
       $term connect $leaf_net
     }
-    puts [format "  clkbuf_near_%d: %d of the %d registers of %s, %.1f um from its driver" $leaf_count $count \
-      [llength $registers] [$net getName] [expr {double($reach) / $dbu}]]
-    incr leaf_count
+    puts [format "  %s: %d of the %d registers of %s, %.1f um from its driver, fed %s" $driver_name $count \
+      [llength $registers] [$net getName] [expr {double($reach) / $dbu}] $fed]
   }
 }
-puts "leaf nets moved to a driver beside their registers: $leaf_count"
+puts "leaf nets moved to a driver beside their registers: $leaf_count buffers, $copy_count clock gate copies,\
+  repeaters on their feeds: $repeater_count"
 detailed_placement
+
+# Feed lengths: the longest reach from a clock driver to a load, below the
+# trunk, after legalization. The trunk's own nets are long by design.
+set long_feeds {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [regexp {^clknet_(trunk|branch|slice)_} [$net getName]]} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] x0 y0
+  set reach 0
+  foreach term [$net getITerms] {
+    if {$term eq $driver || [[[$term getInst] getMaster] isBlock]} {
+      continue
+    }
+    lassign [[$term getInst] getLocation] x y
+    set reach [expr {max($reach, abs($x - $x0) + abs($y - $y0))}]
+  }
+  lappend long_feeds [list [$net getName] [expr {double($reach) / $dbu}]]
+}
+set long_feeds [lsort -real -decreasing -index 1 $long_feeds]
+puts "longest clock feeds below the trunk:"
+foreach feed [lrange $long_feeds 0 9] {
+  puts [format "  %-60s %6.1f um" {*}$feed]
+}
 
 # Balance
 # The slice's own insertion at SS comes from its clock report, as the mean

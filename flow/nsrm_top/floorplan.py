@@ -51,16 +51,43 @@ design.evalTclString(
 design.evalTclString(f"source {os.environ['FLOW_HOME']}/platforms/asap7/openRoad/make_tracks.tcl")
 
 # Slices, all R0: u_slice0 to u_slice3 in the near row under the strip, west to
-# east, and u_slice4 to u_slice7 in the far row along the south edge
+# east, and u_slice4 to u_slice7 in the far row along the south edge.
+# place_macro snaps each slice so that its pins meet the routing tracks. The
+# 106 um slice is no multiple of that grid, so a snapped slice can leave a
+# channel wider than CHANNEL_UM: each slice then goes one site west at a time
+# until its channel is at most CHANNEL_UM.
+site_width = block.getRows()[0].getSite().getWidth() / dbu
+placed = {}
+
+
+def place_slice(inst, x, y):
+    inst.setPlacementStatus("PLACED")
+    design.evalTclString(
+        f"place_macro -macro_name {inst.getName()} -location {{{x:.4f} {y:.4f}}} -orientation R0")
+    box = inst.getBBox()
+    return box.xMin() / dbu, box.yMin() / dbu
+
+
 for index, inst in enumerate(slices):
     row, column = divmod(index, COLUMNS)
     x = SIDE_MARGIN_UM + column * (slice_width + CHANNEL_UM)
     y = SOUTH_MARGIN_UM + (1 - row) * (slice_height + CHANNEL_UM)
-    design.evalTclString(
-        f"place_macro -macro_name {inst.getName()} -location {{{x:.3f} {y:.3f}}} -orientation R0")
+    west = placed.get((row, column - 1))
+    for step in range(8):
+        landed = place_slice(inst, x - step * site_width, y)
+        if west is None or landed[0] - west[0] - slice_width <= CHANNEL_UM + 1e-6:
+            break
+    else:
+        raise SystemExit(f"{inst.getName()}: no position within {CHANNEL_UM} um of {slices[index - 1].getName()}")
+    placed[(row, column)] = landed
     inst.setPlacementStatus("FIRM")
-    box = inst.getBBox()
-    print(f"{inst.getName()} at ({box.xMin() / dbu:.3f}, {box.yMin() / dbu:.3f})")
+    print(f"{inst.getName()} at ({landed[0]:.3f}, {landed[1]:.3f})")
+gaps = [placed[(row, column)][0] - placed[(row, column - 1)][0] - slice_width
+        for row in (0, 1) for column in range(1, COLUMNS)]
+gaps += [placed[(0, 0)][1] - placed[(1, 0)][1] - slice_height]
+print(f"channels {' '.join(f'{gap:.3f}' for gap in sorted(gaps))} um")
+if max(gaps) > CHANNEL_UM + 1e-6 or min(gaps) < CHANNEL_UM - 0.2:
+    raise SystemExit(f"channels {sorted(gaps)} um, expected {CHANNEL_UM - 0.2} to {CHANNEL_UM} um")
 
 pins = place_pins(design, os.environ["PIN_FILE"], side_pitch_um=EAST_PIN_PITCH_UM)
 print(f"pins placed: {pins}")

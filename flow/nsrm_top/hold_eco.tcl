@@ -37,20 +37,30 @@ report_corners before
 report_checks -path_delay min -corner FF -group_path_count 5 -digits 1 > $level_dir/hold_eco_before_FF.rpt
 lap "timing before"
 
-# Hold misses against the margin, one line per endpoint pin
+# Hold misses against the margin, one line per endpoint pin. A path from an
+# input port gets a margin of its own: its minimum input delay counts from the
+# mean clock arrival at this level's registers, and flat timing, with the
+# slices' registers in that mean, read the event port register 7.6 ps worse
+# than this level's run did (-1.7 against +5.9 ps at SS).
 set margin $::env(HOLD_ECO_MARGIN)
+set port_margin $::env(HOLD_ECO_PORT_MARGIN)
 set endpoints {}
 foreach corner {FF SS} {
   foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 \
-                      -endpoint_path_count 1 -slack_max $margin] {
+                      -endpoint_path_count 1 -slack_max [expr {max($margin, $port_margin)}]] {
     set pin [get_property $path_end endpoint]
     set name [get_full_name $pin]
-    if {$name ni $endpoints} {
+    set from_port [expr {[get_property [get_property $path_end startpoint] is_port]}]
+    set wanted [expr {$from_port ? $port_margin : $margin}]
+    if {[get_property $path_end slack] < $wanted && ![info exists endpoint_margin($name)]} {
       lappend endpoints $name
+      set endpoint_margin($name) $wanted
+    } elseif {[info exists endpoint_margin($name)] && $wanted > $endpoint_margin($name)} {
+      set endpoint_margin($name) $wanted
     }
   }
 }
-puts "hold_eco: [llength $endpoints] endpoints under $margin ps of hold slack"
+puts "hold_eco: [llength $endpoints] endpoints under $margin ps of hold slack ($port_margin ps from input ports)"
 
 # Each endpoint gets BUFx2 delay cells in front of it, one at a time and up to
 # three, until hold has the margin at both corners, while setup at the pin
@@ -66,7 +76,7 @@ foreach name $endpoints {
   set pin [get_pins $name]
   set load $pin
   set added 0
-  while {$added < 3 && [get_property $pin slack_min] < $margin && [get_property $pin slack_max] > 40} {
+  while {$added < 3 && [get_property $pin slack_min] < $endpoint_margin($name) && [get_property $pin slack_max] > 40} {
     lassign [[sta::sta_to_db_inst [get_cells -of_objects $load]] getLocation] x y
     insert_buffer -buffer_cell $cell -load_pins $load -buffer_name hold_eco -net_name hold_eco_net \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]

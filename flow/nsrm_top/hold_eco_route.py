@@ -1,4 +1,5 @@
-"""Post-route hold ECO, the chosen delay cells on the routed top: placed (HOLD_ECO_STEP=place), then routed alone."""
+"""Post-route hold ECO, the chosen delay cells on the routed top: placed (HOLD_ECO_STEP=place), then routed
+(HOLD_ECO_STEP=route) by a detailed route of the whole database, in which only their nets lack wires."""
 
 import os
 import re
@@ -102,52 +103,17 @@ if step == "place":
     lap("pin access")
 
 else:
-    # The detailed router runs a worker on every tile of the die in its first
-    # passes, even for nets that keep their routes, so a plain call costs a full
-    # pass (about 20 minutes here). Every other routed net is therefore held as a
-    # special net for the call, its shapes copied as special wires, which the
-    # router reads as fixed metal. Its own wire is detached meanwhile, because
-    # the router's write-back destroys the wire of every net, and its guides
-    # are set aside, because the router stops on the guides of a net that it
-    # does not route (DRT-0218). Both come back after the call. The nets to
-    # route are those that the place step or the last round left with guides
-    # and no wire.
+    # The nets to route are those that the place step or the last round left
+    # with guides and no wire. Every other net keeps its routed wire as a
+    # regular net, so the router checks the new wires against all of its
+    # rules, and can move a neighbour's wire where it must. Its first passes
+    # still run a worker on every tile of the die (about 20 minutes here). An
+    # earlier form of this stage held the other nets as special wiring to save
+    # that time, and the router then skipped corner spacing and end-of-line
+    # rules against them: sign-off found 14 faults where the router reported none.
     touched = {net.getName(): net for net in block.getNets()
                if net.getWire() is None and not net.isSpecial() and len(net.getGuides()) > 0}
     print(f"hold_eco: {len(touched)} nets to route")
-
-    held = []
-    wires = {}
-    guides = {}
-    shapes = 0
-    path = odb.dbWirePath()
-    path_shape = odb.dbWirePathShape()
-    paths = odb.dbWirePathItr()
-    for net in block.getNets():
-        wire = net.getWire()
-        if net.isSpecial() or wire is None or net.getName() in touched:
-            continue
-        special = odb.dbSWire_create(net, "ROUTED")
-        paths.begin(wire)
-        while paths.getNextPath(path):
-            while paths.getNextShape(path_shape):
-                shape = path_shape.shape
-                if shape.isVia():
-                    via = shape.getTechVia() or shape.getVia()
-                    odb.dbSBox_create(special, via, path_shape.point.x(), path_shape.point.y(), "NONE")
-                else:
-                    odb.dbSBox_create(special, shape.getTechLayer(), shape.xMin(), shape.yMin(), shape.xMax(),
-                                      shape.yMax(), "NONE")
-                shapes += 1
-        guides[net.getName()] = [(guide.getLayer(), guide.getViaLayer(), guide.getBox(), guide.isCongested(),
-                                   guide.isJumper(), guide.isConnectedToTerm()) for guide in net.getGuides()]
-        net.clearGuides()
-        wire.detach()
-        wires[net.getName()] = wire
-        net.setSpecial()
-        held.append(net)
-    print(f"hold_eco: {len(held)} routed nets held as special nets, {shapes} shapes")
-    lap("routes held")
 
     tcl(f"set_thread_count {env['ROUTE_THREADS']}")
     tcl(f"detailed_route -output_drc {level_dir}/hold_eco_drc.rpt -droute_end_iter {env['DROUTE_END_ITER']} "
@@ -155,21 +121,6 @@ else:
     tcl(f"set_thread_count {env['THREADS']}")
     lap("detailed route")
 
-    # Held nets back to regular nets, each with the wire that it came with
-    changed = 0
-    for net in held:
-        net.destroySWires()
-        net.clearSpecial()
-        if net.getWire() is not None:
-            changed += 1
-            continue
-        wires[net.getName()].attach(net)
-        for layer, via_layer, box, congested, jumper, connected in guides[net.getName()]:
-            guide = odb.dbGuide_create(net, layer, via_layer, box, congested)
-            guide.setIsJumper(jumper)
-            guide.setIsConnectedToTerm(connected)
-    if changed:
-        raise SystemExit(f"hold_eco: the detailed route gave {changed} held nets a wire of their own")
     unrouted = [name for name, net in touched.items() if net.getWire() is None]
     if unrouted:
         raise SystemExit(f"hold_eco: {len(unrouted)} nets were not routed: {' '.join(unrouted)}")
@@ -177,11 +128,10 @@ else:
     drc = f"{level_dir}/hold_eco_drc.rpt"
     markers = sum(1 for line in open(drc) if line.lstrip().startswith("violation type:"))
     print(f"hold_eco: {markers} router markers after the ECO")
-    lap("routes restored")
+    lap("checks")
 
-    # A marker against a held net stays, since the router can't move that
-    # net's metal. Both nets of each marker then lose their wires, and the
-    # next round routes them again from this database.
+    # A marker left at the router's last pass: both nets of each marker lose
+    # their wires, and the next round routes them again from this database.
     if markers:
         released = set()
         for name in re.findall(r"net:(\S+)", open(drc).read()):
