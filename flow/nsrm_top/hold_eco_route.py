@@ -115,11 +115,35 @@ else:
                if net.getWire() is None and not net.isSpecial() and len(net.getGuides()) > 0}
     print(f"hold_eco: {len(touched)} nets to route")
 
+    # The router can stop with DRT-1231 on a pin of a net that the ECO did not
+    # touch, whose access point the new cells took. Such a net loses its wire
+    # too, and the next round routes it again from this database.
+    messages = f"{level_dir}/hold_eco_route_messages.log"
     tcl(f"set_thread_count {env['ROUTE_THREADS']}")
-    tcl(f"detailed_route -output_drc {level_dir}/hold_eco_drc.rpt -droute_end_iter {env['DROUTE_END_ITER']} "
-        "-no_pin_access -verbose 1")
+    tcl(f"utl::teeFileBegin {messages}")
+    failed = tcl(f"if {{[catch {{detailed_route -output_drc {level_dir}/hold_eco_drc.rpt "
+                 f"-droute_end_iter {env['DROUTE_END_ITER']} -verbose 1}} message]}} {{set message}} else {{set ok 1}}")
+    tcl("utl::teeFileEnd")
     tcl(f"set_thread_count {env['THREADS']}")
     lap("detailed route")
+    if failed != "1":
+        pins = re.findall(r"DRT-1231\] Pin (\S+) does not have access point", open(messages).read())
+        if not failed.startswith("DRT-1231") or not pins:
+            raise SystemExit(f"hold_eco: the detailed route stopped: {failed}")
+        released = set()
+        for pin in pins:
+            inst_name, term_name = pin.rsplit("/", 1)
+            inst = block.findInst(inst_name) or block.findInst(inst_name.replace("\\", ""))
+            term = inst.findITerm(term_name) if inst is not None else None
+            net = term.getNet() if term is not None else None
+            if net is None:
+                raise SystemExit(f"hold_eco: no net on {pin}, the pin without an access point")
+            if net.getWire() is not None:
+                odb.dbWire_destroy(net.getWire())
+            released.add(net.getName())
+        tcl(f"write_db {placed}")
+        print(f"hold_eco: DRT-1231 on {' '.join(pins)}; next round routes {' '.join(sorted(released))} as well")
+        raise SystemExit(0)
 
     unrouted = [name for name, net in touched.items() if net.getWire() is None]
     if unrouted:
