@@ -596,10 +596,28 @@ to 266.5 ps (SS), a spread of 24 ps. The return stations of the merge did not
 follow: the leaf rule moved far groups of their registers to buffers at the
 groups' centres and fed each from the old leaf driver by one unrepeated wire,
 which runs about 200 um from the strip down to the channel between the rows
-for ``g_return[6]``. Extraction reads 190 ps on that wire, so those registers
-are clocked at up to 685.5 ps, over the 595 ps cap. A far group must get a
-repeated feed, or a tap of its own, and the tree stage must check the length
-of every feed (``runs/top_closure.rst``).
+for ``g_return[6]``. Extraction read 190 ps on that wire, so those registers
+were clocked at up to 685.5 ps, over the 595 ps cap (``runs/top_closure.rst``).
+
+The tree builder leaves such groups because a return station of the far row
+spreads its registers from the slice's pins in the channel between the rows,
+up the vertical channels, to the merge in the strip, under one clock gate. A
+group that lies more than 50 um from its driver is therefore taken off the
+tree that the tree builder made for it, and clocked from the trunk node of
+its tap's branch (the far row's node in the channel between the rows, or the
+near row's branch buffer in the strip). Its feed runs along a path that keeps
+out of the slices, through the free bands (strip, channel between the rows,
+south margin) and the vertical channels, with a repeater every 40 um, and a
+gated group gets a copy of its clock gate beside it, with the same enables.
+Such a group then arrives early and gets its delay cells ahead of the gate's
+clock pin, so the enable keeps the timing of the original gate. The tree stage
+prints the longest feed below the trunk after legalisation. A first form of
+the rule kept the old leaf driver as the source and only repeated the wire:
+the latest clusters of the far row's gated taps then came to 544 to 555 ps in
+the estimate against a target of 488 ps, since the tree builder's own levels
+come first, and that run was stopped. On the tree of commit 464a272, 32 clock-gate copies and 38 buffers took
+such groups, the longest feed was 40.2 um, and every tap's latest cluster lay
+under its target before balancing.
 
 Scan chains are stitched by location before the tree exists, so some hops join
 registers on the branches of two slices. The tree script lists every such hop
@@ -645,3 +663,20 @@ setup through it keeps 40 ps. The swaps are chosen on extracted parasitics
 and made on the routed database in a second session, because extraction drops
 the router's patches. A miss that a swap cannot mend, such as hold at a port
 with no cell between pin and flop, needs a buffer and new routing.
+
+That is the post-route hold ECO (stage ``8_2_hold`` of the top). On extracted
+parasitics it chooses up to three BUFx2 delay cells in front of each endpoint
+under 5 ps of hold slack at SS or FF (15 ps on paths from input ports, whose
+minimum input delay counts from the mean clock arrival at this level's
+registers, which flat timing reads later), while setup at the pin keeps
+40 ps. On the routed database it then inserts them, legalises them with every
+other cell locked, removes the wires of the nets on their pins, routes those
+nets globally and runs the detailed router on the whole database, in which
+every other net keeps its wire as a regular net. The router therefore checks
+the new wires by all of its rules. Where it stops with DRT-1231 (a pin without
+an access point, on a net that the ECO did not touch), that net loses its wire
+too and the next round routes it as well; markers left at the last pass
+release both of their nets in the same way. A first form of the stage held
+every other net as special wiring to save the router's full-die passes, and
+the router then checked fewer rules against those wires: sign-off found 14
+spacing faults that it had not reported (``runs/top_closure.rst``).

@@ -131,3 +131,14 @@ before the clock tree. Area is standard-cell area without macros.
      - 0 after pass 8; 14 routing and 11 DRC-deck spacing faults from the hold ECO
      - 4,453
      - top_closure.rst
+   * - top with fed far groups (two earlier forms of the tree rule stopped, see record)
+     - 2f9bd25
+     - top
+     - GDS and sign-off
+     - +1.8 (flow, extracted, after the hold ECO)
+     - 0
+     - +7.2 SS, +5.2 FF (flow, after the hold ECO)
+     - 0
+     - 0 after pass 9; hold ECO 0 after its second round
+     - 4,374
+     - top_feed.rst
