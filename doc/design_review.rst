@@ -291,8 +291,12 @@ layout that needed a change of structure are below.
        previous top 59% of the hold cells served scan hops, 9% the 8:1 merge,
        4% the register port and none the dispatch. The merge's stations are
        clocked after the slice flops that launch into them at FF, because the
-       trunk is balanced at SS; the clock is not yet fixed there (listed as
-       open).
+       trunk is balanced at SS. On the top of ``runs/top_feed.rst`` the far
+       groups of the return stations are clocked from the trunk node of their
+       slice's branch through copies of their clock gate, and the merge's hold
+       cells fell from 971 to 267 (3.5% of the top's hold area); the stations
+       are still balanced at SS only (listed as open).
      - ``cell_mix.py`` (``hold_buffer_records``, ``hold_buffer_area``) and
        ``scripts/hold_report.py`` on the final top, both seen to fail on a
-       missing record; path classes in ``runs/top_closure.rst``
+       missing record; path classes in ``runs/top_closure.rst`` and
+       ``runs/top_feed.rst``

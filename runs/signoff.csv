@@ -17,18 +17,18 @@ nsrm_slice,timed_endpoints,23688
 nsrm_slice,wire_length_um,201732
 nsrm_top,bench_latency_cycles,11
 nsrm_top,bench_throughput_pct,100
-nsrm_top,bench_traffic_end_ns,6448.5
-nsrm_top,bench_traffic_start_ns,4438.5
-nsrm_top,cell_area_um2,4194.17
-nsrm_top,core_area_um2,149614
-nsrm_top,die_area_um2,151290
+nsrm_top,bench_traffic_end_ns,6452.5
+nsrm_top,bench_traffic_start_ns,4442.5
+nsrm_top,cell_area_um2,4374.66
+nsrm_top,core_area_um2,144701
+nsrm_top,die_area_um2,146410
 nsrm_top,excepted_endpoints,358
 nsrm_top,exceptions,10
-nsrm_top,hold_slack_ns,-0.006449
+nsrm_top,hold_slack_ns,0.005153
 nsrm_top,max_delays_ns,1
 nsrm_top,period_ns,1
-nsrm_top,power_mw,222.012
-nsrm_top,setup_slack_ns,-0.005389
-nsrm_top,synth_cells,15537
-nsrm_top,timed_endpoints,27261
-nsrm_top,wire_length_um,557584
+nsrm_top,power_mw,223.264
+nsrm_top,setup_slack_ns,0.001791
+nsrm_top,synth_cells,15636
+nsrm_top,timed_endpoints,27467
+nsrm_top,wire_length_um,561516
