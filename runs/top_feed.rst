@@ -153,4 +153,87 @@ now take their clock from the trunk node of their slice's branch, ahead of the
 delay cells that balance them, rather than from the end of the tree that
 their gate drove. Scan hops still take three quarters of the top's hold cells.
 
+Sign-off
+--------
+
+The first whole run of ``signoff run signoff/nsrm_top.toml -j 12 --record`` on
+this layout was stopped after 15 minutes: its electrical check passed every
+item and failed only because the pending row of the previous layout now had
+nothing under it ("nothing fails under the pending row nsrm_top:electrical:
+remove the row"). The rows for electrical, routing, DRC and record were
+dropped and the run started again. That second whole run passed every check::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  ir           2 of 2 items passed       (VDD 1.27%, VSS 1.30%)
+    PASS  routing      6 of 6 items passed
+    PASS  drc          3 of 3 items passed       (304 of 1519 windows)
+    PASS  lvs          7 of 7 items passed
+    PASS  goals        3 of 3 items passed
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS nsrm_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its recorded figures (``runs/signoff.csv``): setup slack +1.8 ps, hold slack
++5.2 ps, die 146,410 um2, cell area 4,374.7 um2, 223.3 mW.
+
+Own checks
+----------
+
+``make signoff-own`` read the parasitics and netlists of the stopped first
+run (the same layout); it passed both floorplan checks (channels 11.984 to
+12.000 um), cell_mix (hold cells 6.52% flat, SLVT 0.49%), the reset checks
+and the scan shift through every chain of both netlists. flat_timing::
+
+    PASS flat_timing_setup_ss: func SS WNS +1.8 ps
+    FAIL flat_timing_hold_ss: func SS WNS -0.9 ps from scan_in[1] to u_command_skid.skid_data[52]$_DFF_P_/SI
+    FAIL flat_timing_hold_ff: func FF WNS -1.5 ps TNS -3.1 ps from evt_data[4] to u_event_router.port_data[4]$_DFF_P_/D
+    PASS clock_latency_ss: core_clk insertion delay at most 563.1 ps
+    FAIL clock_skew_ss: 106.3 ps from u_slice4/u_translate.decode_table[0]$_DFF_P_/CLK to u_completion_buffer.g_return[3].station_data[21]$_DFF_P_/CLK
+    PASS clock_latency_ff: core_clk insertion delay at most 353.1 ps
+    PASS clock_skew_ff: 74.0 ps
+
+That run printed FAIL, because ``flat_timing_hold_ff`` was listed in
+``signoff/pending`` only after it started. A second ``make signoff-own``, on
+the parasitics and netlists of the whole second sign-off run, gave the same
+figures and ended ``signoff: OPEN, every miss is listed in signoff/pending``.
+
+Both hold misses start at input ports. A port's minimum input delay counts
+from the mean clock arrival at the level's registers; flat timing puts the
+slices' registers into that mean and reads these paths later than the top's
+own run, in which the hold ECO held paths from ports to 15 ps and these had
+more. The skew at SS runs from the far row's west slices, the earliest sinks
+(``u_slice4`` from 456.8 ps), to the top's return stations, the latest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Previous top (f12200f)
+     - This top (2f9bd25)
+   * - sign-off
+     - FAIL (electrical, routing, DRC, record)
+     - PASS, 29 checks
+   * - channels
+     - 11.984 to 12.032 um
+     - 11.984 to 12.000 um
+   * - flat setup SS, hold SS and FF
+     - +9.5, -1.7, +0.6 ps
+     - +1.8, -0.9, -1.5 ps
+   * - flat insertion, SS and FF
+     - 685.5, 497.1 ps
+     - 563.1, 353.1 ps
+   * - flat skew, SS and FF
+     - 249.7, 224.2 ps
+     - 106.3, 74.0 ps
+   * - slew over 320 ps
+     - 4 clock-buffer inputs
+     - none
+   * - router and rule faults
+     - 14 from the hold ECO
+     - none
+   * - hold cells, top and flat
+     - 14.08%, 6.70%
+     - 12.67%, 6.52%
+
 .. image:: pictures/top_feed.png

@@ -9,22 +9,31 @@ built in ASAP7 at 1.0 GHz as eight identical hardened slices (`nsrm_slice`, 16
 functions and six SRAMs each) under a top (`nsrm_top`) that holds the shared
 logic.
 
-![Routed subsystem](runs/pictures/top_closure.png)
+![Routed subsystem](runs/pictures/top_feed.png)
 
 Both levels are built by make from RTL to GDS: the slice is routed with its
-LEF and three timing views, and the top is routed on them. Both layouts
-described here were built from the files of commit f12200f. The slice, now at
-its frozen outline of 106 x 126 um, is signed off: its whole sign-off run ends
-SIGNOFF PASS with 28 checks ([runs/slice_outline.rst](runs/slice_outline.rst)).
-The top is not signed off. Its whole sign-off run passed 26 checks, slack, clocks, ir, LVS and levels among them, and ended SIGNOFF FAIL on electrical (four clock-buffer inputs over the slew limit), routing and DRC (spacing faults left by the hold ECO) and record (figures recorded for the previous outline), none of them listed when it started. Runs of electrical and routing alone, with the current list, give both as open. The design is therefore not signed off:
-the open items are listed below and in `signoff/pending`.
+LEF and three timing views, and the top is routed on them. The top's layout
+described here was built from the files of commit 2f9bd25; the slice's layout
+from those of commit f12200f, whose slice inputs are unchanged at 2f9bd25 (its
+stages are up to date there). The slice, at its frozen outline of 106 x 126
+um, is signed off: its whole sign-off run ends SIGNOFF PASS with 28 checks
+([runs/slice_outline.rst](runs/slice_outline.rst)).
+The top, on the slice's views, is signed off as well: its whole sign-off run
+on the layout of commit 2f9bd25 ends `SIGNOFF PASS nsrm_top: 29 passed`, with
+slack, electrical, clocks, ir, routing, DRC, LVS, levels and its outline goal
+among them ([runs/top_feed.rst](runs/top_feed.rst)). The design is still not
+closed at its flat targets: the project's own flat checks on both layouts
+give 106.3 ps of `core_clk` skew at SS against 100 ps and miss hold by 0.9 ps
+(SS) and 1.5 ps (FF) on two paths from input ports. These are listed below and
+in `signoff/pending`, and `make signoff` from a clean checkout has not been
+run.
 
 ## Targets and results
 
 Slice figures come from its sign-off run on the layout of commit f12200f, top
-figures from the top's sign-off run and the flow's clock reports on the same
-commit's layout (record [runs/top_closure.rst](runs/top_closure.rst)), and
-flat figures from the project's own checks (`make signoff-own`) on those two
+figures from the top's sign-off run and the flow's clock reports on the layout
+of commit 2f9bd25 (record [runs/top_feed.rst](runs/top_feed.rst)), and flat
+figures from the project's own checks (`make signoff-own`) on those two
 layouts. Timing is with extracted parasitics, 5% OCV and the specification's
 uncertainties. The SRAMs have a typical view only, so every figure through an
 SRAM is an estimate.
@@ -36,18 +45,18 @@ SRAM is an estimate.
 | Cells, slices and top, logic | about 206,000 | 205,683 (8 x 23,898 + 14,499, sign-off) | met |
 | Slice setup and hold, every mode and corner | 0 or more | +6.1 ps SS, +3.1 ps FF | met |
 | Top setup and hold, every mode and corner (slice views) | 0 or more | setup and hold pass at SS, TT and FF in func and shift (sign-off slack, 36 of 36) | met |
-| Flat setup (SS) and hold (SS, FF) | 0 or more | +9.5 ps, -1.7 ps, +0.6 ps | open at SS hold (1 endpoint) |
+| Flat setup (SS) and hold (SS, FF) | 0 or more | +1.8 ps, -0.9 ps, -1.5 ps | open at hold (1 endpoint at SS, 2 at FF, all from input ports) |
 | Slice utilization | 53% | 53.0% | met |
 | Slice die area (outline goal) | 13,100 to 13,500 um2 | 13,356 um2 (106 x 126 um, 1.19:1) | met |
 | Subsystem outline | 1.6:1, long edge north, at most 146,500 um2 | 484 x 302.5 um, 146,410 um2 | met |
-| Channels between slices | 12 um or less | 11.984 to 12.032 um | open by 0.032 um |
-| core_clk insertion, every instance | 595 ps or less | 685.5 ps SS, 497.1 ps FF (flat) | open at SS (94 return-station registers) |
-| core_clk skew across slices and top | 100 ps or less | 249.7 ps SS, 224.2 ps FF (flat) | open |
-| Hold buffers, share of cell area, flat | under 10% | 6.70% (slice 5.72%, top 14.08% of its own area), by the flow's record | met |
-| SLVT share of cells | 35% or less | 0.50% | met |
+| Channels between slices | 12 um or less | 11.984 to 12.000 um | met |
+| core_clk insertion, every instance | 595 ps or less | 563.1 ps SS, 353.1 ps FF (flat) | met |
+| core_clk skew across slices and top | 100 ps or less | 106.3 ps SS, 74.0 ps FF (flat) | open at SS by 6.3 ps |
+| Hold buffers, share of cell area, flat | under 10% | 6.52% (slice 5.72%, top 12.67% of its own area), by the flow's record | met |
+| SLVT share of cells | 35% or less | 0.49% | met |
 | Static IR drop | 1% slice, 2% top | slice 0.44%; top VDD 1.27%, VSS 1.30% (sign-off ir, 16 um pads on a 50 um bump grid) | met |
-| Slew, every pin | Liberty's 320 ps | slice within; top 4 clock-buffer inputs over, worst 571.9 ps at SS | open at the top |
-| Clock-pin slew at TT | 60 ps | slice 30.8 ps; top within 60 ps (sign-off clocks passes) | met |
+| Slew, every pin | Liberty's 320 ps | slice within; top within (sign-off electrical, every mode and corner) | met |
+| Clock-pin slew at TT | 60 ps | slice 30.8 ps; top within 60 ps (sign-off clocks, 16 of 16) | met |
 | Coverage (lines, branches) | 90% | 99.4%, 97.7% slice; 99.6%, 98.8% top | met |
 | Mutants caught | 26 of 30, 14 of 20 | 96.7% at both levels (the one survivor changes only round-robin fairness, which the specification does not bound), control 100% | met |
 
@@ -63,52 +72,58 @@ in the top. The slice RTL is unchanged.
 
 - The slice passes every sign-off check in both modes at SS, TT and FF, DRC,
   LVS and its outline goal included: SIGNOFF PASS (28 checks) at 53.0%.
-- The top's north edge is back in the front-end's order, with `core_clk` at
-  its middle, and `vec_ready` is met by a placement region that holds the
-  output stage at the `vec` pins. The event input, the scan hops and the
-  register port no longer miss in the top's own timing: its `slack` check
-  passes at every corner and mode.
-- The post-route hold ECO runs as a stage (`8_2_hold`) in minutes: on the
-  final top it placed 23 delay cells, routed the changed nets alone and took
-  hold at SS from -10.0 to +5.9 ps. Its routes are not clean yet (open, below).
+- The top, on the slice's views, passes every sign-off check in both modes at
+  SS, TT and FF, routing, DRC, LVS, ir and its outline goal included, and its
+  figures are recorded in `runs/signoff.csv`: SIGNOFF PASS (29 checks).
+- The top's north edge is in the front-end's order, with `core_clk` at its
+  middle, and `vec_ready` is met by a placement region that holds the output
+  stage at the `vec` pins.
+- Clock insertion: a register group that lies more than 50 um from its driver
+  is clocked from the trunk node of its branch, by a repeated feed that keeps
+  out of the slices, through a copy of its clock gate where it is gated. The
+  return stations that were clocked at up to 685.5 ps now reach 563.1 ps at
+  most (flat, SS), and the longest feed below the trunk is 40.2 um. The merge's
+  hold cells fell from 971 to 267.
+- The channels between slices are at most 12 um: the floorplan steps a slice
+  west until its channel fits, since `place_macro` snaps it to the tracks.
+- The post-route hold ECO routes its nets with every other net as a regular
+  net, so the router checks them by all of its rules, and releases a net that
+  stops it with DRT-1231 for the next round. On the final top it placed 72
+  delay cells and ended with no marker, hold +7.2 ps SS and +5.2 ps FF in the
+  top's own timing; it now takes about an hour, most of it the router's
+  full-die passes.
 - Every repair call records the cells that it inserts, and the hold-buffer
   share is measured from that record (`cell_mix`, `scripts/hold_report.py`).
 - The VSS rail of the channel between the rows is fed, and the `reg_clk`
   leaves are split by their registers' spread.
-- The own checks pass for the slice floorplan, the scan shift through every
-  chain of both final netlists, the four-state reset check on RTL and
-  netlists, flat setup at SS, flat hold at FF, hold-buffer area and SLVT share
-  (`make signoff-own`, judged against `signoff/pending`). The scan shift of
-  the final top passed once the simulation's register models were given a
-  10 ps clock-to-output delay (commit cc2876a). Without it the zero-delay
-  models raced behind the tree's 1,804 delay cells and four chains lost bits.
-- CI: `bash .ci/run` passes 12 of 12 steps at commit df0d5b5, in a fresh clone with an empty HOME: lock, design, bench, coverage and mutants of both levels, model tests, the own checks on their bad inputs, the slice flow through global placement with early sign-off and the floorplan check, the top's pin file, and the top's synthesis with early sign-off.
+- The own checks pass for both floorplans, the four-state reset check on RTL
+  and netlists, flat setup at SS, flat insertion at SS and FF, flat skew at
+  FF, hold-buffer area and SLVT share (`make signoff-own`, judged against
+  `signoff/pending`), and the scan shift through every chain of both final
+  netlists. On the files of the whole sign-off run it ends `signoff: OPEN,
+  every miss is listed in signoff/pending`, flat_timing being the open one. A
+  first run, on the same layout's files from the stopped first sign-off run,
+  printed FAIL, because `flat_timing_hold_ff` was listed only after it had
+  started.
+- CI: `bash .ci/run` passes 12 of 12 steps at commit e9f0578, in a fresh clone with an empty HOME: lock, design, bench, coverage and mutants of both levels, model tests, the own checks on their bad inputs, the slice flow through global placement with early sign-off and the floorplan check, the top's pin file, and the top's synthesis with early sign-off.
 
 ## What is open
 
-- The tree's leaf rule moved far register groups of the return stations to
-  buffers at the groups' centres, fed by one unrepeated wire of up to about
-  200 um from the leaf driver. Extraction reads 190 ps on the worst one, so 94
-  return-station registers are clocked at up to 685.5 ps (SS), over the
-  595 ps cap, flat skew is 249.7 ps at SS and 224.2 ps at FF, and four of
-  these buffers' inputs are over the slew limit (571.9 ps worst). The fix is a
-  repeated feed, or a tap, for any far group, and a check of the feed's
-  length in the tree stage.
-- Two channels between slices are 12.032 um wide: the 106 um slices are
-  placed at 12 + 118c um and snapped to the site grid. The floorplan must round
-  the positions down.
-- Flat hold at SS misses by 1.7 ps on the event port register
-  (`evt_data[14]`), whose clock arrives after the mean that the port's
-  minimum input delay counts from.
-- The return stations of the 8:1 merge are clocked after the slice flops that
-  launch into them, so their hold is met by delay cells rather than by the
-  clock.
-- The post-route hold ECO left 14 spacing faults (corner spacing on M2 and
-  M3, end-of-line keep-out on M4) between the nets that it routed and their
-  neighbours, which it held as special wiring; its router saw none of them,
-  and sign-off's routing check found them, as did its DRC deck (11 corner-spacing markers, M2.S.6 and M3.S.6). Without the ECO the top's hold at
-  SS would be -10.0 ps.
-- The top's row of `runs/signoff.csv` still holds the figures of the previous outline, so sign-off's record check fails until a whole run renews it with `--record`.
+- Flat hold misses by 0.9 ps at SS (`scan_in[1]` to a skid register's scan
+  input) and by 1.5 ps at FF (`evt_data[4]` to the event port register). Both
+  start at input ports, whose minimum input delay counts from the mean clock
+  arrival at the level's registers; flat timing, with the slices' registers in
+  that mean, reads them later than the top's own run, where the hold ECO held
+  such paths to 15 ps. The top's own timing passes them.
+- Flat `core_clk` skew at SS is 106.3 ps against 100 ps, from the far row's
+  west slice (`u_slice4`, earliest at 456.8 ps) to a return station of the
+  merge at 563.1 ps. At FF it is 74.0 ps.
+- The return stations are balanced at SS only, so at FF the merge's hold is
+  still met by some delay cells (267) rather than by the clock alone.
+- Scan hops still cross branches (229 listed by the tree) and take three
+  quarters of the top's hold cells; there is no lockup latch.
+- Yosys still merges the eight slice reset copies into one flop; the shared
+  synthesis script does not set keep.
 - Release 1.0 is not made: a `make signoff` from a clean checkout at one commit
   has not been run, since it takes longer than a working session, and
   `signoff run --release` fails while anything is open.
