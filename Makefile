@@ -310,9 +310,9 @@ top-route: top-cts
 	@$(STAGE) $(TOP) 8_2_hold "$(TOP)/8_2_eco.hash flow/nsrm_top/hold_eco.tcl flow/nsrm_top/hold_eco_route.py flow/cell_record.tcl flow/corners.tcl flow/design_setup.tcl $(TOP_SDC)" \
 	  "$(TOP)/routed_hold.odb" \
 	  env $(TOP_ENV) $(TOP_BLOCK_LIBS) STAGE_IN=$(TOP)/routed_eco.odb STAGE_OUT=$(TOP)/routed_hold.odb \
-	  HOLD_ECO_MARGIN=5 HOLD_ECO_PORT_MARGIN=15 HOLD_ECO_FILE=$(TOP)/hold_eco_cells.txt ROUTE_THREADS=$(TOP_ROUTE_THREADS) DROUTE_END_ITER=10 \
+	  CLOCK_ECO_CELLS=1 CLOCK_ECO_FILE=$(TOP)/clock_eco_cells.txt HOLD_ECO_MARGIN=5 HOLD_ECO_PORT_MARGIN=15 HOLD_ECO_FILE=$(TOP)/hold_eco_cells.txt ROUTE_THREADS=$(TOP_ROUTE_THREADS) DROUTE_END_ITER=10 \
 	  bash -c 'rm -f $(TOP)/routed_hold.odb && $(TOP_OPENROAD) flow/nsrm_top/hold_eco.tcl && HOLD_ECO_STEP=place $(TOP_OPENROAD_PYTHON) flow/nsrm_top/hold_eco_route.py && for round in 1 2 3 4 5 6; do HOLD_ECO_STEP=route $(TOP_OPENROAD_PYTHON) flow/nsrm_top/hold_eco_route.py || exit 1; test -f $(TOP)/routed_hold.odb && break; done'
-	@grep '^hold_eco: .*WNS\|router markers' $(TOP)/8_2_hold.log
+	@grep '^clock_eco: \|^hold_eco: .*WNS\|router markers' $(TOP)/8_2_hold.log
 	@$(STAGE) $(TOP) 8_3_fill "$(TOP)/8_2_hold.hash flow/fill.tcl" "$(TOP)/final.odb $(TOP)/final.def" \
 	  env $(TOP_ENV) STAGE_IN=$(TOP)/routed_hold.odb $(TOP_OPENROAD) flow/fill.tcl
 	@$(STAGE) $(TOP) 8_4_clock_ss "$(TOP)/8_3_fill.hash $(TOP_CLOCK_REPORT)" "$(TOP)/final_clock_SS.rpt" \
