@@ -300,3 +300,22 @@ layout that needed a change of structure are below.
        ``scripts/hold_report.py`` on the final top, both seen to fail on a
        missing record; path classes in ``runs/top_closure.rst`` and
        ``runs/top_feed.rst``
+   * - Q9
+     - medium
+     - The top of ``runs/top_feed.rst`` signed off, but flat timing gave
+       106.3 ps of ``core_clk`` skew at SS and missed hold on ``scan_in[1]``
+       (-0.9 ps SS) and ``evt_data[4]`` (-1.5 ps FF), which the top's own
+       timing passed. The slices' registers sat earlier than the top's as a
+       group (late-rise means 488.9 against 517.9 ps at SS), so the mean clock
+       arrival that port budgets count from lay 23 ps earlier flat than in
+       the top's session; and the hold ECO, with both corners in one session,
+       took a reference register 7.1 ps later at FF than a session of one
+       corner does.
+     - The top's hold ECO stage first delays every slice's clock by one more
+       BUFx2 in front of its pin driver, on extracted timing, and chooses the
+       hold cells after it (``doc/plan.rst``, routing and timing ECO). The
+       reference-register difference is left to the 15 ps port margin and
+       listed in the README.
+     - own check ``flat_timing`` (skew 88.5 ps SS, hold +6.5 ps SS and
+       +4.6 ps FF) and sign-off ``slack`` of the top in
+       ``runs/top_clock_eco.rst``

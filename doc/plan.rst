@@ -668,7 +668,7 @@ That is the post-route hold ECO (stage ``8_2_hold`` of the top). On extracted
 parasitics it chooses up to three BUFx2 delay cells in front of each endpoint
 under 5 ps of hold slack at SS or FF (15 ps on paths from input ports, whose
 minimum input delay counts from the mean clock arrival at this level's
-registers, which flat timing reads later), while setup at the pin keeps
+registers, which lies earlier in flat timing), while setup at the pin keeps
 40 ps. On the routed database it then inserts them, legalises them with every
 other cell locked, removes the wires of the nets on their pins, routes those
 nets globally and runs the detailed router on the whole database, in which
@@ -680,3 +680,22 @@ release both of their nets in the same way. A first form of the stage held
 every other net as special wiring to save the router's full-die passes, and
 the router then checked fewer rules against those wires: sign-off found 14
 spacing faults that it had not reported (``runs/top_closure.rst``).
+
+The same stage first makes a clock ECO. Flat timing of the layout of
+``runs/top_feed.rst`` read the slices' registers as a group earlier than the
+top's (late-rise means 488.9 and 517.9 ps at SS): the far row's west slices
+set the flat skew against the top's return stations (106.3 ps at SS), and the
+mean clock arrival that the port budgets count from lay 23 ps earlier in flat
+timing than in the top's own (8 ps at FF), which broke flat hold on two paths
+from input ports. Every slice's clock therefore enters through one more BUFx2
+in front of its pin driver (``CLOCK_ECO_CELLS``), on a net of the clock's type
+and routing rule, chosen on extracted timing ahead of the hold cells and made
+on the routed database with them. All eight slices move alike, so the hops
+between slices keep their clock. On the layout of ``runs/top_clock_eco.rst``
+the slice pins came 15.4 to 22.2 ps later at SS (6.9 to 12.2 ps at FF), the
+top's registers kept their clock within 1 ps, and flat skew fell to 88.5 ps
+at SS and 63.0 ps at FF. The hold ECO's session, with both corners loaded,
+still takes the port budget's reference register as the one nearest the mean
+at both corners, which differs from what a session of one corner takes (7.1 ps
+later at FF on the earlier layout); its 15 ps port margin covers that, and
+flat timing is the check.

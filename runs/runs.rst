@@ -142,3 +142,14 @@ before the clock tree. Area is standard-cell area without macros.
      - 0 after pass 9; hold ECO 0 after its second round
      - 4,374
      - top_feed.rst
+   * - top with the clock ECO (post-route stages only, from the routed database of the row above)
+     - 6b8974d
+     - top
+     - GDS and sign-off
+     - +1.0 (flow, extracted, after the hold ECO)
+     - 0
+     - +6.5 SS, +4.6 FF (flow, after the hold ECO)
+     - 0
+     - hold ECO 0 after its second round
+     - 4,376
+     - top_clock_eco.rst

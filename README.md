@@ -9,30 +9,30 @@ built in ASAP7 at 1.0 GHz as eight identical hardened slices (`nsrm_slice`, 16
 functions and six SRAMs each) under a top (`nsrm_top`) that holds the shared
 logic.
 
-![Routed subsystem](runs/pictures/top_feed.png)
+![Routed subsystem](runs/pictures/top_clock_eco.png)
 
 Both levels are built by make from RTL to GDS: the slice is routed with its
 LEF and three timing views, and the top is routed on them. The top's layout
-described here was built from the files of commit 2f9bd25; the slice's layout
-from those of commit f12200f, whose slice inputs are unchanged at 2f9bd25 (its
+described here was built from the files of commit 6b8974d; the slice's layout
+from those of commit f12200f, whose slice inputs are unchanged at 6b8974d (its
 stages are up to date there). The slice, at its frozen outline of 106 x 126
 um, is signed off: its whole sign-off run ends SIGNOFF PASS with 28 checks
 ([runs/slice_outline.rst](runs/slice_outline.rst)).
 The top, on the slice's views, is signed off as well: its whole sign-off run
-on the layout of commit 2f9bd25 ends `SIGNOFF PASS nsrm_top: 29 passed`, with
+on the layout of commit 6b8974d ends `SIGNOFF PASS nsrm_top: 29 passed`, with
 slack, electrical, clocks, ir, routing, DRC, LVS, levels and its outline goal
-among them ([runs/top_feed.rst](runs/top_feed.rst)). The design is still not
-closed at its flat targets: the project's own flat checks on both layouts
-give 106.3 ps of `core_clk` skew at SS against 100 ps and miss hold by 0.9 ps
-(SS) and 1.5 ps (FF) on two paths from input ports. These are listed below and
-in `signoff/pending`, and `make signoff` from a clean checkout has not been
-run.
+among them ([runs/top_clock_eco.rst](runs/top_clock_eco.rst)). The project's
+own flat checks on both layouts now meet the flat targets: setup +1.0 ps at
+SS, hold +6.5 ps (SS) and +4.6 ps (FF), `core_clk` insertion at most 564.1 ps
+and skew 88.5 ps (SS) and 63.0 ps (FF). `signoff/pending` lists nothing.
+The design is still not released: `make signoff` from a clean checkout, which
+release 1.0 rests on, has not been run.
 
 ## Targets and results
 
 Slice figures come from its sign-off run on the layout of commit f12200f, top
 figures from the top's sign-off run and the flow's clock reports on the layout
-of commit 2f9bd25 (record [runs/top_feed.rst](runs/top_feed.rst)), and flat
+of commit 6b8974d (record [runs/top_clock_eco.rst](runs/top_clock_eco.rst)), and flat
 figures from the project's own checks (`make signoff-own`) on those two
 layouts. Timing is with extracted parasitics, 5% OCV and the specification's
 uncertainties. The SRAMs have a typical view only, so every figure through an
@@ -45,14 +45,14 @@ SRAM is an estimate.
 | Cells, slices and top, logic | about 206,000 | 205,683 (8 x 23,898 + 14,499, sign-off) | met |
 | Slice setup and hold, every mode and corner | 0 or more | +6.1 ps SS, +3.1 ps FF | met |
 | Top setup and hold, every mode and corner (slice views) | 0 or more | setup and hold pass at SS, TT and FF in func and shift (sign-off slack, 36 of 36) | met |
-| Flat setup (SS) and hold (SS, FF) | 0 or more | +1.8 ps, -0.9 ps, -1.5 ps | open at hold (1 endpoint at SS, 2 at FF, all from input ports) |
+| Flat setup (SS) and hold (SS, FF) | 0 or more | +1.0 ps, +6.5 ps, +4.6 ps, in func and shift | met |
 | Slice utilization | 53% | 53.0% | met |
 | Slice die area (outline goal) | 13,100 to 13,500 um2 | 13,356 um2 (106 x 126 um, 1.19:1) | met |
 | Subsystem outline | 1.6:1, long edge north, at most 146,500 um2 | 484 x 302.5 um, 146,410 um2 | met |
 | Channels between slices | 12 um or less | 11.984 to 12.000 um | met |
-| core_clk insertion, every instance | 595 ps or less | 563.1 ps SS, 353.1 ps FF (flat) | met |
-| core_clk skew across slices and top | 100 ps or less | 106.3 ps SS, 74.0 ps FF (flat) | open at SS by 6.3 ps |
-| Hold buffers, share of cell area, flat | under 10% | 6.52% (slice 5.72%, top 12.67% of its own area), by the flow's record | met |
+| core_clk insertion, every instance | 595 ps or less | 564.1 ps SS, 353.0 ps FF (flat) | met |
+| core_clk skew across slices and top | 100 ps or less | 88.5 ps SS, 63.0 ps FF (flat) | met |
+| Hold buffers, share of cell area, flat | under 10% | 6.52% (slice 5.72%, top 12.68% of its own area), by the flow's record | met |
 | SLVT share of cells | 35% or less | 0.49% | met |
 | Static IR drop | 1% slice, 2% top | slice 0.44%; top VDD 1.27%, VSS 1.30% (sign-off ir, 16 um pads on a 50 um bump grid) | met |
 | Slew, every pin | Liberty's 320 ps | slice within; top within (sign-off electrical, every mode and corner) | met |
@@ -86,48 +86,62 @@ in the top. The slice RTL is unchanged.
   hold cells fell from 971 to 267.
 - The channels between slices are at most 12 um: the floorplan steps a slice
   west until its channel fits, since `place_macro` snaps it to the tracks.
+- Flat skew and flat hold: the post-route stage first delays every slice's
+  clock by one more BUFx2 in front of its pin driver, since flat timing read
+  the slices' registers as a group earlier than the top's, which set the flat
+  skew at SS and moved the mean clock arrival of the port budgets earlier in
+  flat timing. The slice pins came 15.4 to 22.2 ps later at SS, the top's
+  registers kept their clock, and flat skew fell from 106.3 to 88.5 ps (SS)
+  and from 74.0 to 63.0 ps (FF); the two flat hold misses on input-port paths
+  (-0.9 ps SS, -1.5 ps FF) became +6.5 and +4.6 ps at the worst endpoint.
 - The post-route hold ECO routes its nets with every other net as a regular
   net, so the router checks them by all of its rules, and releases a net that
-  stops it with DRT-1231 for the next round. On the final top it placed 72
-  delay cells and ended with no marker, hold +7.2 ps SS and +5.2 ps FF in the
-  top's own timing; it now takes about an hour, most of it the router's
-  full-die passes.
+  stops it with DRT-1231 for the next round. On the final top it placed 79
+  delay cells and 8 clock cells and ended with no marker, hold +6.5 ps SS and
+  +4.6 ps FF in the top's own timing; it takes about an hour, most of it the
+  router's full-die passes.
 - Every repair call records the cells that it inserts, and the hold-buffer
   share is measured from that record (`cell_mix`, `scripts/hold_report.py`).
 - The VSS rail of the channel between the rows is fed, and the `reg_clk`
   leaves are split by their registers' spread.
 - The own checks pass for both floorplans, the four-state reset check on RTL
-  and netlists, flat setup at SS, flat insertion at SS and FF, flat skew at
-  FF, hold-buffer area and SLVT share (`make signoff-own`, judged against
-  `signoff/pending`), and the scan shift through every chain of both final
-  netlists. On the files of the whole sign-off run it ends `signoff: OPEN,
-  every miss is listed in signoff/pending`, flat_timing being the open one. A
-  first run, on the same layout's files from the stopped first sign-off run,
-  printed FAIL, because `flat_timing_hold_ff` was listed only after it had
-  started.
+  and netlists, flat setup at SS and hold at SS and FF in both modes, flat
+  insertion and skew at SS and FF, hold-buffer area and SLVT share (`make
+  signoff-own`, judged against `signoff/pending`), and the scan shift through
+  every chain of both final netlists. On the files of the top's whole
+  sign-off run of this layout it ends `signoff: PASS`.
 - CI: `bash .ci/run` passes 12 of 12 steps at commit e9f0578, in a fresh clone with an empty HOME: lock, design, bench, coverage and mutants of both levels, model tests, the own checks on their bad inputs, the slice flow through global placement with early sign-off and the floorplan check, the top's pin file, and the top's synthesis with early sign-off.
 
 ## What is open
 
-- Flat hold misses by 0.9 ps at SS (`scan_in[1]` to a skid register's scan
-  input) and by 1.5 ps at FF (`evt_data[4]` to the event port register). Both
-  start at input ports, whose minimum input delay counts from the mean clock
-  arrival at the level's registers; flat timing, with the slices' registers in
-  that mean, reads them later than the top's own run, where the hold ECO held
-  such paths to 15 ps. The top's own timing passes them.
-- Flat `core_clk` skew at SS is 106.3 ps against 100 ps, from the far row's
-  west slice (`u_slice4`, earliest at 456.8 ps) to a return station of the
-  merge at 563.1 ps. At FF it is 74.0 ps.
+- The hold ECO times both corners in one session, and there the port
+  budgets' reference register is the one nearest the mean at both corners,
+  not the one that a session of one corner (as sign-off runs) takes: on the
+  earlier layout it arrived 7.1 ps later at FF, so the ECO read a port path
+  7 ps better than sign-off does. The 15 ps port margin covers it on this
+  layout; the stage does not correct it.
+- The clock ECO's session reads the nets in front of its new cells without
+  their extracted wires: it read `u_slice6`'s pin 26.2 ps early, where
+  extraction then found it 15.4 ps later, and a few hold cells went on paths
+  out of that slice that did not need them (merge hold cells 267 to 276).
+- Flat setup keeps 1.0 ps at SS (an ICG enable path in the event router), the
+  thinnest of the top's margins.
 - The return stations are balanced at SS only, so at FF the merge's hold is
-  still met by some delay cells (267) rather than by the clock alone.
+  still met by some delay cells (276) rather than by the clock alone.
 - Scan hops still cross branches (229 listed by the tree) and take three
-  quarters of the top's hold cells; there is no lockup latch.
+  quarters of the top's hold cells; there is no lockup latch. The worst flat
+  hold endpoints are such hops between return stations of two slices
+  (`g_return[4]` to `g_return[0]` at SS, `g_return[6]` to `g_return[3]` at
+  FF).
 - Yosys still merges the eight slice reset copies into one flop; the shared
   synthesis script does not set keep.
-- Release 1.0 is not made: a `make signoff` from a clean checkout at one commit
-  has not been run, since it takes longer than a working session, and
-  `signoff run --release` fails while anything is open.
-- Every miss stands in `signoff/pending` with its figure.
+- Release 1.0 is not made: `make signoff` from a clean checkout has not been
+  run. It rebuilds both levels and signs them off at the flow's pinned thread
+  counts, about six and a half hours, which did not fit in what was left of
+  the working session that closed the flat targets; `signoff run --release`
+  of both levels follows it.
+- `signoff/pending` is empty: every check, the sign-off command's and the
+  project's own, passes on the layouts described here.
 
 ## Using it
 
