@@ -410,13 +410,18 @@ bench:
 	bash scripts/run_bench.sh --all --bind
 
 # Sign-off
-# Both levels are rebuilt, the sign-off command judges the slice and then the
-# top, and the own checks run on what those runs wrote (build/signoff). Every
-# step runs. As with the command, the target fails only on a miss that
-# signoff/pending does not list.
-.PHONY: signoff signoff-own signoff-bad-inputs
-signoff: slice-abstract top-gds
-	python3 scripts/signoff.py all --rtl $(TOP_RTL)
+# Both levels are rebuilt by make (scripts/signoff.py calls it): the slice
+# first, then the top, while the sign-off command judges the slice. The
+# command then judges the top, and the own checks run on what those runs wrote
+# (build/signoff), four at a time. As with the command, the target fails only
+# on a miss that signoff/pending does not list. release is the same run with
+# the command's release bars, under which nothing may be open.
+.PHONY: signoff release signoff-own signoff-bad-inputs
+signoff:
+	python3 scripts/signoff.py all --build --rtl $(TOP_RTL)
+
+release:
+	python3 scripts/signoff.py all --build --release --rtl $(TOP_RTL)
 
 # The own checks alone, on the last sign-off runs
 signoff-own:

@@ -8,6 +8,7 @@ import shutil
 import subprocess
 import sys
 import time
+from concurrent.futures import ThreadPoolExecutor
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 OUT = "build/signoff"
@@ -94,35 +95,87 @@ def judge_signoff(lines):
     return {"PASS": "PASS", "OPEN": "OPEN"}.get(verdict, "FAIL"), verdict
 
 
+def make(target, log):
+    """One make target of the flow, its output in LOG; the last lines are shown if it fails."""
+    status, lines, seconds = run(f"make_{target}", ["make", "--no-print-directory", target], log)
+    print(f"{'PASS' if status == 0 else 'FAIL'} make {target} ({seconds:.0f} s): exit {status}, log in {log}",
+          flush=True)
+    if status != 0:
+        for line in lines[-20:]:
+            print(f"  {line}")
+    return status
+
+
+def signoff_step(level, jobs, release):
+    command = ["signoff", "run", f"signoff/{level}.toml", "-j", str(jobs), "--out", level_run(level)]
+    return (f"signoff_{level}", command + (["--release"] if release else []), "signoff")
+
+
+def judge_step(step, outcome, pending):
+    """Verdict of one finished step, printed with its misses."""
+    name, command, kind = step
+    status, lines, seconds = outcome
+    log = step_log(step)
+    if kind == "signoff":
+        verdict, said = judge_signoff(lines)
+        detail = f"SIGNOFF {said}"
+    else:
+        verdict = judge_own(name, status, lines, pending)
+        keys = failed_keys(lines)
+        detail = f"exit {status}" + (f", misses {' '.join(sorted(set(keys)))}" if keys else "")
+    print(f"== {name}")
+    for line in lines:
+        if line.startswith(("FAIL ", "SKIP ")) or line.startswith("SIGNOFF "):
+            print(f"  {line}")
+    if status != 0 and kind == "own" and not failed_keys(lines) and lines:
+        print(f"  {lines[-1]}")
+    print(f"{verdict} {name} ({seconds:.0f} s): {detail}, log in {log}", flush=True)
+    return verdict
+
+
+def step_log(step):
+    name, _, kind = step
+    return f"{OWN}/{name}.log" if kind == "own" else f"{OUT}/{name}.log"
+
+
 def signoff_all(args):
+    """Sign-off and own checks. With --build, make builds the slice, whose sign-off then runs beside
+    the top's flow, and the top's sign-off follows; without it, the last builds are judged."""
     results = []
     pending = pending_keys()
-    steps = []
+    own = [(name, command, "own") for name, command in own_checks(args.rtl)]
+
     if args.part == "all":
-        for level in ("nsrm_slice", "nsrm_top"):
-            steps.append((f"signoff_{level}", ["signoff", "run", f"signoff/{level}.toml", "-j", "4",
-                                                "--out", level_run(level)], "signoff"))
-    steps += [(name, command, "own") for name, command in own_checks(args.rtl)]
-
-    for name, command, kind in steps:
-        log = f"{OWN}/{name}.log" if kind == "own" else f"{OUT}/{name}.log"
-        print(f"== {name}", flush=True)
-        status, lines, seconds = run(name, command, log)
-        if kind == "signoff":
-            verdict, said = judge_signoff(lines)
-            detail = f"SIGNOFF {said}"
+        slice_step = signoff_step("nsrm_slice", args.slice_jobs, args.release)
+        top_step = signoff_step("nsrm_top", args.top_jobs, args.release)
+        if args.build:
+            if make("slice-abstract", f"{OUT}/make_slice.log") != 0:
+                print("signoff: FAIL, the slice was not built")
+                return 1
+            # The slice's sign-off reads only the slice's build and writes only
+            # its own folder, so it runs while make builds the top on its views.
+            with ThreadPoolExecutor(max_workers=1) as pool:
+                slice_run = pool.submit(run, slice_step[0], slice_step[1], step_log(slice_step))
+                built = make("top-gds", f"{OUT}/make_top.log")
+                results.append((slice_step[0], judge_step(slice_step, slice_run.result(), pending)))
+            if built != 0:
+                results.append(("make_top_gds", "FAIL"))
+                return summary(results)
         else:
-            verdict = judge_own(name, status, lines, pending)
-            keys = failed_keys(lines)
-            detail = f"exit {status}" + (f", misses {' '.join(sorted(set(keys)))}" if keys else "")
-        for line in lines:
-            if line.startswith(("FAIL ", "SKIP ")) or line.startswith("SIGNOFF "):
-                print(f"  {line}")
-        if status != 0 and kind == "own" and not failed_keys(lines) and lines:
-            print(f"  {lines[-1]}")
-        print(f"{verdict} {name} ({seconds:.0f} s): {detail}, log in {log}", flush=True)
-        results.append((name, verdict))
+            results.append((slice_step[0], judge_step(slice_step, run(slice_step[0], slice_step[1],
+                                                                          step_log(slice_step)), pending)))
+        results.append((top_step[0], judge_step(top_step, run(top_step[0], top_step[1], step_log(top_step)),
+                                                pending)))
 
+    # The own checks read and write files of their own, so they run side by side
+    with ThreadPoolExecutor(max_workers=args.own_jobs) as pool:
+        outcomes = [pool.submit(run, name, command, step_log((name, command, kind))) for name, command, kind in own]
+        for step, outcome in zip(own, outcomes):
+            results.append((step[0], judge_step(step, outcome.result(), pending)))
+    return summary(results)
+
+
+def summary(results):
     print()
     for name, verdict in results:
         print(f"{verdict:5} {name}")
@@ -226,6 +279,12 @@ def main():
     parser = argparse.ArgumentParser(description="Sign-off of both levels and the own checks.")
     parser.add_argument("part", choices=["all", "own", "bad-inputs"])
     parser.add_argument("--rtl", nargs="+", required=True, help="RTL of the top, package first")
+    parser.add_argument("--build", action="store_true",
+                        help="with all: make builds both levels first, the slice's sign-off beside the top's flow")
+    parser.add_argument("--release", action="store_true", help="with all: the sign-off command's release bars")
+    parser.add_argument("--slice-jobs", type=int, default=4, help="jobs of the slice's sign-off run")
+    parser.add_argument("--top-jobs", type=int, default=12, help="jobs of the top's sign-off run")
+    parser.add_argument("--own-jobs", type=int, default=4, help="own checks run side by side")
     args = parser.parse_args()
     os.chdir(ROOT)
     sys.exit(bad_inputs(args) if args.part == "bad-inputs" else signoff_all(args))
