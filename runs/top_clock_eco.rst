@@ -197,4 +197,30 @@ own extraction.
      - OPEN (flat skew SS, flat hold SS and FF)
      - PASS
 
+Release bars on these builds
+----------------------------
+
+``make release`` (``scripts/signoff.py all --build --release``) was run once
+at commit cb30335 on the builds of this layout, whose stages were all up to
+date: it is not a run from a clean checkout, and so not the release. Both
+sign-off runs passed with the command's release bars, under which the
+recorded figures are compared with ``runs/signoff.csv``::
+
+    SIGNOFF PASS nsrm_slice: 29 passed (record 18 of 18, mutants 2 of 2, coverage 3 of 3)
+    SIGNOFF PASS nsrm_top: 30 passed (record 19 of 19, mutants 2 of 2, coverage 3 of 3)
+    signoff: PASS (both floorplans, flat_timing, cell_mix, reset_x_rtl, reset_x_netlist, scan_shift_slice, scan_shift_top)
+
+The slice's run took 1,543 s at -j 4 (alone here, since make had nothing to
+build), the top's 2,463 s at -j 12, and the own checks, four at a time,
+about 1,100 s after it (``scan_shift_top`` the longest). From a clean
+checkout the flow itself takes about 280 minutes (slice about 75, top about
+200 with 87 of detailed routing and 61 of hold ECO), so the own checks now
+start beside the top's sign-off run once its parasitics check has ended. A
+second ``make release`` with that change (the commit that carries this
+section) ended the same way, ``signoff: PASS``: the slice's run took 1,713 s,
+the top's 2,580 s, and the own checks, started 555 s into it, ended about
+17 minutes before it. A clean-checkout run should therefore take about
+280 minutes of flow and 45 of the top's sign-off, the slice's sign-off
+running beside the top's flow.
+
 .. image:: pictures/top_clock_eco.png

@@ -4,6 +4,7 @@ import argparse
 import fnmatch
 import glob
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -140,7 +141,8 @@ def step_log(step):
 
 def signoff_all(args):
     """Sign-off and own checks. With --build, make builds the slice, whose sign-off then runs beside
-    the top's flow, and the top's sign-off follows; without it, the last builds are judged."""
+    the top's flow; without it, the last builds are judged. The top's sign-off follows, and the own
+    checks run beside it once it has written the parasitics that they read."""
     results = []
     pending = pending_keys()
     own = [(name, command, "own") for name, command in own_checks(args.rtl)]
@@ -164,15 +166,39 @@ def signoff_all(args):
         else:
             results.append((slice_step[0], judge_step(slice_step, run(slice_step[0], slice_step[1],
                                                                           step_log(slice_step)), pending)))
-        results.append((top_step[0], judge_step(top_step, run(top_step[0], top_step[1], step_log(top_step)),
-                                                pending)))
+        # The own checks read the netlist and parasitics that the top's run
+        # writes first, so they start once its parasitics check has ended and
+        # run beside the rest of it (most of all its DRC).
+        if os.path.isfile(step_log(top_step)):
+            os.remove(step_log(top_step))
+        with ThreadPoolExecutor(max_workers=1) as pool:
+            top_run = pool.submit(run, top_step[0], top_step[1], step_log(top_step))
+            wait_for_check(step_log(top_step), "parasitics", top_run)
+            own_results = own_side_by_side(own, args.own_jobs, pending)
+            results.append((top_step[0], judge_step(top_step, top_run.result(), pending)))
+        results += own_results
+        return summary(results)
 
-    # The own checks read and write files of their own, so they run side by side
-    with ThreadPoolExecutor(max_workers=args.own_jobs) as pool:
+    return summary(own_side_by_side(own, args.own_jobs, pending))
+
+
+def wait_for_check(log, check, future):
+    """Until the sign-off log at LOG has a verdict line for CHECK, or the run has ended."""
+    verdict = re.compile(rf"^(PASS|FAIL|OPEN|N/A)\s+{check}\s")
+    while not future.done():
+        if os.path.isfile(log) and any(verdict.match(line) for line in open(log, errors="replace")):
+            return
+        time.sleep(10)
+
+
+def own_side_by_side(own, jobs, pending):
+    """The own checks read and write files of their own, so they run side by side."""
+    results = []
+    with ThreadPoolExecutor(max_workers=jobs) as pool:
         outcomes = [pool.submit(run, name, command, step_log((name, command, kind))) for name, command, kind in own]
         for step, outcome in zip(own, outcomes):
             results.append((step[0], judge_step(step, outcome.result(), pending)))
-    return summary(results)
+    return results
 
 
 def summary(results):

@@ -110,7 +110,7 @@ in the top. The slice RTL is unchanged.
   signoff-own`, judged against `signoff/pending`), and the scan shift through
   every chain of both final netlists. On the files of the top's whole
   sign-off run of this layout it ends `signoff: PASS`.
-- CI: `bash .ci/run` passes 12 of 12 steps at commit e9f0578, in a fresh clone with an empty HOME: lock, design, bench, coverage and mutants of both levels, model tests, the own checks on their bad inputs, the slice flow through global placement with early sign-off and the floorplan check, the top's pin file, and the top's synthesis with early sign-off.
+- CI: `bash .ci/run` passes 12 of 12 steps at commit cb30335, in a fresh clone with an empty HOME: lock, design, bench, coverage and mutants of both levels, model tests, the own checks on their bad inputs, the slice flow through global placement with early sign-off and the floorplan check, the top's pin file, and the top's synthesis with early sign-off.
 
 ## What is open
 
@@ -136,10 +136,13 @@ in the top. The slice RTL is unchanged.
 - Yosys still merges the eight slice reset copies into one flop; the shared
   synthesis script does not set keep.
 - Release 1.0 is not made: `make signoff` from a clean checkout has not been
-  run. It rebuilds both levels and signs them off at the flow's pinned thread
-  counts, about six and a half hours, which did not fit in what was left of
-  the working session that closed the flat targets; `signoff run --release`
-  of both levels follows it.
+  run. It rebuilds both levels at the flow's pinned thread counts (about 280
+  minutes of flow) and signs them off, which did not fit in what was left of
+  the working session that closed the flat targets. `make release` is that
+  run with the sign-off command's release bars. Run once on the builds of
+  these layouts (stages up to date, so not the release), it ended `signoff:
+  PASS`, with `SIGNOFF PASS` at both levels under the release bars
+  ([runs/top_clock_eco.rst](runs/top_clock_eco.rst)).
 - `signoff/pending` is empty: every check, the sign-off command's and the
   project's own, passes on the layouts described here.
 
@@ -159,7 +162,7 @@ in place from `$FLOW_HOME/platforms/asap7`.
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF, plain SDC by mode and pin files of both levels, the north-edge pin table and the clock and hold report, in `build/handoff` |
 | `make clock-report` | insertion per instance, skew and hold-buffer area, flat on both routed levels |
 | `make top-hold-report` | the top's hold cells by path class, from the flow's records |
-| `make signoff` | make builds both levels (all of it from a clean checkout, about five hours), the sign-off command judges the slice while the top is built and then the top, and the own checks follow, four at a time |
+| `make signoff` | make builds both levels (all of it from a clean checkout: about five and a half hours in all), the sign-off command judges the slice while the top is built and then the top, and the own checks run four at a time beside the top's run once its parasitics are written |
 | `make release` | the same run with the sign-off command's release bars (`--release`), under which nothing may be open |
 | `make signoff-own` | the own checks alone, on the last sign-off runs |
 | `make cases` | regenerates the bench cases from the reference model |
