@@ -110,7 +110,7 @@ in the top. The slice RTL is unchanged.
   signoff-own`, judged against `signoff/pending`), and the scan shift through
   every chain of both final netlists. On the files of the top's whole
   sign-off run of this layout it ends `signoff: PASS`.
-- CI: `bash .ci/run` passes 12 of 12 steps at commit cb30335, in a fresh clone with an empty HOME: lock, design, bench, coverage and mutants of both levels, model tests, the own checks on their bad inputs, the slice flow through global placement with early sign-off and the floorplan check, the top's pin file, and the top's synthesis with early sign-off.
+- CI: `bash .ci/run` passes 12 of 12 steps at commit b0120e3 (612 s), in a fresh clone with an empty HOME: lock, design, bench, coverage and mutants of both levels, model tests, the own checks on their bad inputs, the slice flow through global placement with early sign-off and the floorplan check, the top's pin file, and the top's synthesis with early sign-off.
 
 ## What is open
 
