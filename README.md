@@ -139,7 +139,7 @@ in the top. The slice RTL is unchanged.
   run. It rebuilds both levels at the flow's pinned thread counts (about 280
   minutes of flow) and signs them off, which did not fit in what was left of
   the working session that closed the flat targets. `make release` is that
-  run with the sign-off command's release bars. Run once on the builds of
+  run with the sign-off command's release bars. Run twice on the builds of
   these layouts (stages up to date, so not the release), it ended `signoff:
   PASS`, with `SIGNOFF PASS` at both levels under the release bars
   ([runs/top_clock_eco.rst](runs/top_clock_eco.rst)).
