@@ -141,7 +141,7 @@ in the top. The slice RTL is unchanged.
   the working session that closed the flat targets. `make release` is that
   run with the sign-off command's release bars. Run twice on the builds of
   these layouts (stages up to date, so not the release), it ended `signoff:
-  PASS`, with `SIGNOFF PASS` at both levels under the release bars
+  PASS` both times, with `SIGNOFF PASS` at both levels under the release bars
   ([runs/top_clock_eco.rst](runs/top_clock_eco.rst)).
 - `signoff/pending` is empty: every check, the sign-off command's and the
   project's own, passes on the layouts described here.
