@@ -153,3 +153,25 @@ before the clock tree. Area is standard-cell area without macros.
      - hold ECO 0 after its second round
      - 4,376
      - top_clock_eco.rst
+   * - release 1.0: make release from a clean checkout, slice
+     - e5fd090
+     - slice
+     - GDS and sign-off (release bars)
+     - +6.1 (sign-off)
+     - 0
+     - +3.1 FF (sign-off)
+     - 0
+     - 0
+     - 4,199
+     - release_1_0.rst
+   * - release 1.0: make release from a clean checkout, top
+     - e5fd090
+     - top
+     - GDS and sign-off (release bars)
+     - +1.0 (sign-off)
+     - 0
+     - +4.6 FF (sign-off)
+     - 0
+     - hold ECO 0 after its second round
+     - 4,376
+     - release_1_0.rst

@@ -25,16 +25,24 @@ among them ([runs/top_clock_eco.rst](runs/top_clock_eco.rst)). The project's
 own flat checks on both layouts now meet the flat targets: setup +1.0 ps at
 SS, hold +6.5 ps (SS) and +4.6 ps (FF), `core_clk` insertion at most 564.1 ps
 and skew 88.5 ps (SS) and 63.0 ps (FF). `signoff/pending` lists nothing.
-The design is still not released: `make signoff` from a clean checkout, which
-release 1.0 rests on, has not been run.
+Release 1.0 is commit e5fd090: `make release` from a clean checkout of it
+rebuilt both layouts, every stage database bit for bit the same as in the
+builds of their records, and ended `signoff: PASS`, with `SIGNOFF PASS` at
+both levels under the sign-off command's release bars and every own check
+passing ([runs/release_1_0.rst](runs/release_1_0.rst)); the figures
+below are that run's.
 
 ## Targets and results
 
-Slice figures come from its sign-off run on the layout of commit f12200f, top
-figures from the top's sign-off run and the flow's clock reports on the layout
-of commit 6b8974d (record [runs/top_clock_eco.rst](runs/top_clock_eco.rst)), and flat
-figures from the project's own checks (`make signoff-own`) on those two
-layouts. Timing is with extracted parasitics, 5% OCV and the specification's
+Slice and top figures come from the sign-off runs of the release run (`make
+release` from a clean checkout of commit e5fd090, record
+[runs/release_1_0.rst](runs/release_1_0.rst)), flat figures from the own
+checks of that run, and the top's ECO and hold-cell figures from the flow's
+reports of the same build. That build is bit for bit the layout of commit
+f12200f (slice) and 6b8974d (top), whose records
+([runs/slice_outline.rst](runs/slice_outline.rst),
+[runs/top_clock_eco.rst](runs/top_clock_eco.rst)) give the same figures.
+Timing is with extracted parasitics, 5% OCV and the specification's
 uncertainties. The SRAMs have a typical view only, so every figure through an
 SRAM is an estimate.
 
@@ -135,16 +143,31 @@ in the top. The slice RTL is unchanged.
   FF).
 - Yosys still merges the eight slice reset copies into one flop; the shared
   synthesis script does not set keep.
-- Release 1.0 is not made: `make signoff` from a clean checkout has not been
-  run. It rebuilds both levels at the flow's pinned thread counts (about 280
-  minutes of flow) and signs them off, which did not fit in what was left of
-  the working session that closed the flat targets. `make release` is that
-  run with the sign-off command's release bars. Run twice on the builds of
-  these layouts (stages up to date, so not the release), it ended `signoff:
-  PASS` both times, with `SIGNOFF PASS` at both levels under the release bars
-  ([runs/top_clock_eco.rst](runs/top_clock_eco.rst)).
+- The own `flat_timing` check skips its flat clock-slew item (printed as
+  SKIP on every run), since neither level's SDC sets a clock-path transition
+  limit for it to judge against; clock-pin slew is judged at each level by
+  the sign-off command's clocks check, not flat.
 - `signoff/pending` is empty: every check, the sign-off command's and the
   project's own, passes on the layouts described here.
+
+## Release 1.0
+
+Release 1.0 is commit e5fd090, the commit whose figures this README gives.
+`make release` was run once in a fresh clone of it with an empty `build/`:
+make rebuilt both levels from the RTL, and the run ended `signoff: PASS`:
+
+    SIGNOFF PASS nsrm_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS nsrm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    PASS check_floorplan_slice, check_floorplan_top, flat_timing, cell_mix,
+         reset_x_rtl, reset_x_netlist, scan_shift_slice, scan_shift_top
+    signoff: PASS
+
+Every stage database of both levels came out bit for bit the same as the
+builds behind the records of the two layouts. The clone lay where the
+project's locked limits were not beside it, so the slice's sign-off run marked
+its lock check N/A; `signoff lock` in the clone then passed (0 of 2 locked
+files missing or changed), and the top's run compared the lock itself. The
+whole run took 5 h 39 min (record [runs/release_1_0.rst](runs/release_1_0.rst)).
 
 ## Using it
 
