@@ -127,6 +127,22 @@ top's sign-off run took 3,005 s at -j 12, and the own checks, started beside
 it once its parasitics check had ended, ended before it (``scan_shift_top``
 the longest, 1,219 s).
 
+Hand-off views
+--------------
+
+``make handoff`` was then run in the same clone, on the builds of the release
+run (stages up to date), and ended with ``clock_report: 5 passed, 0 failed``.
+Its 33 files were compared by SHA-256 with the hand-off views built on the
+layout of ``top_clock_eco.rst``: the LEF, the Liberty views at SS, TT and FF,
+the netlists, the SDC files by mode and the pin and scan-chain files are the
+same. The others differ only where they carry the date, the commit or the
+build folder: the GDS files (date records), the SPEF files (``*DATE``), the
+SDC read logs (paths), the pin table and ``integration.rst`` (its header names
+commit e5fd090 instead of 6b8974d) and the clock and hold report (commit and
+run folders in its header and on each verdict line; every figure the same).
+So ``runs/clock_hold_report.txt`` and the pin table in ``doc/integration.rst``,
+written on the build of commit 6b8974d, give the release's figures.
+
 The layout is that of ``top_clock_eco.rst``, bit for bit, so its picture
 stands for this build as well:
 

@@ -167,7 +167,9 @@ builds behind the records of the two layouts. The clone lay where the
 project's locked limits were not beside it, so the slice's sign-off run marked
 its lock check N/A; `signoff lock` in the clone then passed (0 of 2 locked
 files missing or changed), and the top's run compared the lock itself. The
-whole run took 5 h 39 min (record [runs/release_1_0.rst](runs/release_1_0.rst)).
+whole run took 5 h 39 min. `make handoff` in the same clone then built every
+hand-off view; they match those of the builds of the records but for dates,
+commit stamps and folders (record [runs/release_1_0.rst](runs/release_1_0.rst)).
 
 ## Using it
 
