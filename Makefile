@@ -335,7 +335,13 @@ top-gds: top-route slice-gds
 top-hold-report: top-route
 	$(OPENROAD_PYTHON) scripts/hold_report.py --top-database $(TOP)/final.odb --top-inserted $(TOP)/inserted \
 	  --top-labels repair_hold global_route_hold hold_eco --block-database $(SLICE)/final.odb \
-	  --block-inserted $(SLICE)/inserted --out $(TOP)/hold_classes.txt --cells $(TOP)/hold_cells.txt
+	  --block-inserted $(SLICE)/inserted --out $(TOP)/hold_classes.txt --cells $(TOP)/hold_cells.txt \
+	  --block-cells $(TOP)/slice_hold_cells.txt
+
+# Delay per um2 of the hold-repair candidates, from the kit's Liberty
+.PHONY: delay-cells
+delay-cells:
+	DELAY_CELLS_FILE=runs/delay_cells.txt $(OPENROAD) scripts/delay_cells.tcl
 
 # Hand-off views of both levels, gathered from the builds
 HANDOFF := $(BUILD)/handoff

@@ -282,12 +282,25 @@ The stage output itself, before the timed flops, only masks the valid and
 ready outputs of the ports, so that they still fall as soon as ``rst_n`` falls.
 A transfer that the ``core_clk`` logic takes in the cycles before its reset
 arrives is cleared by that reset. In ``core_clk`` the timed copy is registered
-once more for the top's own registers and once for each slice position, and
+once more, in one register for the top's registers and all eight slices, and
 the slice registers its ``rst_n`` again, so an assertion is in every register
 by the fifth edge after the pin falls (the sixth if ``timed_first`` settles
 late), and a release by the seventh (the eighth) after the pin rises. In
 ``reg_clk`` the register port takes the timed copy directly, so its registers
 are in reset by the third edge (the fourth).
+
+The RTL writes that register as nine equal copies (``top_rst_n`` and one in
+``g_slice_reset`` for each slice). The synthesis script does not mark them
+keep, and Yosys merges them into one scan flop,
+``g_slice_reset[0].reset_copy``, which stands in the strip beside the
+``core_clk`` synchronizer. It drives 424 inputs of the top's own cells and the
+eight slice pins through 40 buffers and one inverter. The merge removes no
+register stage, so the edge counts above still hold. In flat timing of the
+release 1.0 layouts (``scripts/flat_timing.tcl`` sessions in ``func`` at SS
+and FF), its worst setup slack is +62.9 ps at SS and +328.8 ps at FF, and its
+worst hold slack is +33.1 ps at SS and +17.7 ps at FF. The paths into the
+slices' own reset flops have at least +89.7 ps of setup slack (``u_slice3`` at
+SS) and +218.9 ps of hold slack (``u_slice5`` at FF).
 
 The register port's two directions are the only state that one domain reads
 while the other is in reset. The request fields of the ``reg_clk`` side and the
@@ -699,3 +712,82 @@ still takes the port budget's reference register as the one nearest the mean
 at both corners, which differs from what a session of one corner takes (7.1 ps
 later at FF on the earlier layout); its 15 ps port margin covers that, and
 flat timing is the check.
+
+Hold-repair cells at the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every hold cell of release 1.0 is an LVT ``BUFx2``. Repair may use only LVT
+and SLVT cells (RVT is read for the constraints' port drivers alone), and the
+dont-use list keeps out every ``xp`` cell, the kit's ``HB`` delay cells among
+them. Hold repair picks the buffer with the most delay per um2 among those it
+may use, so the cells it is given set the area that hold costs.
+``make delay-cells`` measures each candidate from the kit's Liberty, driving
+one copy of itself from a 20 ps input slew, and writes
+``runs/delay_cells.txt``. At FF it gives these early delays:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Area (um2)
+     - Rise, fall (ps)
+     - ps per um2
+   * - BUFx2_ASAP7_75t_SL
+     - 0.0729
+     - 10.9, 12.0
+     - 150
+   * - BUFx2_ASAP7_75t_L
+     - 0.0729
+     - 12.6, 13.7
+     - 173
+   * - BUFx2_ASAP7_75t_R
+     - 0.0729
+     - 15.5, 16.6
+     - 213
+   * - HB1xp67_ASAP7_75t_L
+     - 0.0583
+     - 12.2, 13.2
+     - 208
+   * - HB2xp67_ASAP7_75t_L
+     - 0.0729
+     - 19.3, 21.4
+     - 264
+   * - HB3xp67_ASAP7_75t_L
+     - 0.0875
+     - 26.0, 29.5
+     - 297
+   * - HB4xp67_ASAP7_75t_L
+     - 0.1021
+     - 33.2, 38.3
+     - 325
+   * - HB1xp67_ASAP7_75t_R
+     - 0.0583
+     - 15.1, 16.2
+     - 259
+   * - HB2xp67_ASAP7_75t_R
+     - 0.0729
+     - 23.0, 25.6
+     - 316
+   * - HB3xp67_ASAP7_75t_R
+     - 0.0875
+     - 30.9, 35.5
+     - 354
+   * - HB4xp67_ASAP7_75t_R
+     - 0.1021
+     - 39.4, 46.5
+     - 386
+
+``HB4xp67_ASAP7_75t_R`` gives 2.2 times the delay per um2 of the LVT
+``BUFx2``, and it stays first at SS (714 against 280 ps per um2). The ps per
+um2 is the shorter of the two delays over the area, the figure that repair
+ranks buffers by.
+
+From release 1.1 the top's hold repairs (after the tree and at global route)
+and its post-route hold ECO may use ``HB1xp67`` to ``HB4xp67`` and the RVT
+buffers. Flops, clock cells and setup-critical logic keep their threshold
+voltage, so only delay cells on hold paths change. The slice keeps its cells.
+Its routed utilization is (2,564 + 4,257) / 12,854 = 53.07%, and the floorplan
+check's floor of 52.5% in an outline that the locked die-area goal fixes lets
+it lose only about 73 um2. Delay cells at 2.2 times the delay per um2 would
+take about 130 um2 from its 240 um2 of hold cells and leave it near 52.0%, so
+its layout stays as released.

@@ -1,4 +1,4 @@
-"""Hold cells of the top by path class, and their area flat and per level."""
+"""Hold cells of the top and the slice by path class, and their area flat and per level."""
 
 import argparse
 import os
@@ -11,6 +11,7 @@ import odb
 BLOCK_LABELS = ["cts_hold", "global_route_hold"]
 TOP_LABELS = ["repair_hold", "global_route_hold"]
 CLASSES = ["dispatch into the slices", "8:1 result merge", "scan hops", "register port", "other"]
+BLOCK_CLASSES = ["scan hops", "SRAM inputs", "slice input ports", "other"]
 HOLD_NAME = re.compile(r"hold(_eco)?\d+$")
 SEQUENTIAL = ("DFF", "SDF", "DHL", "DLL", "ICG")
 # Stops the search through logic for the registers and ports that launch a
@@ -85,6 +86,23 @@ def driver(net):
 
 def pin_name(term):
     return f"{term.getInst().getName()}/{term.getMTerm().getName()}"
+
+
+def buffered_driver(cell, hold_names):
+    """Driver of a hold cell's input past any buffers and hold cells in front of it."""
+    inst = cell
+    seen = set()
+    while True:
+        inputs = [term.getNet() for term in signal_terms(inst, False)]
+        if len(inputs) != 1 or inputs[0].getName() in seen:
+            return None
+        seen.add(inputs[0].getName())
+        source = driver(inputs[0])
+        if source is None or source[0] == "port":
+            return source
+        inst = source[1].getInst()
+        if inst.getMaster().isBlock() or not (is_buffer(inst) or inst.getName() in hold_names):
+            return source
 
 
 def launchers(cell, hold_names):
@@ -176,22 +194,113 @@ def classify(sources, pins, slices):
     return "other"
 
 
-def launcher_group(kind, item):
+def classify_block(source, sources, pins):
+    """Path class of one hold cell of the slice."""
+    scan_launch = source is not None and source[0] == "pin" and \
+        source[1].getInst().getMaster().getName().startswith(SEQUENTIAL) and \
+        source[1].getMTerm().getName() == "QN"
+    cell_pins = [pin for pin in pins if isinstance(pin, odb.dbITerm)]
+    if scan_launch and any(pin.getMTerm().getName() == "SI" for pin in cell_pins):
+        return "scan hops"
+    if any(pin.getInst().getMaster().isBlock() for pin in cell_pins):
+        return "SRAM inputs"
+    if any(kind == "port" for kind, _ in sources):
+        return "slice input ports"
+    return "other"
+
+
+def launcher_group(kind, item, own="ports and top registers"):
     """A launcher with its bus indices dropped: a port, a block pin or a register's unit."""
     if kind == "register":
-        return f"register {unit(item)}"
+        return f"register {unit(item, own)}"
     bus = re.sub(r"\\?\[\d+\\?\]", "[*]", item)
     return f"{kind} {bus}"
 
 
-def unit(name):
+def unit(name, own="ports and top registers"):
     """Top-level unit of an instance or port name."""
     first = re.split(r"[./\[]", name, maxsplit=1)[0]
-    return first if first.startswith("u_") else "ports and top registers"
+    return first if first.startswith("u_") else own
+
+
+def served_name(pins):
+    if not pins:
+        return "none"
+    return pins[0].getName() if isinstance(pins[0], odb.dbBTerm) else pin_name(pins[0])
+
+
+def recorded_holds(block, records, area):
+    """{name: label} of the recorded hold cells in a layout. A hold cell in no record stops the report."""
+    label_of = {}
+    for label, rows in records.items():
+        for name, _, _ in rows:
+            label_of[name] = label
+    unrecorded = sorted(name for name in area if HOLD_NAME.match(name) and name not in label_of)
+    if unrecorded:
+        raise SystemExit(f"FAIL hold_report: {len(unrecorded)} hold cells of {block.getName()} are in no record "
+                         f"(first {unrecorded[0]})")
+    return {name: label for name, label in label_of.items() if name in area}
+
+
+def class_cells(block, label_of, path_class_of, own):
+    """Class, served unit, launch kinds and launchers of every hold cell of a level."""
+    hold_names = set(label_of)
+    per_class = defaultdict(list)
+    per_unit = Counter()
+    per_source = Counter()
+    per_launcher = Counter()
+    cell_lines = []
+    for name in sorted(hold_names):
+        inst = block.findInst(name)
+        sources = launchers(inst, hold_names)
+        pins = served(inst, hold_names)
+        path_class = path_class_of(inst, sources, pins)
+        per_class[path_class].append(name)
+        target = served_name(pins)
+        per_unit[path_class, unit(target, own)] += 1
+        kinds = "+".join(sorted({kind for kind, _ in sources})) or "none"
+        per_source[path_class, kinds] += 1
+        for kind, item in sources:
+            per_launcher[path_class, launcher_group(kind, item, own)] += 1
+        source_text = ",".join(sorted(f"{kind}:{item}" for kind, item in sources)[:4]) or "none"
+        cell_lines.append(f"{name} {label_of[name]} {path_class.replace(' ', '_')} {source_text} {target}")
+    return per_class, per_unit, per_source, per_launcher, cell_lines
+
+
+def class_table(say, title, level, classes, per_class, area, total):
+    share_header = f"share of {level} hold"
+    say(title)
+    say(f"{'class':<28} {'cells':>6} {'area um2':>9} {share_header:>{len(share_header) + 1}}")
+    for path_class in classes:
+        names = per_class.get(path_class, [])
+        class_area = sum(area[name] for name in names)
+        share = 100.0 * class_area / total if total else 0.0
+        say(f"{path_class:<28} {len(names):>6} {class_area:>9.2f} {share:>{len(share_header)}.1f}%")
+    say(f"{'all':<28} {sum(len(names) for names in per_class.values()):>6} {total:>9.2f}")
+
+
+def breakdowns(say, classes, per_unit, per_source, per_launcher):
+    """Served units, launch kinds and main launchers of each class."""
+    say("served unit by class")
+    for (path_class, target), count in sorted(per_unit.items(), key=lambda item: (classes.index(item[0][0]),
+                                                                                  -item[1])):
+        say(f"  {path_class:<28} {target:<28} {count:>6}")
+    say("")
+    say("launch points by class")
+    for (path_class, kinds), count in sorted(per_source.items(), key=lambda item: (classes.index(item[0][0]),
+                                                                                    -item[1])):
+        say(f"  {path_class:<28} {kinds:<28} {count:>6}")
+    say("")
+    say("main launchers by class (bus bits together, each cell counted once for each of its launchers)")
+    for path_class in classes:
+        ranked = sorted(((count, group) for (name, group), count in per_launcher.items() if name == path_class),
+                        reverse=True)
+        for count, group in ranked[:5]:
+            say(f"  {path_class:<28} {group:<40} {count:>6}")
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Hold cells of the top by path class, and their area.")
+    parser = argparse.ArgumentParser(description="Hold cells of the top and the slice by path class, and their area.")
     parser.add_argument("--top-database", required=True)
     parser.add_argument("--top-inserted", required=True, help="the top's LEVEL_DIR/inserted")
     parser.add_argument("--block-database", required=True)
@@ -201,6 +310,7 @@ def main():
     parser.add_argument("--block", default="nsrm_slice")
     parser.add_argument("--out", help="file for the report, besides standard output")
     parser.add_argument("--cells", help="file for one line per hold cell: name, class, launcher, served pin")
+    parser.add_argument("--block-cells", help="the same for the block's hold cells")
     args = parser.parse_args()
 
     lines = []
@@ -219,73 +329,30 @@ def main():
     slices = {inst.getName() for inst in top.getInsts() if inst.getMaster().getName() == args.block}
     if not slices:
         raise SystemExit(f"FAIL hold_report: {args.top_database} has no instance of {args.block}")
+    top_labels = recorded_holds(top, top_records, top_area)
+    block_labels = recorded_holds(block, block_records, block_area)
 
-    label_of = {}
-    for label, rows in top_records.items():
-        for name, _, _ in rows:
-            label_of[name] = label
-    unrecorded = sorted(name for name in top_area if HOLD_NAME.match(name) and name not in label_of)
-    if unrecorded:
-        raise SystemExit(f"FAIL hold_report: {len(unrecorded)} hold cells of {top.getName()} are in no record "
-                         f"(first {unrecorded[0]})")
-    hold_names = {name for name in label_of if name in top_area}
-
-    # Class of each top hold cell
-    per_class = defaultdict(list)
-    per_unit = Counter()
-    per_source = Counter()
-    per_launcher = Counter()
-    cell_lines = []
-    for name in sorted(hold_names):
-        inst = top.findInst(name)
-        sources = launchers(inst, hold_names)
-        pins = served(inst, hold_names)
-        path_class = classify(sources, pins, slices)
-        per_class[path_class].append(name)
-        target = pins[0].getName() if pins and isinstance(pins[0], odb.dbBTerm) else \
-            pin_name(pins[0]) if pins else "none"
-        per_unit[path_class, unit(target)] += 1
-        kinds = "+".join(sorted({kind for kind, _ in sources})) or "none"
-        per_source[path_class, kinds] += 1
-        for kind, item in sources:
-            per_launcher[path_class, launcher_group(kind, item)] += 1
-        source_text = ",".join(sorted(f"{kind}:{item}" for kind, item in sources)[:4]) or "none"
-        cell_lines.append(f"{name} {label_of[name]} {path_class.replace(' ', '_')} {source_text} {target}")
+    # Class of each hold cell
+    top_classes = class_cells(top, top_labels, lambda inst, sources, pins: classify(sources, pins, slices),
+                              "ports and top registers")
+    block_holds = set(block_labels)
+    block_classes = class_cells(
+        block, block_labels,
+        lambda inst, sources, pins: classify_block(buffered_driver(inst, block_holds), sources, pins),
+        "ports and slice registers")
 
     # Areas, flat and per level
-    top_hold = sum(top_area[name] for name in hold_names)
-    block_names = {name for rows in block_records.values() for name, _, _ in rows if name in block_area}
-    block_hold = sum(block_area[name] for name in block_names)
+    top_hold = sum(top_area[name] for name in top_labels)
+    block_hold = sum(block_area[name] for name in block_labels)
     top_cells = sum(top_area.values())
     block_cells = sum(block_area.values())
     flat_cells = len(slices) * block_cells + top_cells
     flat_hold = len(slices) * block_hold + top_hold
 
-    say(f"hold cells of {top.getName()} by path class ({args.top_database})")
-    say(f"{'class':<28} {'cells':>6} {'area um2':>9} {'share of top hold':>18}")
-    for path_class in CLASSES:
-        names = per_class.get(path_class, [])
-        area = sum(top_area[name] for name in names)
-        share = 100.0 * area / top_hold if top_hold else 0.0
-        say(f"{path_class:<28} {len(names):>6} {area:>9.2f} {share:>17.1f}%")
-    say(f"{'all':<28} {len(hold_names):>6} {top_hold:>9.2f}")
+    class_table(say, f"hold cells of {top.getName()} by path class ({args.top_database})", "top", CLASSES,
+                top_classes[0], top_area, top_hold)
     say("")
-    say("served unit by class")
-    for (path_class, target), count in sorted(per_unit.items(), key=lambda item: (CLASSES.index(item[0][0]),
-                                                                                  -item[1])):
-        say(f"  {path_class:<28} {target:<28} {count:>6}")
-    say("")
-    say("launch points by class")
-    for (path_class, kinds), count in sorted(per_source.items(), key=lambda item: (CLASSES.index(item[0][0]),
-                                                                                    -item[1])):
-        say(f"  {path_class:<28} {kinds:<28} {count:>6}")
-    say("")
-    say("main launchers by class (bus bits together, each cell counted once for each of its launchers)")
-    for path_class in CLASSES:
-        ranked = sorted(((count, group) for (name, group), count in per_launcher.items() if name == path_class),
-                        reverse=True)
-        for count, group in ranked[:5]:
-            say(f"  {path_class:<28} {group:<40} {count:>6}")
+    breakdowns(say, CLASSES, *top_classes[1:4])
     say("")
     say("cells by record")
     for label in sorted(top_records):
@@ -302,12 +369,20 @@ def main():
     say(f"  {'flat':<12} {flat_hold:>9.2f} um2 of {flat_cells:>9.2f} um2 ({100.0 * flat_hold / flat_cells:.2f}%), "
         f"{len(slices)} x {block.getName()} and {top.getName()}")
 
+    # The slice's own classes, after the top's report so that its lines keep their place
+    say("")
+    class_table(say, f"hold cells of {block.getName()} by path class ({args.block_database})", "slice",
+                BLOCK_CLASSES, block_classes[0], block_area, block_hold)
+    say("")
+    breakdowns(say, BLOCK_CLASSES, *block_classes[1:4])
+
     if args.out:
         with open(args.out, "w") as out:
             out.write("\n".join(lines) + "\n")
-    if args.cells:
-        with open(args.cells, "w") as out:
-            out.write("\n".join(cell_lines) + "\n")
+    for path, cell_lines in ((args.cells, top_classes[4]), (args.block_cells, block_classes[4])):
+        if path:
+            with open(path, "w") as out:
+                out.write("\n".join(cell_lines) + "\n")
 
 
 if __name__ == "__main__":
