@@ -293,6 +293,14 @@ is 1, and ``scan_out`` 5 to 36 are 0 otherwise. ``scan_en`` must change only
 as the plan's section "Test" allows. The flops of every chain, in shift
 order, are listed in ``scan_chains.txt`` of each level in the hand-off.
 
+A hop of the top's own chains may hold a lockup latch
+(``DLLx1_ASAP7_75t_L``, named ``scan_lockup_<n>``), which is open while the
+clock is low. It adds no shift edge and does not invert, so the shift depth
+of a chain is its register count. The chain report gives that count and the
+number of lockups in the first line of each chain, as in
+``chain 0 core_clk 1209 lockups 2``, and lists each lockup on a ``lockup``
+line between the two registers of its hop.
+
 Port budgets
 ------------
 

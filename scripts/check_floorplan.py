@@ -7,6 +7,8 @@ import sys
 import odb
 from openroad import Design, Tech
 
+import chain_report
+
 # Targets
 SLICE_UTILIZATION_PCT = 53.0
 SLICE_UTILIZATION_TOLERANCE_PCT = 0.5
@@ -20,8 +22,14 @@ CLOCK_CENTRE_UM = 2.0
 TOP_LAYER = {"nsrm_slice": "M6", "nsrm_top": "M7"}
 SUPPLY_TOP_LAYER = {"nsrm_slice": "M6", "nsrm_top": "M9"}
 CHAIN_FLOPS = 1500
+CHAIN_BALANCE = 0.10
 SLICE_CHAINS = 4
 TOP_CHAINS = 5
+CHAIN_CLOCKS = {"nsrm_slice": ["core_clk"] * SLICE_CHAINS, "nsrm_top": ["core_clk"] * 4 + ["reg_clk"]}
+LATCHES = ("DLL", "DHL")
+LOCKUP_MASTER = "DLLx1_ASAP7_75t_L"
+LOCKUP_NAME = re.compile(r"scan_lockup_\d+$")
+SYNC_FIRST_STAGE = re.compile(r"stage1(\[\d+\])?$")
 SLICES = 8
 SLICE_SRAMS = {"fakeram7_256x34": 4, "fakeram_256x64": 1, "fakeram7_128x64": 1}
 NORTH_ORDER = ["cmd_in_", "cmd_out_", "q_req_", "q_resp_", "evt_", "vec_"]
@@ -364,8 +372,8 @@ def driven_by_port(net, port, depth=0):
 
 
 def chain_step(net, seen):
-    """Scan inputs and output ports reached from a net through buffers, inverters
-    and the AND gates that pass a chain only while scan_en is 1."""
+    """Scan inputs, lockup latches and output ports reached from a net through
+    buffers, inverters and the AND gates that pass a chain only while scan_en is 1."""
     found = []
     stack = [net]
     while stack:
@@ -383,7 +391,9 @@ def chain_step(net, seen):
             master = inst.getMaster().getName()
             pin = iterm.getMTerm().getName()
             if master.startswith("SDFH") and pin == "SI":
-                found.append(("flop", inst))
+                found.append(("register", inst))
+            elif master.startswith(LATCHES) and pin == "D":
+                found.append(("lockup", inst))
             elif master.startswith(("BUF", "INV", "HB")):
                 for output in inst.getITerms():
                     if output.isOutputSignal():
@@ -400,30 +410,36 @@ def chain_step(net, seen):
     return found
 
 
+def step_names(steps):
+    return [target.getName() if kind in ("register", "lockup") else target for kind, target in steps]
+
+
 def trace_chain(block, index):
-    """The flops of chain index, or an error text."""
+    """The registers and lockups of chain index in shift order, as (kind, inst),
+    and an error text or None."""
     port = block.findBTerm(f"scan_in[{index}]")
     if port is None or port.getNet() is None:
-        return None, f"scan_in[{index}] missing or unconnected"
-    flops = []
+        return [], f"scan_in[{index}] missing or unconnected"
+    cells = []
     seen = set()
     net = port.getNet()
     while True:
         steps = [step for step in chain_step(net, seen) if step[0] != "port" or step[1].startswith("scan_out")]
         if len(steps) != 1:
-            names = [step[1] if step[0] != "flop" else step[1].getName() for step in steps]
-            return flops, f"after {len(flops)} flops the chain reaches {len(steps)} scan inputs {names[:3]}"
+            return cells, (f"after {len(cells)} registers and lockups the chain reaches {len(steps)} "
+                           f"scan inputs {step_names(steps)[:3]}")
         kind, target = steps[0]
         if kind == "port":
             if target != f"scan_out[{index}]":
-                return flops, f"ends at {target}"
-            return flops, None
+                return cells, f"ends at {target}"
+            return cells, None
         if kind == "slice":
-            return flops, f"reaches {target}"
-        flops.append(target)
-        if len(flops) > 20 * CHAIN_FLOPS:
-            return flops, "does not end"
-        net = target.findITerm("QN").getNet()
+            return cells, f"reaches {target}"
+        cells.append((kind, target))
+        if len(cells) > 20 * CHAIN_FLOPS:
+            return cells, "does not end"
+        output = target.findITerm("QN" if kind == "register" else "Q")
+        net = output.getNet() if output is not None else None
 
 
 def slice_chain(block, index):
@@ -435,56 +451,191 @@ def slice_chain(block, index):
         return f"scan_in[{index}] missing or unconnected"
     steps = chain_step(port.getNet(), set())
     if steps != [("slice", f"u_slice{position}/scan_in[{k}]")]:
-        return f"scan_in[{index}] reaches {[s[1] if s[0] != 'flop' else s[1].getName() for s in steps][:3]}"
+        return f"scan_in[{index}] reaches {step_names(steps)[:3]}"
     inst = block.findInst(f"u_slice{position}")
     steps = chain_step(inst.findITerm(f"scan_out[{k}]").getNet(), set())
     if steps != [("port", f"scan_out[{index}]")]:
-        return f"u_slice{position}/scan_out[{k}] reaches {[s[1] if s[0] != 'flop' else s[1].getName() for s in steps][:3]}"
+        return f"u_slice{position}/scan_out[{k}] reaches {step_names(steps)[:3]}"
     return None
 
 
-def scan_chains(block, level):
+def clock_root(inst):
+    """The input port whose clock reaches the CLK pin of a register or latch,
+    through buffers and clock gates, or None."""
+    net = inst.findITerm("CLK").getNet()
+    for _ in range(64):
+        if net is None:
+            return None
+        ports = [bterm.getName() for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"]
+        if ports:
+            return ports[0]
+        drivers = [iterm.getInst() for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1:
+            return None
+        master = drivers[0].getMaster().getName()
+        if master.startswith("ICG"):
+            net = drivers[0].findITerm("CLK").getNet()
+        elif master.startswith(("BUF", "HB")):
+            net = drivers[0].findITerm("A").getNet()
+        else:
+            return None
+    return None
+
+
+def clock_net(inst):
+    return inst.findITerm("CLK").getNet()
+
+
+def scan_chains(block, level, report_path):
+    clocks = CHAIN_CLOCKS[level]
+    own = len(clocks)
     ports = sum(1 for bterm in block.getBTerms() if base_name(bterm.getName()) == "scan_in")
-    own = SLICE_CHAINS if level == "nsrm_slice" else TOP_CHAINS
-    planned = own if level == "nsrm_slice" else TOP_CHAINS + SLICES * SLICE_CHAINS
+    planned = own if level == "nsrm_slice" else own + SLICES * SLICE_CHAINS
     check("chain_ports", ports == planned, f"{ports} scan_in ports, planned {planned}")
 
     flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")]
     plain = [inst.getName() for inst in block.getInsts() if inst.getMaster().getName().startswith("DFFHQN")]
     check("scan_flops", not plain, f"{len(flops)} scan flops, {len(plain)} plain flops {plain[:3]}")
+    latches = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith(LATCHES)]
 
-    stitched = set()
-    lengths = []
+    # Own chains port to port, through their lockups
+    chains = {}
     problems = []
     for index in range(own):
-        chain, error = trace_chain(block, index)
-        lengths.append(len(chain or []))
-        stitched.update(inst.getId() for inst in chain or [])
+        chains[index], error = trace_chain(block, index)
         if error:
             problems.append(f"chain {index} {error}")
-        elif re.search(r"stage1(\[\d+\])?$", chain[-1].getName().replace("\\", "")):
-            problems.append(f"chain {index} ends on the synchronizer stage {chain[-1].getName()}")
     if level == "nsrm_top":
-        for index in range(TOP_CHAINS, planned):
+        for index in range(own, planned):
             error = slice_chain(block, index)
             if error:
                 problems.append(f"chain {index} {error}")
     check("chains", not problems, "; ".join(problems[:4]) or f"{own} own chains stitched port to port")
+    lengths = [sum(1 for kind, _ in chains[index] if kind == "register") for index in range(own)]
     check("chain_length", lengths and 0 < min(lengths) and max(lengths) <= CHAIN_FLOPS,
-          f"flops per chain {lengths}, at most {CHAIN_FLOPS}")
-    loose = [inst.getName() for inst in flops if inst.getId() not in stitched]
-    check("chain_cover", not loose, f"{len(loose)} of {len(flops)} scan flops in no chain {loose[:3]}")
+          f"registers per chain {lengths}, at most {CHAIN_FLOPS}")
+
+    # One clock a chain
+    mixed = []
+    for index, cells in chains.items():
+        roots = [(inst.getName(), clock_root(inst)) for _, inst in cells]
+        strays = [(name, root) for name, root in roots if root != clocks[index]]
+        if strays:
+            mixed.append(f"chain {index} has {len(strays)} of {len(cells)} cells off {clocks[index]}, first "
+                         f"{strays[0][0]} on {strays[0][1]}")
+    planned_clocks = ", ".join(f"{clock} chains {[i for i in range(own) if clocks[i] == clock]}"
+                               for clock in sorted(set(clocks)))
+    check("chain_clocks", not mixed, "; ".join(mixed[:4]) or f"{planned_clocks}, every register and lockup "
+          f"on its chain's clock")
+
+    # Chains of one clock within CHAIN_BALANCE of each other. Chains of
+    # different clocks are not balanced against each other, because the
+    # reg_clk side of the top holds about a hundred registers.
+    spreads = []
+    balanced = True
+    for clock in sorted(set(clocks)):
+        counts = [lengths[i] for i in range(own) if clocks[i] == clock]
+        if len(counts) == 1:
+            spreads.append(f"{clock} {counts} alone")
+            continue
+        if min(counts) == 0:
+            balanced = False
+            spreads.append(f"{clock} {counts} with an empty chain")
+            continue
+        spread = (max(counts) - min(counts)) / min(counts)
+        balanced = balanced and spread <= CHAIN_BALANCE
+        spreads.append(f"{clock} {counts} {100 * spread:.1f}% apart")
+    check("chain_balance", balanced, f"{'; '.join(spreads)}, at most {100 * CHAIN_BALANCE:.0f}% among the chains "
+          f"of one clock")
+
+    # Chain ends
+    ends = []
+    for index, cells in chains.items():
+        if not cells:
+            continue
+        kind, last = cells[-1]
+        if kind == "lockup":
+            ends.append(f"chain {index} ends on the latch {last.getName()}")
+        elif SYNC_FIRST_STAGE.search(last.getName().replace("\\", "")):
+            ends.append(f"chain {index} ends on the synchronizer stage {last.getName()}")
+    check("chain_ends", not ends, "; ".join(ends[:4]) or "no chain ends on a synchronizer's first stage or a latch")
+
+    # A lockup must share its launch register's clock net, so that it closes
+    # at the launch edge and holds the old bit until the clock falls.
+    wrong = []
+    count = 0
+    for index, cells in chains.items():
+        for position, (kind, inst) in enumerate(cells):
+            if kind != "lockup":
+                continue
+            count += 1
+            name = inst.getName()
+            launch = cells[position - 1] if position > 0 else (None, None)
+            capture = cells[position + 1] if position + 1 < len(cells) else (None, None)
+            if inst.getMaster().getName() != LOCKUP_MASTER:
+                wrong.append(f"chain {index} lockup {name} is a {inst.getMaster().getName()}, not {LOCKUP_MASTER}")
+            if not LOCKUP_NAME.match(name):
+                wrong.append(f"chain {index} lockup {name} is not named scan_lockup_<n>")
+            if launch[0] != "register" or capture[0] != "register":
+                wrong.append(f"chain {index} lockup {name} does not sit between two registers")
+            elif clock_net(inst) is None or clock_net(inst) != clock_net(launch[1]):
+                own_net = clock_net(inst).getName() if clock_net(inst) else "nothing"
+                wrong.append(f"chain {index} lockup {name} is clocked from {own_net}, its launch register "
+                             f"{launch[1].getName()} from {clock_net(launch[1]).getName()}")
+    check("chain_lockups", not wrong, "; ".join(wrong[:4]) or
+          (f"{count} lockups, each a {LOCKUP_MASTER} named scan_lockup_<n> between two registers, "
+           f"on its launch register's clock net" if count else "no lockups"))
+
+    stitched = {inst.getId() for cells in chains.values() for _, inst in cells}
+    loose = [inst.getName() for inst in flops + latches if inst.getId() not in stitched]
+    check("chain_cover", not loose, f"{len(loose)} of {len(flops) + len(latches)} scan flops and latches in no chain "
+          f"{loose[:3]}")
+
+    chain_report_matches(report_path, clocks, chains)
+
+
+def cell_text(cells, position):
+    return " ".join(cells[position]) if position < len(cells) else "the chain's end"
+
+
+def chain_report_matches(path, clocks, chains):
+    """The flow's chain report against the chains traced in the layout."""
+    try:
+        report = chain_report.read(path)
+    except chain_report.ReportError as error:
+        check("chain_report", False, str(error))
+        return
+    differences = []
+    if sorted(report) != sorted(chains):
+        differences.append(f"the report lists chains {sorted(report)}, the layout {sorted(chains)}")
+    for index in sorted(set(report) & set(chains)):
+        listed = report[index]
+        traced = [(kind, inst.getName()) for kind, inst in chains[index]]
+        if listed.clock != clocks[index]:
+            differences.append(f"chain {index} on {listed.clock} in the report, planned {clocks[index]}")
+        if listed.cells != traced:
+            position = next((i for i, (a, b) in enumerate(zip(listed.cells, traced)) if a != b),
+                            min(len(listed.cells), len(traced)))
+            differences.append(f"chain {index} differs at cell {position}: report "
+                               f"{cell_text(listed.cells, position)}, layout {cell_text(traced, position)}")
+    registers = sum(chain.depth for chain in report.values())
+    lockups = sum(len(chain.lockups) for chain in report.values())
+    check("chain_report", not differences, "; ".join(differences[:4]) or
+          f"{path} lists {len(report)} chains of {registers} registers and {lockups} lockups as in the layout")
 
 
 def main():
-    if len(sys.argv) != 3 or sys.argv[1] not in list(TOP_LAYER) + ["pins"]:
-        raise SystemExit("usage: openroad -python -exit scripts/check_floorplan.py nsrm_slice|nsrm_top DATABASE\n"
-                         "       openroad -python -exit scripts/check_floorplan.py pins TOP_PIN_FILE")
+    if len(sys.argv) not in (3, 4) or sys.argv[1] not in list(TOP_LAYER) + ["pins"]:
+        raise SystemExit("usage: openroad -python -exit scripts/check_floorplan.py nsrm_slice|nsrm_top DATABASE "
+                         "[CHAIN_REPORT]\n"
+                         "       openroad -python -exit scripts/check_floorplan.py pins TOP_PIN_FILE\n"
+                         "The chain report is scan_chains.txt beside the database unless given.")
     level, path = sys.argv[1], sys.argv[2]
     if level == "pins":
         pin_file(path)
         print(f"check_floorplan pins: {results.count(True)} passed, {results.count(False)} failed")
         sys.exit(1 if False in results else 0)
+    report_path = sys.argv[3] if len(sys.argv) == 4 else os.path.join(os.path.dirname(path), "scan_chains.txt")
 
     tech, design, block = load(path)
     if block.getName() != level:
@@ -510,7 +661,7 @@ def main():
         top_pins(block)
 
     routing_layers(block, level)
-    scan_chains(block, level)
+    scan_chains(block, level, report_path)
 
     failed = results.count(False)
     print(f"check_floorplan {level}: {results.count(True)} passed, {failed} failed")

@@ -64,7 +64,6 @@ def session(args, corner):
         "FLAT_BLOCK_SPEF": os.path.abspath(args.block_spef[corner]),
         "FLAT_SDC": os.path.abspath(args.sdc),
         "FLAT_LATENCY": "1",
-        "FLAT_CLOCK_SLEW_PS": "",
     })
     with open(log, "w") as out:
         status = subprocess.run(["timeout", str(args.timeout), "sta", "-no_splash", "-exit", SESSION],

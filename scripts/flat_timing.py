@@ -1,7 +1,6 @@
 """Flat timing of the top with every block instance, from both levels' final netlists and parasitics."""
 
 import argparse
-import glob
 import os
 import re
 import subprocess
@@ -26,22 +25,7 @@ def corner_files(entries, what):
     return files
 
 
-def clock_slew_limit(sdc_files):
-    """The lowest set_max_transition -clock_path of the constraints, in ps, or None."""
-    limits = []
-    for path in sdc_files:
-        for number, line in enumerate(open(path), 1):
-            line = line.split("#")[0]
-            if "set_max_transition" not in line or "-clock_path" not in line:
-                continue
-            words = [word for word in line.split()[1:] if not word.startswith("-")]
-            if not words or not re.fullmatch(r"[0-9.]+", words[0]):
-                raise SystemExit(f"FAIL clock_slew: {path} line {number} sets a clock path limit that is not a number")
-            limits.append(float(words[0]))
-    return min(limits) if limits else None
-
-
-def session(args, mode, corner, slew_limit):
+def session(args, mode, corner):
     log = os.path.join(args.out, f"{mode}_{corner}.log")
     env = dict(os.environ)
     env.update({
@@ -56,7 +40,6 @@ def session(args, mode, corner, slew_limit):
         "FLAT_BLOCK_SPEF": os.path.abspath(args.block_spef[corner]),
         "FLAT_SDC": os.path.abspath(args.sdc),
         "FLAT_LATENCY": "1" if mode == args.modes[0] else "0",
-        "FLAT_CLOCK_SLEW_PS": "" if slew_limit is None else str(slew_limit),
     })
     with open(log, "w") as out:
         status = subprocess.run(["timeout", str(args.timeout), "sta", "-no_splash", "-exit", SESSION],
@@ -76,15 +59,15 @@ def session(args, mode, corner, slew_limit):
     return mode, corner, facts
 
 
-def number(words, index=0):
+def number(words):
     try:
-        return float(words[index])
+        return float(words[0])
     except (IndexError, TypeError, ValueError):
         return float("nan")
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Flat setup and hold, clock insertion delay, skew and clock slew.")
+    parser = argparse.ArgumentParser(description="Flat setup and hold, clock insertion delay and skew.")
     parser.add_argument("--top-netlist", required=True, help="the top's final netlist (OUT/layout/final.v)")
     parser.add_argument("--block-netlist", required=True, help="the block's final netlist")
     parser.add_argument("--top-spef", action="append", required=True, metavar="CORNER=PATH")
@@ -107,13 +90,9 @@ def main():
         print(f"FAIL flat_timing: missing {missing}")
         sys.exit(1)
     os.makedirs(args.out, exist_ok=True)
-    # Either level's constraints may limit the clock slew, and the flat sessions hold the whole tree.
-    constraints = sorted(set([args.sdc] + glob.glob(os.path.join(ROOT, "sdc", "*.sdc"))), key=os.path.basename)
-    constraints = [os.path.relpath(path, ROOT) if path.startswith(ROOT) else path for path in constraints]
-    slew_limit = clock_slew_limit(constraints)
 
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        runs = list(pool.map(lambda job: session(args, *job, slew_limit),
+        runs = list(pool.map(lambda job: session(args, *job),
                              [(mode, corner) for mode in args.modes for corner in CORNERS]))
     results = []
 
@@ -192,20 +171,6 @@ def main():
         skew = latest[0] - earliest[0]
         check(f"clock_skew_{corner.lower()}", sound[mode, corner] and skew <= SKEW_PS,
               f"{skew:.1f} ps from {earliest[1]} to {latest[1]}, target {SKEW_PS:.0f} ps")
-
-    # Clock tree slew, only where the constraints limit it
-    if slew_limit is None:
-        print(f"SKIP clock_slew: {', '.join(constraints)} set no set_max_transition -clock_path, so clock slew "
-              f"is left to the sign-off command's electrical check")
-    else:
-        for mode, corner, facts in runs:
-            measured = facts.get("clock_slew", [])
-            pins = number(measured)
-            over = number(measured, 1)
-            check(f"clock_slew_{mode}_{corner.lower()}", sound[mode, corner] and pins > 0 and over == 0,
-                  f"{int(over) if over == over else 'no count of'} of {int(pins) if pins == pins else 0} clock tree "
-                  f"pins over {slew_limit:.0f} ps, worst {number(measured, 2):.1f} ps at "
-                  f"{measured[3] if len(measured) > 3 else 'none'}")
 
     failed = results.count(False)
     print(f"flat_timing: {results.count(True)} passed, {failed} failed")

@@ -162,33 +162,4 @@ if {$::env(FLAT_LATENCY)} {
   }
 }
 
-# Clock tree slew, where the SDC limits it
-if {$::env(FLAT_CLOCK_SLEW_PS) ne ""} {
-  set limit $::env(FLAT_CLOCK_SLEW_PS)
-  set measured 0
-  set over {}
-  set worst_slew 0
-  set worst_pin none
-  foreach cell [get_cells -hierarchical *] {
-    if {[get_property $cell is_hierarchical]} {
-      continue
-    }
-    foreach pin [get_pins -of_objects $cell] {
-      if {[get_property $pin clocks] eq ""} {
-        continue
-      }
-      incr measured
-      set slew [get_property $pin slew_max]
-      if {$slew > $worst_slew} {
-        set worst_slew $slew
-        set worst_pin [get_full_name $pin]
-      }
-      if {$slew > $limit} {
-        lappend over [get_full_name $pin]
-      }
-    }
-  }
-  emit clock_slew $measured [llength $over] [ps $worst_slew] $worst_pin
-}
-
 emit done

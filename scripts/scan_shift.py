@@ -8,66 +8,67 @@ import subprocess
 import sys
 
 import cell_models
+import chain_report
 
 ROOT = cell_models.ROOT
 COMPARED_BITS = 64
 PERIOD_NS = 10
 # The flow times paths from scan_en over ten core_clk cycles
 SCAN_EN_SETTLE_NS = 10
+LATCH_MASTERS = r"D[HL]Lx\d+_ASAP7_75t_\w+"
 
 
 def read_chains(path):
-    """Chain index to flop count, from the flow's chain report."""
-    if not os.path.isfile(path):
-        raise SystemExit(f"FAIL scan_shift: no chain report {path}")
-    chains = {}
-    listed = {}
-    current = None
-    for number, line in enumerate(open(path), 1):
-        header = re.match(r"chain (\d+) (\S+) (\d+)$", line.strip())
-        if header:
-            current = int(header.group(1))
-            chains[current] = int(header.group(3))
-            listed[current] = 0
-        elif line.startswith("  ") and line.strip() and current is not None:
-            listed[current] += 1
-        elif line.strip():
-            raise SystemExit(f"FAIL scan_shift: {path} line {number} not understood: {line.strip()}")
-    if not chains:
-        raise SystemExit(f"FAIL scan_shift: {path} lists no chain")
-    for index, count in chains.items():
-        if listed[index] != count:
-            raise SystemExit(f"FAIL scan_shift: {path} chain {index} says {count} flops and lists {listed[index]}")
-    return chains
+    """Chain index to chain, from the flow's chain report."""
+    try:
+        return chain_report.read(path)
+    except chain_report.ReportError as error:
+        raise SystemExit(f"FAIL scan_shift: {error}")
 
 
-def module_ports(netlist_files, top):
-    """Port name to (direction, width) of the top module."""
+def module_text(netlist_files, module):
+    """The text of one module, from the first netlist that holds it."""
     for path in netlist_files:
-        text = open(path).read()
-        match = re.search(rf"\bmodule\s+{re.escape(top)}\s*\((.*?)\);(.*?)\bendmodule", text, re.S)
-        if not match:
-            continue
-        ports = {}
-        for direction, bits, names in re.findall(r"\b(input|output)\s+(\[\d+:\d+\])?\s*([^;]+);", match.group(2)):
-            width = 1
-            if bits:
-                high, low = map(int, re.findall(r"\d+", bits))
-                width = abs(high - low) + 1
-            for name in names.split(","):
-                ports[name.strip()] = (direction, width)
-        return ports
-    raise SystemExit(f"FAIL scan_shift: no module {top} in {netlist_files}")
-
-
-def block_instances(netlist_files, top, block):
-    """Instance names of the block inside the top, in the order of their numbers."""
-    names = []
-    for path in netlist_files:
-        text = open(path).read()
-        match = re.search(rf"\bmodule\s+{re.escape(top)}\b.*?\bendmodule", text, re.S)
+        match = re.search(rf"\bmodule\s+{re.escape(module)}\b.*?\bendmodule", open(path).read(), re.S)
         if match:
-            names = re.findall(rf"^\s*{re.escape(block)}\s+(\S+)\s*\(", match.group(0), re.M)
+            return match.group(0)
+    raise SystemExit(f"FAIL scan_shift: no module {module} in {netlist_files}")
+
+
+def lockup_problems(text, chains):
+    """How the latches of a module and the lockups of its chain report disagree."""
+    latches = {}
+    for master, name in re.findall(rf"^\s*({LATCH_MASTERS})\s+(\S+)\s*\(", text, re.M):
+        latches[chain_report.plain(name.lstrip("\\"))] = master
+    listed = {chain_report.plain(name): chain.index for chain in chains.values() for name in chain.lockups}
+    registers = {chain_report.plain(name): chain.index for chain in chains.values() for name in chain.registers}
+    problems = [f"chain {registers[name]} counts the latch {name} as a register" for name in latches
+                if name in registers]
+    problems += [f"chain {index} lists the lockup {name}, which is no latch of the netlist"
+                 for name, index in listed.items() if name not in latches]
+    problems += [f"the lockup {name} of chain {listed[name]} is a {master}, not open while the clock is low"
+                 for name, master in latches.items() if name in listed and not master.startswith("DLL")]
+    problems += [f"the latch {name} is on no chain of the report" for name in latches
+                 if name not in listed and name not in registers]
+    return problems, len(latches)
+
+
+def module_ports(text):
+    """Port name to (direction, width) of a module."""
+    ports = {}
+    for direction, bits, names in re.findall(r"\b(input|output)\s+(\[\d+:\d+\])?\s*([^;]+);", text):
+        width = 1
+        if bits:
+            high, low = map(int, re.findall(r"\d+", bits))
+            width = abs(high - low) + 1
+        for name in names.split(","):
+            ports[name.strip()] = (direction, width)
+    return ports
+
+
+def block_instances(text, block):
+    """Instance names of the block inside the top, in the order of their numbers."""
+    names = re.findall(rf"^\s*{re.escape(block)}\s+(\S+)\s*\(", text, re.M)
     return sorted(names, key=lambda name: [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)])
 
 
@@ -158,31 +159,34 @@ def main():
         sys.exit(1)
     os.makedirs(args.out, exist_ok=True)
 
-    # Expected length of every chain. Block chains follow the top's own, in
+    # Expected depth of every chain. Block chains follow the top's own, in
     # the order of the block instances' numbers.
-    lengths = read_chains(args.chains)
-    own = len(lengths)
+    chains = read_chains(args.chains)
+    top_text = module_text(args.netlists, args.top)
+    lockup_checks = [(args.top, lockup_problems(top_text, chains))]
+    own = len(chains)
     if args.block:
-        block_lengths = read_chains(args.block_chains)
-        instances = block_instances(args.netlists, args.top, args.block)
+        block_chains = read_chains(args.block_chains)
+        lockup_checks.append((args.block, lockup_problems(module_text(args.netlists, args.block), block_chains)))
+        instances = block_instances(top_text, args.block)
         if not instances:
             print(f"FAIL scan_shift_{args.top}: no instance of {args.block}")
             sys.exit(1)
         for position, _ in enumerate(instances):
-            for chain, length in block_lengths.items():
-                lengths[own + position * len(block_lengths) + chain] = length
+            for index, chain in block_chains.items():
+                chains[own + position * len(block_chains) + index] = chain
 
-    ports = module_ports(args.netlists, args.top)
+    ports = module_ports(top_text)
     if "scan_in" not in ports or "scan_out" not in ports:
         print(f"FAIL scan_shift_{args.top}: no scan_in or scan_out port")
         sys.exit(1)
     width = ports["scan_in"][1]
-    if ports["scan_out"][1] != width or sorted(lengths) != list(range(width)):
-        print(f"FAIL scan_shift_{args.top}: {width} scan ports, chain reports give chains {sorted(lengths)}")
+    if ports["scan_out"][1] != width or sorted(chains) != list(range(width)):
+        print(f"FAIL scan_shift_{args.top}: {width} scan ports, chain reports give chains {sorted(chains)}")
         sys.exit(1)
 
     # Pattern and bench
-    cycles = max(lengths.values()) + COMPARED_BITS + 1
+    cycles = max(chain.depth for chain in chains.values()) + COMPARED_BITS + 1
     generator = random.Random(width * 7919 + cycles)
     pattern = [[generator.randint(0, 1) for _ in range(width)] for _ in range(cycles)]
     pattern_file = os.path.join(os.path.abspath(args.out), "pattern.mem")
@@ -225,36 +229,49 @@ def main():
     for line in scan_en_errors[:5]:
         print(f"FAIL scan_shift_scan_en_{args.top}: {line}")
 
-    # Each stage of an SDFH chain inverts, so a chain of odd length returns
-    # the pattern inverted.
+    # Each register of an SDFH chain inverts and a lockup latch does not, so a
+    # chain of odd depth returns the pattern inverted.
     failed = 0
-    for chain in sorted(lengths):
-        length = lengths[chain]
+    for index in sorted(chains):
+        chain = chains[index]
+        length = chain.depth
         inverted = length % 2
         wrong = [cycle for cycle in range(cycles - length)
-                 if outputs[cycle + length][chain] != str(pattern[cycle][chain] ^ inverted)]
+                 if outputs[cycle + length][index] != str(pattern[cycle][index] ^ inverted)]
         measured = None
         for delay in range(1, cycles - COMPARED_BITS):
-            if all(outputs[cycle + delay][chain] == str(pattern[cycle][chain] ^ (delay % 2))
+            if all(outputs[cycle + delay][index] == str(pattern[cycle][index] ^ (delay % 2))
                    for cycle in range(cycles - delay)):
                 measured = delay
                 break
         compared = cycles - length
+        lockups = len(chain.lockups)
+        described = (f"chain {index} on {chain.clock}, depth {length} with {lockups} "
+                     f"lockup{'' if lockups == 1 else 's'}")
         if wrong:
             failed += 1
-            print(f"FAIL scan_shift_{args.top}: chain {chain}, {len(wrong)} of {compared} bits wrong after "
-                  f"{length} flops, first at cycle {wrong[0] + length}, "
-                  f"pattern found {'nowhere' if measured is None else f'after {measured} cycles'}")
+            print(f"FAIL scan_shift_{args.top}: {described}, {len(wrong)} of {compared} bits wrong after "
+                  f"{length} shift edges, first at cycle {wrong[0] + length}, "
+                  f"pattern found {'nowhere' if measured is None else f'after {measured} edges'}")
         else:
-            print(f"PASS scan_shift_{args.top}: chain {chain}, {compared} bits out after {length} flops, "
+            print(f"PASS scan_shift_{args.top}: {described}, {compared} bits out after {length} shift edges, "
                   f"{'inverted' if inverted else 'upright'}")
+
+    # Latches of the netlist against the lockups of the chain reports
+    for module, (problems, latches) in lockup_checks:
+        if problems:
+            failed += 1
+            print(f"FAIL scan_shift_lockups_{module}: {'; '.join(problems[:4])}")
+        else:
+            print(f"PASS scan_shift_lockups_{module}: {latches} latches in the netlist, the same cells as "
+                  f"the lockups of the chain report")
 
     if scan_en_errors:
         failed += 1
     else:
         print(f"PASS scan_shift_scan_en_{args.top}: scan_en rose {args.scan_en_lead} ns before the first clock edge "
               f"and changed only with scan_mode high")
-    print(f"scan_shift {args.top}: {len(lengths) + 1 - failed} passed, {failed} failed")
+    print(f"scan_shift {args.top}: {len(chains) + len(lockup_checks) + 1 - failed} passed, {failed} failed")
     sys.exit(1 if failed else 0)
 
 

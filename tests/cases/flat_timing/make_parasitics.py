@@ -26,8 +26,8 @@ def main():
     folder = sys.argv[1]
     os.makedirs(folder, exist_ok=True)
     ports = [("core_clk", "I"), ("d_in", "I"), ("q_out", "O")]
-    # The block's clock net is far too slow, so insertion delay, skew, clock
-    # slew, setup and hold all fail.
+    # The block's clock net is far too slow, so insertion delay, skew, setup
+    # and hold all fail.
     block = spef("tiny_block", ports, [
         ("core_clk", [("core_clk", "*P", "I"), ("clock_buffer:A", "*I", "I")], 0.01, 0.5),
         ("clk_local", [("clock_buffer:Y", "*I", "O"), ("first:CLK", "*I", "I"), ("last:CLK", "*I", "I")], 3.4, 60.0),

@@ -6,4 +6,3 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_input_delay -clock core_clk 100 [get_ports d_in]
 set_output_delay -clock core_clk 100 [get_ports q_out]
 set_load 2 [get_ports q_out]
-set_max_transition 40 -clock_path [all_clocks]

@@ -143,10 +143,9 @@ in the top. The slice RTL is unchanged.
   FF).
 - Yosys still merges the eight slice reset copies into one flop; the shared
   synthesis script does not set keep.
-- The own `flat_timing` check skips its flat clock-slew item (printed as
-  SKIP on every run), since neither level's SDC sets a clock-path transition
-  limit for it to judge against; clock-pin slew is judged at each level by
-  the sign-off command's clocks check, not flat.
+- Clock-pin slew is judged at each level by the sign-off command's clocks
+  check, and not flat. Neither level's SDC limits the slew on clock paths, so
+  the own `flat_timing` check has no clock-slew item.
 - `signoff/pending` is empty: every check, the sign-off command's and the
   project's own, passes on the layouts described here.
 
