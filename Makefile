@@ -214,7 +214,10 @@ top-pdn: top-floorplan
 	  env $(TOP_ENV) STAGE_IN=$(TOP)/2_3_floorplan.odb STAGE_OUT=$(TOP)/3_pdn.odb \
 	  $(TOP_OPENROAD) flow/nsrm_top/pdn.tcl
 
-# Global placement and scan stitching, with the checks that stop the flow
+# Global placement and scan stitching, with the checks that stop the flow.
+# The chains stitched here by location hold the scan nets in placement, and
+# are stitched again on the clock tree.
+TOP_SCAN_PLAN := core_clk:0:4,reg_clk:4:1
 top-global: top-pdn
 	@$(STAGE) $(TOP) 4_1_global "$(TOP)/3_pdn.hash flow/global_place.tcl $(PLACE_SCRIPTS) $(TOP_SDC)" \
 	  "$(TOP)/4_1_global.odb" \
@@ -222,8 +225,8 @@ top-global: top-pdn
 	  $(TOP_OPENROAD) flow/global_place.tcl
 	@$(STAGE) $(TOP) 4_2_stitch "$(TOP)/4_1_global.hash flow/scan_stitch.py" "$(TOP)/4_2_stitch.odb" \
 	  env $(TOP_ENV) STAGE_IN=$(TOP)/4_1_global.odb STAGE_OUT=$(TOP)/4_2_stitch.odb \
-	  SCAN_PLAN=core_clk:0:4,reg_clk:4:1 SYNC_FIRST_STAGE='$(SYNC_FIRST_STAGE)' \
-	  CHAIN_REPORT=$(TOP)/scan_chains.txt $(TOP_OPENROAD_PYTHON) flow/scan_stitch.py
+	  SCAN_PLAN=$(TOP_SCAN_PLAN) SYNC_FIRST_STAGE='$(SYNC_FIRST_STAGE)' \
+	  CHAIN_REPORT=$(TOP)/scan_chains_placed.txt $(TOP_OPENROAD_PYTHON) flow/scan_stitch.py
 	@$(STAGE) $(TOP) 4_2_gate "$(TOP)/4_2_stitch.hash flow/nsrm_top/scan_gate.py" "$(TOP)/4_2_gate.odb" \
 	  env $(TOP_ENV) STAGE_IN=$(TOP)/4_2_stitch.odb STAGE_OUT=$(TOP)/4_2_gate.odb TOP_CHAINS=5 \
 	  $(TOP_OPENROAD_PYTHON) flow/nsrm_top/scan_gate.py
@@ -253,30 +256,42 @@ top-place: top-global
 	@grep -E "^(tns|wns)|utilization" $(TOP)/5_report.log
 	@grep -A13 "Final congestion report" $(TOP)/5_congestion.log | tail -3
 
-# Clock tree, balanced at SS against the slice's own insertion, its figures at
-# SS and FF, then timing and hold repair at both corners
+# Clock tree, balanced at SS and FF against the slice's own insertion, its
+# figures at SS and FF, the scan chains stitched again on it, then timing and
+# hold repair at both corners. SLICE_CLOCK_LEAD is how much later the slice's
+# own clock report read its registers than flat timing of release 1.0 did.
 TOP_BLOCK_LIBS = BLOCK_LIBS_SS=$(SLICE)/nsrm_slice_SS.lib BLOCK_LIBS_FF=$(SLICE)/nsrm_slice_FF.lib
 TOP_VIEWS := $(SLICE)/9_lef.hash $(SLICE)/9_lib_ss.hash $(SLICE)/9_lib_ff.hash
 SLICE_CLOCK := $(SLICE)/8_4_clock_ss.hash $(SLICE)/8_4_clock_ff.hash
 TOP_CLOCK_REPORT := flow/nsrm_top/clock_report.tcl $(PLACE_SCRIPTS) $(TOP_SDC)
 TOP_CLOCK_SS = CORNER=SS BLOCK_CLOCK_REPORT=$(SLICE)/final_clock_SS.rpt
 TOP_CLOCK_FF = CORNER=FF BLOCK_LIBS=$(SLICE)/nsrm_slice_FF.lib BLOCK_CLOCK_REPORT=$(SLICE)/final_clock_FF.rpt
+TOP_TREE = BLOCK_CLOCK_REPORT_SS=$(SLICE)/final_clock_SS.rpt BLOCK_CLOCK_REPORT_FF=$(SLICE)/final_clock_FF.rpt \
+  SLICE_CLOCK_LEAD='SS 18.9 FF 6.6' TRUNK_FF_WEIGHT=0.3 \
+  DIRECT_GATES='u_event_router.g_station*.u_gate.u_icg u_dispatch.g_station*.u_gate.u_icg u_completion_buffer.g_return*.u_gate.u_icg'
+TOP_HOLD_SCRIPTS := flow/nsrm_top/hold_cells.tcl flow/cell_record.tcl flow/corners.tcl flow/design_setup.tcl $(TOP_SDC)
 
 .PHONY: top-cts top-route top-gds
 top-cts: top-place
-	@$(STAGE) $(TOP) 7_1_cts "$(TOP)/4_4_place.hash $(TOP_VIEWS) $(SLICE_CLOCK) flow/nsrm_top/cts.tcl $(PLACE_SCRIPTS) $(TOP_SDC)" \
+	@$(STAGE) $(TOP) 7_1_cts "$(TOP)/4_4_place.hash $(TOP_VIEWS) $(SLICE_CLOCK) flow/nsrm_top/cts.tcl flow/corners.tcl $(PLACE_SCRIPTS) $(TOP_SDC)" \
 	  "$(TOP)/clock_tree.odb" \
-	  env $(TOP_ENV) BLOCK_CLOCK_REPORT=$(SLICE)/final_clock_SS.rpt STAGE_IN=$(TOP)/placed.odb \
+	  env $(TOP_ENV) $(TOP_BLOCK_LIBS) $(TOP_TREE) STAGE_IN=$(TOP)/placed.odb \
 	  STAGE_OUT=$(TOP)/clock_tree.odb $(TOP_OPENROAD) flow/nsrm_top/cts.tcl
-	@$(STAGE) $(TOP) 7_2_clock_ss "$(TOP)/7_1_cts.hash $(TOP_CLOCK_REPORT)" "$(TOP)/tree_clock_SS.rpt" \
-	  env $(TOP_ENV) $(TOP_CLOCK_SS) PARASITICS=estimated STAGE_IN=$(TOP)/clock_tree.odb \
+	@$(STAGE) $(TOP) 7_1_stitch "$(TOP)/7_1_cts.hash flow/nsrm_top/scan_restitch.tcl flow/corners.tcl flow/design_setup.tcl $(TOP_SDC)" \
+	  "$(TOP)/stitched.odb $(TOP)/scan_chains.txt" \
+	  env $(TOP_ENV) $(TOP_BLOCK_LIBS) STAGE_IN=$(TOP)/clock_tree.odb STAGE_OUT=$(TOP)/stitched.odb \
+	  SCAN_PLAN=$(TOP_SCAN_PLAN) SYNC_FIRST_STAGE='$(SYNC_FIRST_STAGE)' SCAN_ARRIVAL_WINDOW=6 LOCKUP_SHORTFALL=30 \
+	  CHAIN_REPORT=$(TOP)/scan_chains.txt $(TOP_OPENROAD) flow/nsrm_top/scan_restitch.tcl
+	@grep '^scan_restitch: \(chain\|lockup\|.* before lockups\)' $(TOP)/7_1_stitch.log
+	@$(STAGE) $(TOP) 7_2_clock_ss "$(TOP)/7_1_stitch.hash $(TOP_CLOCK_REPORT)" "$(TOP)/tree_clock_SS.rpt" \
+	  env $(TOP_ENV) $(TOP_CLOCK_SS) PARASITICS=estimated STAGE_IN=$(TOP)/stitched.odb \
 	  STAGE_OUT=$(TOP)/tree_clock_SS.rpt $(TOP_OPENROAD) flow/nsrm_top/clock_report.tcl
-	@$(STAGE) $(TOP) 7_2_clock_ff "$(TOP)/7_1_cts.hash $(TOP_CLOCK_REPORT)" "$(TOP)/tree_clock_FF.rpt" \
-	  env $(TOP_ENV) $(TOP_CLOCK_FF) PARASITICS=estimated STAGE_IN=$(TOP)/clock_tree.odb \
+	@$(STAGE) $(TOP) 7_2_clock_ff "$(TOP)/7_1_stitch.hash $(TOP_CLOCK_REPORT)" "$(TOP)/tree_clock_FF.rpt" \
+	  env $(TOP_ENV) $(TOP_CLOCK_FF) PARASITICS=estimated STAGE_IN=$(TOP)/stitched.odb \
 	  STAGE_OUT=$(TOP)/tree_clock_FF.rpt $(TOP_OPENROAD) flow/nsrm_top/clock_report.tcl
-	@$(STAGE) $(TOP) 7_3_repair "$(TOP)/7_1_cts.hash flow/nsrm_top/repair.tcl flow/cell_record.tcl flow/corners.tcl flow/design_setup.tcl $(TOP_SDC)" \
+	@$(STAGE) $(TOP) 7_3_repair "$(TOP)/7_1_stitch.hash flow/nsrm_top/repair.tcl $(TOP_HOLD_SCRIPTS)" \
 	  "$(TOP)/cts.odb" \
-	  env $(TOP_ENV) $(TOP_BLOCK_LIBS) STAGE_IN=$(TOP)/clock_tree.odb STAGE_OUT=$(TOP)/cts.odb \
+	  env $(TOP_ENV) $(TOP_BLOCK_LIBS) STAGE_IN=$(TOP)/stitched.odb STAGE_OUT=$(TOP)/cts.odb \
 	  MAX_UTILIZATION=90 HOLD_MARGIN=8 $(TOP_OPENROAD) flow/nsrm_top/repair.tcl
 	@$(STAGE) $(TOP) 7_4_clock_ss "$(TOP)/7_3_repair.hash $(TOP_CLOCK_REPORT)" "$(TOP)/cts_clock_SS.rpt" \
 	  env $(TOP_ENV) $(TOP_CLOCK_SS) PARASITICS=estimated STAGE_IN=$(TOP)/cts.odb \
@@ -288,10 +303,10 @@ top-cts: top-place
 
 # Global route with repair, detailed route, fill
 top-route: top-cts
-	@$(STAGE) $(TOP) 8_1_global "$(TOP)/7_3_repair.hash flow/global_route.tcl flow/cell_record.tcl flow/corners.tcl flow/design_setup.tcl $(TOP_SDC)" \
+	@$(STAGE) $(TOP) 8_1_global "$(TOP)/7_3_repair.hash flow/nsrm_top/global_route.tcl flow/global_route.tcl $(TOP_HOLD_SCRIPTS)" \
 	  "$(TOP)/global_route.odb" \
 	  env $(TOP_ENV) $(TOP_BLOCK_LIBS) STAGE_IN=$(TOP)/cts.odb STAGE_OUT=$(TOP)/global_route.odb LAYER_ADJUSTMENT=0.25 \
-	  MAX_UTILIZATION=90 HOLD_MARGIN=12 $(TOP_OPENROAD) flow/global_route.tcl
+	  MAX_UTILIZATION=90 HOLD_MARGIN=12 $(TOP_OPENROAD) flow/nsrm_top/global_route.tcl
 	@$(STAGE) $(TOP) 8_1_clock_ss "$(TOP)/8_1_global.hash $(TOP_CLOCK_REPORT)" "$(TOP)/global_clock_SS.rpt" \
 	  env $(TOP_ENV) $(TOP_CLOCK_SS) PARASITICS=global STAGE_IN=$(TOP)/global_route.odb \
 	  STAGE_OUT=$(TOP)/global_clock_SS.rpt $(TOP_OPENROAD) flow/nsrm_top/clock_report.tcl
@@ -307,12 +322,12 @@ top-route: top-cts
 	  env $(TOP_ENV) $(TOP_BLOCK_LIBS) STAGE_IN=$(TOP)/routed.odb STAGE_OUT=$(TOP)/routed_eco.odb SWAP_FILE=$(TOP)/vt_eco_swaps.txt \
 	  bash -c '$(TOP_OPENROAD) flow/timing_eco.tcl && $(TOP_OPENROAD) flow/apply_swaps.tcl'
 	@grep '^vt_eco: .*WNS\|cells swapped' $(TOP)/8_2_eco.log
-	@$(STAGE) $(TOP) 8_2_hold "$(TOP)/8_2_eco.hash flow/nsrm_top/hold_eco.tcl flow/nsrm_top/hold_eco_route.py flow/cell_record.tcl flow/corners.tcl flow/design_setup.tcl $(TOP_SDC)" \
+	@$(STAGE) $(TOP) 8_2_hold "$(TOP)/8_2_eco.hash flow/nsrm_top/hold_eco.tcl flow/nsrm_top/hold_eco_route.py flow/libs.tcl $(TOP_HOLD_SCRIPTS)" \
 	  "$(TOP)/routed_hold.odb" \
 	  env $(TOP_ENV) $(TOP_BLOCK_LIBS) STAGE_IN=$(TOP)/routed_eco.odb STAGE_OUT=$(TOP)/routed_hold.odb \
-	  CLOCK_ECO_CELLS=1 CLOCK_ECO_FILE=$(TOP)/clock_eco_cells.txt HOLD_ECO_MARGIN=5 HOLD_ECO_PORT_MARGIN=15 HOLD_ECO_FILE=$(TOP)/hold_eco_cells.txt ROUTE_THREADS=$(TOP_ROUTE_THREADS) DROUTE_END_ITER=10 \
-	  bash -c 'rm -f $(TOP)/routed_hold.odb && $(TOP_OPENROAD) flow/nsrm_top/hold_eco.tcl && HOLD_ECO_STEP=place $(TOP_OPENROAD_PYTHON) flow/nsrm_top/hold_eco_route.py && for round in 1 2 3 4 5 6; do HOLD_ECO_STEP=route $(TOP_OPENROAD_PYTHON) flow/nsrm_top/hold_eco_route.py || exit 1; test -f $(TOP)/routed_hold.odb && break; done'
-	@grep '^clock_eco: \|^hold_eco: .*WNS\|router markers' $(TOP)/8_2_hold.log
+	  HOLD_ECO_MARGIN=5 HOLD_ECO_PORT_MARGIN=15 HOLD_ECO_FILE=$(TOP)/hold_eco_cells.txt ROUTE_THREADS=$(TOP_ROUTE_THREADS) DROUTE_END_ITER=10 \
+	  bash -c 'rm -f $(TOP)/routed_hold.odb && HOLD_ECO_STEP=extract $(TOP_OPENROAD) flow/nsrm_top/hold_eco.tcl && for corner in SS FF; do HOLD_ECO_STEP=list CORNER=$$corner BLOCK_LIBS=$(SLICE)/nsrm_slice_$$corner.lib $(TOP_OPENROAD) flow/nsrm_top/hold_eco.tcl || exit 1; done && HOLD_ECO_STEP=choose $(TOP_OPENROAD) flow/nsrm_top/hold_eco.tcl && HOLD_ECO_STEP=place $(TOP_OPENROAD_PYTHON) flow/nsrm_top/hold_eco_route.py && for round in 1 2 3 4 5 6; do HOLD_ECO_STEP=route $(TOP_OPENROAD_PYTHON) flow/nsrm_top/hold_eco_route.py || exit 1; test -f $(TOP)/routed_hold.odb && break; done'
+	@grep '^hold_eco: .*\(WNS\|endpoints\)\|router markers' $(TOP)/8_2_hold.log
 	@$(STAGE) $(TOP) 8_3_fill "$(TOP)/8_2_hold.hash flow/fill.tcl" "$(TOP)/final.odb $(TOP)/final.def" \
 	  env $(TOP_ENV) STAGE_IN=$(TOP)/routed_hold.odb $(TOP_OPENROAD) flow/fill.tcl
 	@$(STAGE) $(TOP) 8_4_clock_ss "$(TOP)/8_3_fill.hash $(TOP_CLOCK_REPORT)" "$(TOP)/final_clock_SS.rpt" \

@@ -315,11 +315,39 @@ Test
 ----
 
 Every flop is a scan flop (SDFH) except the reset synchronizers' own flops.
-Chains hold at most 1,500 flops, are stitched by location, and never end on a
-synchronizer's first stage. Each slice has four chains. The top has four
+Chains hold at most 1,500 flops and never end on a synchronizer's first stage.
+Each slice has four chains, stitched by location. The top has four
 ``core_clk`` chains and one ``reg_clk`` chain of its own, so the top has 37
 ``scan_in`` and ``scan_out`` ports: 0 to 3 for the top's ``core_clk`` chains, 4 for
 its ``reg_clk`` chain, and ``5 + 4s + k`` for chain ``k`` of slice ``s``.
+
+The top's chains are stitched by location after global placement, which keeps
+the scan nets in placement, and again once the clock tree is built
+(``flow/nsrm_top/scan_restitch.tcl``). A chain stitched by location joins
+registers on the branches of different slices, whose skew then counts in
+full against hold at FF. In release 1.0 that cost 5,655 hold cells on scan
+hops, three quarters of the top's hold area. The second stitch cuts each
+clock's registers into bands by x, one a chain, with equal register counts
+(the four ``core_clk`` chains within one register of each other; the
+``reg_clk`` chain holds its 97 registers alone, since balancing it against the
+others would mix clocks). In a band the chain takes the registers of one
+leaf net in a row, and the leaves in falling order of their mean clock
+arrival at FF, so that a hop launches no earlier than it captures and the
+skew adds to its hold margin. Leaves within 6 ps of the latest one left count
+as equal. Of those, the one that shares the most of the tree with the last
+leaf comes next, because the derates count in full on the clock path that
+two registers do not share, and the nearest of equals after that. A strict
+order would cross the band for every hop between leaves, and the window
+costs a hop at most 6 ps of skew. The ``scan_out`` gates move beside the new
+last registers.
+
+A hop whose hold slack is still below -30 ps at SS or FF after that, with
+the shared clock path credited, gets a lockup latch in place of about three
+delay cells: a ``DLLx1`` clocked from the launch register's leaf net, open
+while the clock is low. The capture register then sees the new bit half a
+cycle after the launch edge. A latch adds no shift edge and does not invert,
+so the shift depth of a chain is its register count, and the chain report
+gives each chain's clock, register count and lockups.
 
 A slice's chains begin and end at its own edge, up to the die's width from the
 west-edge scan ports, and the wire across the die does not fit the 450 ps
@@ -632,10 +660,49 @@ come first, and that run was stopped. On the tree of commit 464a272, 32 clock-ga
 such groups, the longest feed was 40.2 um, and every tap's latest cluster lay
 under its target before balancing.
 
-Scan chains are stitched by location before the tree exists, so some hops join
-registers on the branches of two slices. The tree script lists every such hop
-for the hold repair (259 of 4,904 hops on the last probe, most of them between
-the two slices of a column pair).
+From release 1.1 the top's chains are stitched again on the built tree, as
+the section "Test" describes.
+
+Release 1.1 balances the tree at SS and at FF in the tree stage, and the
+post-route clock ECO of release 1.0 (see "Routing and timing ECO") is gone.
+The stage loads both corners and reads each clock pin's late rise at each, as
+flat timing reads it. A slice's insertion comes from its own clock report at
+each corner, as the mean over its registers, less the lead that report had
+over flat timing of the release 1.0 layouts. The slice's report drives its
+clock pin from the ``BUFx2_R`` of the slice's constraints and reads each pin
+midway between early and late, and from pin to register it read the slices
+18.9 ps later at SS (233.7 against 214.8 ps, the mean over the eight slices)
+and 6.6 ps later at FF (135.1 against 128.5 ps). Release 1.0's tree took the
+report times 1.05 at SS, 30.6 ps over flat timing, which is what the clock
+ECO then made up by moving every slice later.
+
+A BUFx2 and its wire add about 20 ps at SS and 11 ps at FF, and the far
+branches of the trunk carry more wire than the near ones, so slice pins that
+meet at SS part at FF (``u_slice6`` by 17 ps) and no count of delay cells
+closes both. Each branch takes the count that leaves the larger of its two
+errors smallest, with the error at FF weighted by 0.3, since release 1.0's
+flat skew left 11.5 ps to its limit at SS and 37.0 ps at FF. Then each slice
+gets the clock ECO's stage in the tree, one BUFx2 ahead of its pin driver, so
+the slice pins land where the ECO put them. The top's registers are balanced
+the same way at both corners, with equal weights, to the slices' registers:
+the pins' mean plus the slice's insertion at each corner. A cluster of
+stations alone goes to the registers of the slice that it serves instead, so
+that the dispatch into a slice and the merge out of it see no skew at either
+corner.
+
+The stations' clock gates drive their registers directly. A gate's enable is
+timed at its clock pin, which leads its registers by the gate's own delay and
+by every buffer that the tree builder puts below it. On release 1.0 the gate
+of the event router's ``g_station[4]`` led its 21 registers by 62 ps at SS
+(its own 21.6 ps and two buffer levels), and its enable, launched by
+``map_valid`` 443 um away in the strip, had the worst flat setup slack
+(+1.0 ps). A return station's gate stood 60 um from its registers, its clock
+fed to it from its slice's branch and back. Each station gate of the event
+router, the dispatch and the merge loses the buffers below it, and its
+registers go in groups by distance of at most 16, the first on the gate and
+every other on a copy of it, each gate beside its group. The groups' delay
+cells go ahead of the gates' clock pins, so the enable keeps the timing of
+its gate.
 
 Port budgets between the levels
 -------------------------------
@@ -677,41 +744,39 @@ and made on the routed database in a second session, because extraction drops
 the router's patches. A miss that a swap cannot mend, such as hold at a port
 with no cell between pin and flop, needs a buffer and new routing.
 
-That is the post-route hold ECO (stage ``8_2_hold`` of the top). On extracted
-parasitics it chooses up to three BUFx2 delay cells in front of each endpoint
-under 5 ps of hold slack at SS or FF (15 ps on paths from input ports, whose
-minimum input delay counts from the mean clock arrival at this level's
-registers, which lies earlier in flat timing), while setup at the pin keeps
-40 ps. On the routed database it then inserts them, legalises them with every
-other cell locked, removes the wires of the nets on their pins, routes those
-nets globally and runs the detailed router on the whole database, in which
-every other net keeps its wire as a regular net. The router therefore checks
-the new wires by all of its rules. Where it stops with DRT-1231 (a pin without
-an access point, on a net that the ECO did not touch), that net loses its wire
-too and the next round routes it as well; markers left at the last pass
-release both of their nets in the same way. A first form of the stage held
-every other net as special wiring to save the router's full-die passes, and
-the router then checked fewer rules against those wires: sign-off found 14
-spacing faults that it had not reported (``runs/top_closure.rst``).
+That is the post-route hold ECO (stage ``8_2_hold`` of the top). It extracts
+the routed top once, and times it in one session a corner, as sign-off does,
+listing every endpoint under 5 ps of hold slack (15 ps on paths from input
+ports, whose minimum input delay counts from the mean clock arrival at this
+level's registers, which lies elsewhere in flat timing). A session with both
+corners loaded takes the port budgets' reference register as the one nearest
+the mean at both, which on a release 1.0 layout arrived 7.1 ps later at FF
+than the one that a session of FF alone takes. The choosing session, with
+both corners, therefore judges each delay cell only by the change in slack
+that it makes at each corner, against the shortfall that the sessions of one
+corner gave. Each endpoint gets RVT delay cells in front of it, one at a time
+and up to four, the smallest that covers what is left at FF (``HB1xp67`` to
+``HB4xp67``), until the shortfall is gone at both corners, while setup at the
+pin keeps 40 ps. On the routed database the stage then inserts them,
+legalises them with every other cell locked, removes the wires of the nets
+on their pins, routes those nets globally and runs the detailed router on the
+whole database, in which every other net keeps its wire as a regular net. The
+router therefore checks the new wires by all of its rules. Where it stops
+with DRT-1231 (a pin without an access point, on a net that the ECO did not
+touch), that net loses its wire too and the next round routes it as well;
+markers left at the last pass release both of their nets in the same way. A
+first form of the stage held every other net as special wiring to save the
+router's full-die passes, and the router then checked fewer rules against
+those wires: sign-off found 14 spacing faults that it had not reported
+(``runs/top_closure.rst``).
 
-The same stage first makes a clock ECO. Flat timing of the layout of
-``runs/top_feed.rst`` read the slices' registers as a group earlier than the
-top's (late-rise means 488.9 and 517.9 ps at SS): the far row's west slices
-set the flat skew against the top's return stations (106.3 ps at SS), and the
-mean clock arrival that the port budgets count from lay 23 ps earlier in flat
-timing than in the top's own (8 ps at FF), which broke flat hold on two paths
-from input ports. Every slice's clock therefore enters through one more BUFx2
-in front of its pin driver (``CLOCK_ECO_CELLS``), on a net of the clock's type
-and routing rule, chosen on extracted timing ahead of the hold cells and made
-on the routed database with them. All eight slices move alike, so the hops
-between slices keep their clock. On the layout of ``runs/top_clock_eco.rst``
-the slice pins came 15.4 to 22.2 ps later at SS (6.9 to 12.2 ps at FF), the
-top's registers kept their clock within 1 ps, and flat skew fell to 88.5 ps
-at SS and 63.0 ps at FF. The hold ECO's session, with both corners loaded,
-still takes the port budget's reference register as the one nearest the mean
-at both corners, which differs from what a session of one corner takes (7.1 ps
-later at FF on the earlier layout); its 15 ps port margin covers that, and
-flat timing is the check.
+In release 1.0 the same stage first made a clock ECO: every slice's clock
+entered through one more BUFx2 in front of its pin driver, since flat timing
+read the slices' registers as a group earlier than the top's (late-rise means
+488.9 and 517.9 ps at SS, ``runs/top_clock_eco.rst``). Its session read the
+new cells without their nets' extracted wires, and read ``u_slice6``'s pin
+26.2 ps early. From release 1.1 the tree stage builds that stage and balances
+the top's registers to the slices' flat insertion, and the clock ECO is gone.
 
 Hold-repair cells at the top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -783,9 +848,22 @@ um2 is the shorter of the two delays over the area, the figure that repair
 ranks buffers by.
 
 From release 1.1 the top's hold repairs (after the tree and at global route)
-and its post-route hold ECO may use ``HB1xp67`` to ``HB4xp67`` and the RVT
-buffers. Flops, clock cells and setup-critical logic keep their threshold
-voltage, so only delay cells on hold paths change. The slice keeps its cells.
+and its post-route hold ECO use the RVT delay cells ``HB1xp67`` to
+``HB4xp67``. Of the RVT buffers these give the most delay per um2 (the RVT
+``BUFx2`` gives less than ``HB1xp67``), so none other is used. Flops, clock
+cells and setup-critical logic keep their threshold voltage, so only delay
+cells on hold paths change. ``repair_timing -hold`` inserts one cell type per
+call, the one with the most delay per um2 among those it may use, which would
+put an ``HB4xp67`` on every endpoint that misses by a picosecond. The top's
+repairs (``flow/nsrm_top/hold_cells.tcl``) therefore make four calls, each
+allowing one delay cell, largest first, and each repairing to the margin less
+what the next smaller cell gives at FF (28, 19, 11 and 0 ps), so that an
+endpoint ends with at most one cell smaller than the last large one. The
+cells are allowed only for the call, and buffer pruning is off meanwhile,
+because it offers hold repair the buffers of one threshold voltage only. The
+flow reads the RVT cells' LEF for the first call. At global route the common
+stage's ``repair_timing -hold`` goes to the same procedure
+(``flow/nsrm_top/global_route.tcl``). The slice keeps its cells.
 Its routed utilization is (2,564 + 4,257) / 12,854 = 53.07%, and the floorplan
 check's floor of 52.5% in an outline that the locked die-area goal fixes lets
 it lose only about 73 um2. Delay cells at 2.2 times the delay per um2 would

@@ -1,8 +1,8 @@
 # Top clock tree: a trunk of placed buffers to the slice clock pins, taps for
 # the top's own registers on the branch of the slice they serve, the tree
-# builder below the taps, and delay cells that balance it all at SS
+# builder below the taps, and delay cells that balance it all at SS and FF
 read_db $::env(STAGE_IN)
-source $::env(FLOW_DIR)/libs.tcl
+source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/design_setup.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -218,6 +218,7 @@ foreach inst [$block getInsts] {
   $clock_pin connect [[$original findITerm CLK] getNet]
   puts "clock gate clone [$inst getName] clocked from [[[$original findITerm CLK] getNet] getName]"
 }
+
 read_sdc $::env(SDC_FILE)
 # The tree builder leaves its buffers where the tree wants them, which can be
 # over a slice or in a full channel. Balance on legal positions only.
@@ -433,6 +434,112 @@ proc register_groups {registers link} {
   }
   return $groups
 }
+# Gates that drive their registers directly
+# A gate's enable is timed at its clock pin, which leads its registers by the
+# gate's own delay and by every buffer that the tree builder puts below it.
+# The event router's station gates sit beside their slices, and their enables
+# come from the strip: on release 1.0 the gate of g_station[4] led its 21
+# registers by 62 ps at SS (its own 21.6 ps and two buffer levels), and its
+# enable had the worst flat setup slack (+1.0 ps). The dispatch and return
+# stations' gates are built alike, and a return gate could stand 60 um from
+# its registers, its clock fed to it from its slice's branch and back. Each
+# gate that DIRECT_GATES names loses the buffers below it, and its registers
+# go in groups by distance, as for the leaf drivers below, of at most
+# direct_group each, the first on the gate and every other on a copy of it,
+# each gate beside its group.
+set direct_group 16
+set split_gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set matched 0
+  foreach pattern $::env(DIRECT_GATES) {
+    if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
+      set matched 1
+    }
+  }
+  if {!$matched} {
+    continue
+  }
+  set gate_net [[$inst findITerm GCLK] getNet]
+  set registers {}
+  set buffers {}
+  set pending [list $gate_net]
+  while {$pending ne ""} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach term [$net getITerms] {
+      set load [$term getInst]
+      if {$load eq $inst || [$term isOutputSignal]} {
+        continue
+      }
+      if {[regexp {^(BUF|HB)} [[$load getMaster] getName]]} {
+        lappend buffers $load
+        lappend pending [[$load findITerm Y] getNet]
+      } else {
+        lappend registers $term
+      }
+    }
+  }
+  foreach term $registers {
+    $term disconnect
+  }
+  foreach buffer $buffers {
+    set net [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+  }
+  set chunks {}
+  foreach near_group [register_groups $registers $leaf_link] {
+    set near_group [lsort -command {apply {{a b} {
+      expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}
+    }}} $near_group]
+    set count [expr {([llength $near_group] + $direct_group - 1) / $direct_group}]
+    set size [expr {([llength $near_group] + $count - 1) / $count}]
+    for {set chunk 0} {$chunk < $count} {incr chunk} {
+      lappend chunks [lrange $near_group [expr {$chunk * $size}] [expr {($chunk + 1) * $size - 1}]]
+    }
+  }
+  set groups [llength $chunks]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lindex $chunks $group]
+    set x 0
+    set y 0
+    foreach term $members {
+      lassign [[$term getInst] getLocation] member_x member_y
+      incr x $member_x
+      incr y $member_y
+    }
+    set x [expr {$x / [llength $members]}]
+    set y [expr {$y / [llength $members]}]
+    if {$group == 0} {
+      $inst setLocation $x $y
+      set net $gate_net
+    } else {
+      set copy [odb::dbInst_create $block [$inst getMaster] clkgate_direct_$split_gates]
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      foreach pin {CLK ENA SE} {
+        set source [[$inst findITerm $pin] getNet]
+        if {$source ne "NULL"} {
+          [$copy findITerm $pin] connect $source
+        }
+      }
+      set net [odb::dbNet_create $block clknet_gate_direct_$split_gates]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      incr split_gates
+    }
+    foreach term $members {
+      $term connect $net
+    }
+  }
+  puts "[$inst getName]: [llength $registers] registers on the gate and [expr {$groups - 1}] copies,\
+    [llength $buffers] tree buffers removed"
+}
+puts "clock gate copies for direct drive: $split_gates"
+
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
@@ -546,36 +653,69 @@ foreach feed [lrange $long_feeds 0 9] {
 }
 
 # Balance
-# The slice's own insertion at SS comes from its clock report, as the mean
-# over its registers. That report reads each pin midway between early and
-# late, while the arrivals here are late ones, as flat timing reads them.
-set report [open $::env(BLOCK_CLOCK_REPORT)]
-regexp {insertion flops SS +(\d+) pins +min +[0-9.]+ +mean +([0-9.]+)} [read $report] -> flop_count slice_mean
-close $report
-set slice_mean [expr {$slice_mean * 1.05}]
-puts "slice insertion, mean late arrival inside the slice: [format %.1f $slice_mean] ps"
-
-proc late {term} {
-  set pin [sta::find_pin "[[$term getInst] getName]/[[$term getMTerm] getName]"]
-  return [get_property $pin arrival_max_rise]
+# The top's registers are balanced to the slices' registers at SS and at FF,
+# late rise, as flat timing reads them. A slice's insertion comes from its own
+# clock report at each corner, as the mean over its registers, less the lead
+# that its report had over flat timing of release 1.0 (SLICE_CLOCK_LEAD). That
+# report drives the slice's clock pin from the BUFx2_R of the slice's
+# constraints and reads each pin midway between early and late.
+set corners {SS FF}
+foreach corner $corners {
+  set report [open $::env(BLOCK_CLOCK_REPORT_$corner)]
+  if {![regexp "insertion flops $corner +\\d+ pins +min +\[0-9.\]+ +mean +(\[0-9.\]+)" [read $report] -> mean]} {
+    error "no insertion at $corner in $::env(BLOCK_CLOCK_REPORT_$corner)"
+  }
+  close $report
+  set slice_mean($corner) [expr {$mean - [dict get $::env(SLICE_CLOCK_LEAD) $corner]}]
+  puts [format "slice insertion at %s, mean late arrival inside the slice: %.1f ps" $corner $slice_mean($corner)]
 }
-proc mean_late {terms} {
+
+# Late rise at one corner, from the arrival report of that scene
+proc late {term corner} {
+  set pin [sta::find_pin "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+  sta::redirect_string_begin
+  report_arrival -scene $corner -digits 3 $pin
+  set text [sta::redirect_string_end]
+  if {![regexp {\^\) r [-0-9.]+:([-0-9.]+)} $text -> arrival]} {
+    error "no rising arrival at [get_full_name $pin] at $corner"
+  }
+  return $arrival
+}
+proc mean_late {terms corner} {
   set sum 0.0
   foreach term $terms {
-    set sum [expr {$sum + [late $term]}]
+    set sum [expr {$sum + [late $term $corner]}]
   }
   return [expr {$sum / [llength $terms]}]
 }
+proc arrivals {term} {
+  return [lmap corner $::corners {late $term $corner}]
+}
+proc mean_arrivals {terms} {
+  return [lmap corner $::corners {mean_late $terms $corner}]
+}
 
+# Delay cells for a deficit at each corner: the count that leaves the larger
+# of the two errors smallest, with the error at FF weighted by weight_ff. A
+# BUFx2 and its wire give about step_ss at SS and step_ff at FF, so where a
+# branch is short by more at FF than that ratio allows, it ends between the
+# two targets.
 set delay_master BUFx2_ASAP7_75t_L
-set step 20.0
-# A long chain is built in two passes, because the cells' delays vary by a
-# picosecond or two and only more can be added
-proc add_delay {term deficit {round_up 0.2}} {
-  set cells [expr {int($deficit / $::step + $round_up)}]
-  if {$cells > 5} {
-    set cells [expr {int(0.85 * $deficit / $::step)}]
+set step_ss 20.0
+set step_ff 11.0
+proc delay_count {deficit_ss deficit_ff {weight_ff 1.0}} {
+  set best 0
+  set best_error [expr {max(abs($deficit_ss), $weight_ff * abs($deficit_ff))}]
+  for {set cells 1} {$cells <= 8} {incr cells} {
+    set error [expr {max(abs($deficit_ss - $cells * $::step_ss), $weight_ff * abs($deficit_ff - $cells * $::step_ff))}]
+    if {$error < $best_error - 0.5} {
+      set best $cells
+      set best_error $error
+    }
   }
+  return $best
+}
+proc add_delay {term cells} {
   for {set cell 0} {$cell < $cells} {incr cell} {
     delay_before $term $::delay_master
   }
@@ -624,9 +764,9 @@ foreach key $taps {
 puts "clusters split from shared nets: $split_count"
 
 # Scan hops across branches
-# Chains are stitched by location before the tree exists, so a hop can join
-# registers on the branches of two slices, whose skew then counts in full at
-# FF in shift and at capture. Each such hop is listed for the hold repair.
+# The chains stitched by location before the tree join registers on the
+# branches of two slices. They are stitched again on this tree by the next
+# stage, and the count here is the figure that the second stitch answers.
 set hop_count 0
 set cross_count 0
 foreach name [lsort [array names register_tap]] {
@@ -654,7 +794,7 @@ puts "scan hops between top registers: $hop_count, across branches: $cross_count
 proc slice_pins {} {
   detailed_placement
   estimate_parasitics -placement
-  return [lmap slice $::slices {late [$slice findITerm core_clk]}]
+  return [lmap slice $::slices {arrivals [$slice findITerm core_clk]}]
 }
 
 # The last few picoseconds at each slice pin come from the size of its driver
@@ -667,14 +807,18 @@ proc size_slice_drivers {} {
     foreach size $sizes {
       $driver swapMaster [[ord::get_db] findMaster $size]
       estimate_parasitics -placement
-      set error [expr {abs([late [$slice findITerm core_clk]] - $::trunk_target)}]
+      lassign [arrivals [$slice findITerm core_clk]] ss ff
+      set error [expr {max(abs($ss - $::trunk_target(SS)), $::trunk_weight_ff * abs($ff - $::trunk_target(FF)))}]
       if {$best eq "" || $error < [lindex $best 1]} {
         set best [list $size $error]
       }
     }
     $driver swapMaster [[ord::get_db] findMaster [lindex $best 0]]
-    puts [format "  %s driven by %s, %.1f ps from the latest pin" [$slice getName] {*}$best]
+    puts [format "  %s driven by %s, weighted error %.1f ps" [$slice getName] {*}$best]
   }
+}
+proc format_pins {pins} {
+  return [join [lmap pin $pins {format "%.1f/%.1f" {*}$pin}] " "]
 }
 
 # Trunk wire model
@@ -690,19 +834,25 @@ proc size_slice_drivers {} {
 # neighbours, 22 to 31 ps further off.
 set_wire_rc -clock -h_resistance 0.0226 -h_capacitance 0.11 -v_resistance 0.0208 -v_capacitance 0.11
 
-# Slice pins to the latest one, never past it, since the size of each pin's
-# driver takes up what is left
+# Slice pins to the latest one at each corner, since the size of each pin's
+# driver takes up what is left. The trunk's far branches carry more wire than
+# its near ones, so pins that meet at SS part at FF, and no count of delay
+# cells closes both. An error at FF weighs less here: the flat skew of
+# release 1.0 left 11.5 ps to its limit at SS and 37.0 ps at FF.
+set trunk_weight_ff $::env(TRUNK_FF_WEIGHT)
 for {set pass 0} {$pass < 4} {incr pass} {
   set pins [slice_pins]
-  puts "trunk pass $pass: slice pins [lmap pin $pins {format %.1f $pin}]"
+  puts "trunk pass $pass: slice pins SS/FF [format_pins $pins]"
   if {$pass == 0} {
-    set trunk_target [tcl::mathfunc::max {*}$pins]
+    foreach corner $corners index {0 1} {
+      set trunk_target($corner) [tcl::mathfunc::max {*}[lmap pin $pins {lindex $pin $index}]]
+    }
   }
   set added 0
   foreach slice $slices pin $pins {
-    if {$trunk_target - $pin > 0.8 * $step} {
-      incr added [add_delay $branch_in([$slice getName]) [expr {$trunk_target - $pin}] 0.0]
-    }
+    lassign $pin ss ff
+    incr added [add_delay $branch_in([$slice getName]) [delay_count [expr {$trunk_target(SS) - $ss}] \
+      [expr {$trunk_target(FF) - $ff}] $trunk_weight_ff]]
   }
   if {$added == 0} {
     break
@@ -710,43 +860,83 @@ for {set pass 0} {$pass < 4} {incr pass} {
 }
 size_slice_drivers
 
+# The clock ECO of release 1.0 put one BUFx2 in front of every slice pin's
+# driver after routing. The tree now builds that stage, so the slice pins land
+# where the ECO put them.
+foreach slice $slices {
+  delay_before [[$block findInst clkbuf_slice_[$slice getName]] findITerm A] $delay_master
+}
+set pins [slice_pins]
+puts "slice pins SS/FF with the pin stage: [format_pins $pins]"
+foreach corner $corners index {0 1} {
+  set trunk_target($corner) [expr {[::tcl::mathop::+ {*}[lmap pin $pins {lindex $pin $index}]] / [llength $pins]}]
+}
+
 # The registers below the taps are read with the M5 estimate, which also
 # reads the trunk above them. So each tap's target carries the difference
 # between the two models at the slice pin of its branch.
-set trunk_pins [slice_pins]
+set trunk_pins $pins
 set_wire_rc -clock -layer M5
 set leaf_pins [slice_pins]
-set model_offset(reg_clk) 0.0
+foreach corner $corners {
+  set model_offset(reg_clk,$corner) 0.0
+}
 foreach slice $slices trunk_pin $trunk_pins leaf_pin $leaf_pins {
-  set model_offset([$slice getName]) [expr {$leaf_pin - $trunk_pin}]
-  puts [format "  %s pin %.1f ps, %.1f ps with the M5 estimate" [$slice getName] $trunk_pin $leaf_pin]
+  foreach corner $corners trunk $trunk_pin leaf $leaf_pin {
+    set model_offset([$slice getName],$corner) [expr {$leaf - $trunk}]
+    set station_target([$slice getName],$corner) [expr {$leaf + $slice_mean($corner)}]
+  }
+  puts [format "  %s pin SS/FF %.1f/%.1f ps, %.1f/%.1f ps with the M5 estimate" [$slice getName] {*}$trunk_pin {*}$leaf_pin]
 }
 
 # Each tap's latest cluster, then every other cluster, to the mean of the
-# slices' registers
-set target [expr {$trunk_target + $slice_mean}]
-puts "register target [format %.1f $target] ps"
+# slices' registers at both corners. A cluster of stations alone goes to the
+# registers of the slice that it serves instead, so that the paths between
+# them see no skew at either corner and the merge needs few delay cells.
+proc cluster_target {region registers corner} {
+  if {$region ne "reg_clk"} {
+    set stations 1
+    foreach term $registers {
+      if {![regexp {g_(station|return)\\?\[} [[$term getInst] getName]]} {
+        set stations 0
+        break
+      }
+    }
+    if {$stations} {
+      return $::station_target($region,$corner)
+    }
+  }
+  return [expr {$::target($corner) + $::model_offset($region,$corner)}]
+}
+foreach corner $corners {
+  set target($corner) [expr {$trunk_target($corner) + $slice_mean($corner)}]
+}
+puts [format "register target SS %.1f ps, FF %.1f ps" $target(SS) $target(FF)]
 foreach phase {taps clusters} {
   for {set pass 0} {$pass < 4} {incr pass} {
     detailed_placement
     estimate_parasitics -placement
     set added 0
     foreach key $taps {
-      set tap_target [expr {$target + $model_offset([lindex [split $key ,] 0])}]
-      set means [lsort -real -index 1 [lmap {input registers} $clusters($key) {list $input [mean_late $registers]}]]
-      set earliest [lindex $means 0 1]
-      set last [lindex $means end 1]
-      puts [format "  %s pass %d %-16s clusters %3d  earliest %6.1f  latest %6.1f" $phase $pass $key \
-        [llength $means] $earliest $last]
-      if {$phase eq "taps" && $tap_target - $last > 0.8 * $step} {
-        incr added [add_delay $tap_in($key) [expr {$tap_target - $last}]]
+      set region [lindex [split $key ,] 0]
+      set counts {}
+      set means {}
+      foreach {input registers} $clusters($key) {
+        lassign [mean_arrivals $registers] ss ff
+        lappend means [list $ss $ff]
+        lappend counts [delay_count [expr {[cluster_target $region $registers SS] - $ss}] \
+          [expr {[cluster_target $region $registers FF] - $ff}]]
       }
-      if {$phase eq "clusters"} {
-        foreach mean $means {
-          lassign $mean input arrival
-          if {$tap_target - $arrival > 0.8 * $step} {
-            incr added [add_delay $input [expr {$tap_target - $arrival}]]
-          }
+      set earliest_ss [tcl::mathfunc::min {*}[lmap mean $means {lindex $mean 0}]]
+      set latest_ss [tcl::mathfunc::max {*}[lmap mean $means {lindex $mean 0}]]
+      set latest_ff [tcl::mathfunc::max {*}[lmap mean $means {lindex $mean 1}]]
+      puts [format "  %s pass %d %-16s clusters %3d  SS %6.1f to %6.1f  FF latest %6.1f" $phase $pass $key \
+        [llength $means] $earliest_ss $latest_ss $latest_ff]
+      if {$phase eq "taps"} {
+        incr added [add_delay $tap_in($key) [tcl::mathfunc::min {*}$counts]]
+      } else {
+        foreach {input registers} $clusters($key) cells $counts {
+          incr added [add_delay $input $cells]
         }
       }
     }
@@ -760,7 +950,7 @@ puts "trimming slice drivers again after the register taps"
 set_wire_rc -clock -h_resistance 0.0226 -h_capacitance 0.11 -v_resistance 0.0208 -v_capacitance 0.11
 size_slice_drivers
 puts "delay cells in the tree: $delay_count"
-puts "slice pins with the trunk model: [lmap pin [slice_pins] {format %.1f $pin}]"
+puts "slice pins SS/FF with the trunk model: [format_pins [slice_pins]]"
 set_wire_rc -clock -layer M5
 
 # Trunk nets at twice the minimum spacing, so that no signal wire runs beside

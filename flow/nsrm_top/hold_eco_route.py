@@ -40,32 +40,12 @@ if step == "place":
     tcl("global_route -start_incremental -allow_congestion")
     lap("incremental route start")
 
-    # Clock cells first, each in front of a slice's clock-pin driver, on nets
-    # of the clock's type and routing rule
     before = {inst.getName() for inst in block.getInsts()}
     tcl("""
     proc front_cell {pin} {
       set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
       return [sta::sta_to_db_inst [get_cells -of_objects $driver]]
     }
-    set before [instance_names]
-    set choices [open $::env(CLOCK_ECO_FILE)]
-    while {[gets $choices line] >= 0} {
-      lassign $line name cell cells
-      set load [get_pins $name]
-      for {set added 0} {$added < $cells} {incr added} {
-        set original [sta::sta_to_db_net [get_nets -of_objects $load]]
-        lassign [[sta::sta_to_db_inst [get_cells -of_objects $load]] getLocation] x y
-        insert_buffer -buffer_cell $cell -load_pins $load -buffer_name clock_eco -net_name clock_eco_net \\
-          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-        set net [sta::sta_to_db_net [get_nets -of_objects $load]]
-        $net setSigType [$original getSigType]
-        $net setNonDefaultRule [$original getNonDefaultRule]
-        set load [get_pins [[front_cell $load] getName]/A]
-      }
-    }
-    close $choices
-    record_inserted clock_eco $before
     """)
 
     # Delay cells, each beside the pin that it serves, in front of the cells

@@ -5,6 +5,7 @@ source $::env(FLOW_DIR)/corners.tcl
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/design_setup.tcl
 source $::env(FLOW_DIR)/cell_record.tcl
+source $::env(FLOW_DIR)/nsrm_top/hold_cells.tcl
 
 set_routing_layers -signal M2-$::env(TOP_ROUTING_LAYER) -clock M4-$::env(TOP_ROUTING_LAYER)
 set_wire_rc -clock -layer M5
@@ -23,7 +24,7 @@ set before [instance_names]
 repair_timing -setup -repair_tns 100 -max_utilization $::env(MAX_UTILIZATION)
 record_inserted repair_setup $before
 set before [instance_names]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
+repair_hold_cells $::env(HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
 record_inserted repair_hold $before
 detailed_placement
 check_placement -verbose
