@@ -301,7 +301,10 @@ top-cts: top-place
 	  STAGE_OUT=$(TOP)/cts_clock_FF.rpt $(TOP_OPENROAD) flow/nsrm_top/clock_report.tcl
 	@cat $(TOP)/cts_clock_SS.rpt $(TOP)/cts_clock_FF.rpt
 
-# Global route with repair, detailed route, fill
+# Global route with repair, detailed route, the timing and hold ECOs, fill.
+# The last ECO swaps to SLVT the clock cells of the registers that the tree
+# clocked later than the flat skew allows, where it read a long feed early,
+# and mends setup with one more round of threshold-voltage swaps.
 top-route: top-cts
 	@$(STAGE) $(TOP) 8_1_global "$(TOP)/7_3_repair.hash flow/nsrm_top/global_route.tcl flow/global_route.tcl $(TOP_HOLD_SCRIPTS)" \
 	  "$(TOP)/global_route.odb" \
@@ -328,8 +331,13 @@ top-route: top-cts
 	  HOLD_ECO_MARGIN=5 HOLD_ECO_PORT_MARGIN=15 HOLD_ECO_FILE=$(TOP)/hold_eco_cells.txt ROUTE_THREADS=$(TOP_ROUTE_THREADS) DROUTE_END_ITER=10 \
 	  bash -c 'rm -f $(TOP)/routed_hold.odb && HOLD_ECO_STEP=extract $(TOP_OPENROAD) flow/nsrm_top/hold_eco.tcl && for corner in SS FF; do HOLD_ECO_STEP=list CORNER=$$corner BLOCK_LIBS=$(SLICE)/nsrm_slice_$$corner.lib $(TOP_OPENROAD) flow/nsrm_top/hold_eco.tcl || exit 1; done && HOLD_ECO_STEP=choose $(TOP_OPENROAD) flow/nsrm_top/hold_eco.tcl && HOLD_ECO_STEP=place $(TOP_OPENROAD_PYTHON) flow/nsrm_top/hold_eco_route.py && for round in 1 2 3 4 5 6; do HOLD_ECO_STEP=route $(TOP_OPENROAD_PYTHON) flow/nsrm_top/hold_eco_route.py || exit 1; test -f $(TOP)/routed_hold.odb && break; done'
 	@grep '^hold_eco: .*\(WNS\|endpoints\)\|router markers' $(TOP)/8_2_hold.log
-	@$(STAGE) $(TOP) 8_3_fill "$(TOP)/8_2_hold.hash flow/fill.tcl" "$(TOP)/final.odb $(TOP)/final.def" \
-	  env $(TOP_ENV) STAGE_IN=$(TOP)/routed_hold.odb $(TOP_OPENROAD) flow/fill.tcl
+	@$(STAGE) $(TOP) 8_2_trim "$(TOP)/8_2_hold.hash flow/nsrm_top/clock_trim.tcl flow/timing_eco.tcl flow/apply_swaps.tcl flow/libs.tcl $(TOP_HOLD_SCRIPTS) $(SLICE_CLOCK)" \
+	  "$(TOP)/routed_trim.odb" \
+	  env $(TOP_ENV) $(TOP_BLOCK_LIBS) $(TOP_CLOCK_SS) SLICE_CLOCK_LEAD='SS 18.9 FF 6.6' CLOCK_TRIM_MARGIN=15 CLOCK_TRIM_BAND=15 \
+	  bash -c 'STAGE_IN=$(TOP)/routed_hold.odb SWAP_FILE=$(TOP)/clock_trim_swaps.txt $(TOP_OPENROAD) flow/nsrm_top/clock_trim.tcl && STAGE_IN=$(TOP)/routed_hold.odb STAGE_OUT=$(TOP)/routed_clock.odb SWAP_FILE=$(TOP)/clock_trim_swaps.txt $(TOP_OPENROAD) flow/apply_swaps.tcl && STAGE_IN=$(TOP)/routed_clock.odb SWAP_FILE=$(TOP)/vt_eco_final_swaps.txt $(TOP_OPENROAD) flow/timing_eco.tcl && STAGE_IN=$(TOP)/routed_clock.odb STAGE_OUT=$(TOP)/routed_trim.odb SWAP_FILE=$(TOP)/vt_eco_final_swaps.txt $(TOP_OPENROAD) flow/apply_swaps.tcl'
+	@grep '^clock_trim: .*\(limit\|latest\)\|^vt_eco: .*WNS\|cells swapped' $(TOP)/8_2_trim.log
+	@$(STAGE) $(TOP) 8_3_fill "$(TOP)/8_2_trim.hash flow/fill.tcl" "$(TOP)/final.odb $(TOP)/final.def" \
+	  env $(TOP_ENV) STAGE_IN=$(TOP)/routed_trim.odb $(TOP_OPENROAD) flow/fill.tcl
 	@$(STAGE) $(TOP) 8_4_clock_ss "$(TOP)/8_3_fill.hash $(TOP_CLOCK_REPORT)" "$(TOP)/final_clock_SS.rpt" \
 	  env $(TOP_ENV) $(TOP_CLOCK_SS) PARASITICS=extracted STAGE_IN=$(TOP)/final.odb \
 	  STAGE_OUT=$(TOP)/final_clock_SS.rpt $(TOP_OPENROAD) flow/nsrm_top/clock_report.tcl

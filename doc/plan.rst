@@ -778,6 +778,22 @@ new cells without their nets' extracted wires, and read ``u_slice6``'s pin
 26.2 ps early. From release 1.1 the tree stage builds that stage and balances
 the top's registers to the slices' flat insertion, and the clock ECO is gone.
 
+The tree stage reads its long feeds with the M5 estimate, which reads them
+early. On the first routed top of release 1.1 the groups of the merge's
+``g_return[3]`` that stand in the strip over ``u_slice1``, fed 176 um from
+``u_slice3``'s branch through four repeaters and given five delay cells by
+the balancing, were extracted at 583.5 ps at SS, and flat skew was 112.4 ps.
+So the last stage after the hold ECO (``8_2_trim``,
+``flow/nsrm_top/clock_trim.tcl``) swaps clock cells from LVT to SLVT on
+extracted timing, which needs no new wire. Every register later than a limit
+gets its clock cells swapped, nearest the register first, a cell only where
+every clock pin below it lies within 15 ps of the limit, so that no register
+on time moves and no slice pin moves at all. The limit is the slices'
+earliest register (the earliest slice pin, plus the slice's own earliest
+insertion less its lead over flat timing) plus 100 ps, less 15 ps. A round of
+the timing ECO's setup swaps follows, since the hold ECO's routes took 1.1 ps
+of setup at SS.
+
 Hold-repair cells at the top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
