@@ -24,6 +24,26 @@ proc clock_buffer {name master x y input} {
   return $net
 }
 
+# A copy of a clock gate at (x, y) on the given clock, with the gate's
+# enables, driving a new clock net
+proc gate_copy {gate name x y clock net_name} {
+  set block [ord::get_db_block]
+  set copy [odb::dbInst_create $block [$gate getMaster] $name]
+  $copy setLocation [expr {int($x)}] [expr {int($y)}]
+  $copy setPlacementStatus PLACED
+  [$copy findITerm CLK] connect $clock
+  foreach pin {ENA SE} {
+    set enable [[$gate findITerm $pin] getNet]
+    if {$enable ne "NULL"} {
+      [$copy findITerm $pin] connect $enable
+    }
+  }
+  set net [odb::dbNet_create $block $net_name]
+  $net setSigType CLOCK
+  [$copy findITerm GCLK] connect $net
+  return $net
+}
+
 # A delay cell beside the cell of one clock pin, between the pin and its net
 proc delay_before {term master} {
   set inst [$term getInst]
@@ -517,18 +537,8 @@ foreach inst [$block getInsts] {
       $inst setLocation $x $y
       set net $gate_net
     } else {
-      set copy [odb::dbInst_create $block [$inst getMaster] clkgate_direct_$split_gates]
-      $copy setLocation $x $y
-      $copy setPlacementStatus PLACED
-      foreach pin {CLK ENA SE} {
-        set source [[$inst findITerm $pin] getNet]
-        if {$source ne "NULL"} {
-          [$copy findITerm $pin] connect $source
-        }
-      }
-      set net [odb::dbNet_create $block clknet_gate_direct_$split_gates]
-      $net setSigType CLOCK
-      [$copy findITerm GCLK] connect $net
+      set net [gate_copy $inst clkgate_direct_$split_gates $x $y [[$inst findITerm CLK] getNet] \
+        clknet_gate_direct_$split_gates]
       incr split_gates
     }
     foreach term $members {
@@ -585,19 +595,7 @@ foreach net [$block getNets] {
       set node_net $node($region)
       set feed [feed_net $node_net [[[$node_net getFirstOutput] getInst] getLocation] $x $y]
       if {$kind eq "gate"} {
-        set copy [odb::dbInst_create $block [$gate getMaster] clkgate_copy_$copy_count]
-        $copy setLocation [expr {int($x)}] [expr {int($y)}]
-        $copy setPlacementStatus PLACED
-        [$copy findITerm CLK] connect $feed
-        foreach pin {ENA SE} {
-          set enable [[$gate findITerm $pin] getNet]
-          if {$enable ne "NULL"} {
-            [$copy findITerm $pin] connect $enable
-          }
-        }
-        set leaf_net [odb::dbNet_create $block clknet_gate_copy_$copy_count]
-        $leaf_net setSigType CLOCK
-        [$copy findITerm GCLK] connect $leaf_net
+        set leaf_net [gate_copy $gate clkgate_copy_$copy_count $x $y $feed clknet_gate_copy_$copy_count]
         set driver_name clkgate_copy_$copy_count
         incr copy_count
       } else {
