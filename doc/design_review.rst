@@ -319,3 +319,109 @@ layout that needed a change of structure are below.
      - own check ``flat_timing`` (skew 88.5 ps SS, hold +6.5 ps SS and
        +4.6 ps FF) and sign-off ``slack`` of the top in
        ``runs/top_clock_eco.rst``
+   * - V1
+     - high
+     - In the review of the release 1.1 change: a top chain of about 1,184
+       registers with two ``DLLx1`` lockups shifts in 1,184 edges, since a
+       latch adds no edge, and a chain report or shift simulation that
+       counts 1,186 fails on every chain with a latch and gives the tester
+       the wrong depth.
+     - A latch is a lockup on its hop, not a scan cell. The chain report's
+       header gives each chain's clock, register count (its shift depth) and
+       lockups, and lists each lockup on a line of its own between the two
+       registers of its hop. ``scan_shift`` takes the register count as the
+       depth and counts no edge and no inversion for a latch.
+     - own checks ``scan_shift_top`` on the final top, whose chain 2 holds
+       ``scan_lockup_0``, and ``check_floorplan_top`` (``chain_lockups``,
+       ``chain_report``); the kept bad input
+       ``tests/cases/scan_shift/lockup_chain.v``, whose report counts a latch
+       as a register and fails (``make signoff-bad-inputs``)
+   * - V2
+     - high
+     - The routed slice is (2,564 + 4,257) / 12,854 = 53.07%, and the
+       floorplan check's floor is 52.5%, so it can lose only about 73 um2.
+       Delay cells at twice the delay per um2 would save about 131 um2 of its
+       240 um2 of hold cells and land it near 52.05% in an outline that the
+       locked die-area goal fixes.
+     - The change applies to the top. The slice's layout stays as released,
+       and its hold cells are only classed.
+     - every slice stage up to date on the release 1.1 flow files (the
+       slice's stage hashes are those of release 1.0), SIGNOFF PASS of the
+       slice on that build, and the slice's hold-class table in
+       ``runs/release_1_1_baseline.rst``
+   * - V3
+     - medium
+     - The top's ``reg_clk`` side holds about 100 registers. Holding all
+       five chains within 10% would put about 790 ``core_clk`` registers on
+       the ``reg_clk`` chain, a hop with no hold check and no fixed phase in
+       shift.
+     - Chains are balanced only among those of one clock, and no chain
+       mixes clocks. The ``reg_clk`` chain holds its 97 registers alone.
+     - chain report of the final top (1,209, 1,209, 1,209 and 1,208
+       ``core_clk`` registers, 97 ``reg_clk``) and ``check_floorplan_top``
+       (``chain_clocks``, ``chain_balance``), which fails on the kept chain
+       file ``tests/cases/floorplan/bad_chains_top.txt``
+   * - V4
+     - medium
+     - Ordering hops so that launch is no later than capture subtracts each
+       hop's skew from hold. Between leaves of ``u_slice0``'s and
+       ``u_slice6``'s branches the difference is 7.2 ps at SS but 30.4 ps at
+       FF, so an SS-only latch rule puts about 65 ps of delay cells on such a
+       hop, and a ``DLLx1`` (0.2187 um2) costs as much as three ``BUFx2``.
+     - Leaves are ordered by falling arrival at FF, and a latch goes only
+       where the hold slack at SS or FF, with the shared clock path
+       credited, is below -30 ps after stitching.
+     - the stitch stage's histogram of scan-input hold slack (123 of 4,932
+       hops under 8 ps at FF, 1 below -30 ps at SS), the top's hold-class
+       table before and after in ``runs/top_1_1.rst``, and flat hold at SS
+       and FF (own check ``flat_timing``)
+   * - V5
+     - low
+     - The structure check rejects any latch that ``[[allow]]`` does not
+       list, and the top's configuration allowed only constant outputs.
+     - ``signoff/nsrm_top.toml`` lists the lockup latches under ``[[allow]]``
+       with their reason, and its ``[[inserted]]`` reason says where the
+       chains are stitched.
+     - sign-off ``structure`` of the final top
+   * - W1
+     - medium
+     - In the review of release 1.0: flat setup was +1.0 ps at SS on the
+       enable of the clock gate of the event router's ``g_station[4]``. The
+       gate's clock pin led its 21 registers by 62 ps (its own 21.6 ps and
+       two buffer levels that the tree builder put below it), and the enable
+       is timed at that pin.
+     - The stations' clock gates of the event router, the dispatch and the
+       merge drive their registers directly, in groups of at most 16 by
+       distance, the first on the gate and every other on a copy of it, each
+       beside its group.
+     - the ten worst flat setup paths before and after in
+       ``runs/top_1_1.rst``, and own check ``flat_timing``
+   * - W2
+     - low
+     - Yosys merges the nine RTL copies of the timed ``core_clk`` reset (the
+       top's and one per slice) into one register, unlike the plan.
+     - The plan (section "Clock gating and reset") states that one register
+       serves the top and all eight slices, with its fanout and its flat
+       timing on the release 1.0 layouts (setup +62.9 ps SS, hold +17.7 ps
+       FF at its worst endpoint).
+     - own checks ``reset_x_rtl`` and ``reset_x_netlist``, bench
+       ``reset_core`` and ``reset_both``
+   * - W3
+     - low
+     - ``flat_timing`` printed SKIP for flat clock slew on every run, since
+       neither SDC limits clock-path slew.
+     - The item is gone: with no limit in the constraints there is nothing
+       to judge, and clock-pin slew is judged per level by the sign-off
+       command's clocks check.
+     - ``flat_timing`` on the final layouts (no SKIP), and its kept bad
+       input, which still fails on setup, hold, insertion and skew
+   * - W4
+     - medium
+     - The hold ECO timed both corners in one session, where the port
+       budgets' reference register is not the one that sign-off, one corner
+       a session, takes (7.1 ps later at FF on a release 1.0 layout).
+     - The ECO lists its misses in one session a corner, and the session
+       that chooses the cells, with both corners loaded, judges each cell
+       only by the change in slack that it makes at each corner.
+     - stage ``8_2_hold`` of the final top (88 endpoints listed at FF, 1 at
+       SS), sign-off ``slack`` of the top, and own check ``flat_timing``

@@ -702,7 +702,10 @@ router, the dispatch and the merge loses the buffers below it, and its
 registers go in groups by distance of at most 16, the first on the gate and
 every other on a copy of it, each gate beside its group. The groups' delay
 cells go ahead of the gates' clock pins, so the enable keeps the timing of
-its gate.
+its gate. Sixteen registers are too many for an ``ICGx2`` and the wires of a
+group: on the first routed top of release 1.1 the gates' nets reached 69 ps
+of clock-pin slew at TT, over the 60 ps limit, and the copies' clock pins
+loaded the gated taps' leaf nets as well (``runs/top_1_1.rst``).
 
 Port budgets between the levels
 -------------------------------

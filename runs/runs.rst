@@ -175,3 +175,25 @@ before the clock tree. Area is standard-cell area without macros.
      - hold ECO 0 after its second round
      - 4,376
      - release_1_0.rst
+   * - release 1.1 trial: tree at SS and FF, chains stitched again, delay cells (no direct-drive station gates)
+     - 97403b0 less its direct-drive gates
+     - top
+     - global route; detailed routing stopped after 35 minutes
+     - +0.1
+     - 0
+     - +11.9 FF
+     - 0
+     - not reached
+     - 3,886
+     - top_1_1.rst
+   * - release 1.1: station gates drive their registers, clock trim after the hold ECO
+     - e50cbee
+     - top
+     - GDS; sign-off fails clocks (clock-pin slew at TT)
+     - +11.3 (flow, extracted)
+     - 0
+     - +5.5 FF (flow, extracted)
+     - 0
+     - hold ECO 0 after its second round
+     - 3,833
+     - top_1_1.rst

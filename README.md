@@ -9,64 +9,74 @@ built in ASAP7 at 1.0 GHz as eight identical hardened slices (`nsrm_slice`, 16
 functions and six SRAMs each) under a top (`nsrm_top`) that holds the shared
 logic.
 
-![Routed subsystem](runs/pictures/top_clock_eco.png)
+![Routed subsystem, release 1.1 candidate](runs/pictures/top_1_1.png)
 
 Both levels are built by make from RTL to GDS: the slice is routed with its
-LEF and three timing views, and the top is routed on them. The top's layout
-described here was built from the files of commit 6b8974d; the slice's layout
-from those of commit f12200f, whose slice inputs are unchanged at 6b8974d (its
-stages are up to date there). The slice, at its frozen outline of 106 x 126
-um, is signed off: its whole sign-off run ends SIGNOFF PASS with 28 checks
-([runs/slice_outline.rst](runs/slice_outline.rst)).
-The top, on the slice's views, is signed off as well: its whole sign-off run
-on the layout of commit 6b8974d ends `SIGNOFF PASS nsrm_top: 29 passed`, with
-slack, electrical, clocks, ir, routing, DRC, LVS, levels and its outline goal
-among them ([runs/top_clock_eco.rst](runs/top_clock_eco.rst)). The project's
-own flat checks on both layouts now meet the flat targets: setup +1.0 ps at
-SS, hold +6.5 ps (SS) and +4.6 ps (FF), `core_clk` insertion at most 564.1 ps
-and skew 88.5 ps (SS) and 63.0 ps (FF). `signoff/pending` lists nothing.
-Release 1.0 is commit e5fd090: `make release` from a clean checkout of it
-rebuilt both layouts, every stage database bit for bit the same as in the
-builds of their records, and ended `signoff: PASS`, with `SIGNOFF PASS` at
-both levels under the sign-off command's release bars and every own check
-passing ([runs/release_1_0.rst](runs/release_1_0.rst)); the figures
-below are that run's.
+LEF and three timing views, and the top is routed on them. Release 1.0 is
+commit e5fd090 and stays the release: `make release` from a clean checkout of
+it ended `signoff: PASS`, with `SIGNOFF PASS` at both levels under the
+sign-off command's release bars and every own check passing
+([runs/release_1_0.rst](runs/release_1_0.rst)).
+
+Release 1.1 recovers the top's hold cells and moves its clock balance into
+the tree stage. It changes no function, no port and no locked limit, and the
+slice's layout is that of release 1.0. Its top was built with the flow files
+of commit e50cbee (commit d739df1 only rewrites one procedure of the tree
+stage, whose database a scratch run showed bit for bit the same), from the
+placement up, on the release 1.0 slice ([runs/top_1_1.rst](runs/top_1_1.rst)).
+It meets every target of release 1.1 and, flat, every timing and clock target
+of the hand-off sheet. Its sign-off run does not pass: the `clocks` check
+finds 31 register clock pins over the 60 ps slew limit at TT (at most
+69.0 ps), on the nets of the station clock gates that now drive their
+registers directly, and its `routing` check was stopped by the machine's
+memory (exit -9) while other runs shared it, and is to run again. The slice's
+sign-off run on the same build ends `SIGNOFF PASS nsrm_slice: 29 passed`.
+Release 1.1 is therefore not released, and `make release` has not been run
+on it.
 
 ## Targets and results
 
-Slice and top figures come from the sign-off runs of the release run (`make
-release` from a clean checkout of commit e5fd090, record
-[runs/release_1_0.rst](runs/release_1_0.rst)), flat figures from the own
-checks of that run, and the top's ECO and hold-cell figures from the flow's
-reports of the same build. That build is bit for bit the layout of commit
-f12200f (slice) and 6b8974d (top), whose records
-([runs/slice_outline.rst](runs/slice_outline.rst),
-[runs/top_clock_eco.rst](runs/top_clock_eco.rst)) give the same figures.
-Timing is with extracted parasitics, 5% OCV and the specification's
-uncertainties. The SRAMs have a typical view only, so every figure through an
-SRAM is an estimate.
+The 1.0 column comes from the release run of commit e5fd090 (record
+[runs/release_1_0.rst](runs/release_1_0.rst)): slice and top figures from its
+sign-off runs, flat figures from its own checks, hold-cell figures from the
+flow's reports of the same build. The 1.1 column comes from the build of
+[runs/top_1_1.rst](runs/top_1_1.rst) (top flow files of commit e50cbee, the
+slice of release 1.0): its sign-off runs, and the own checks and flow reports
+on that build. Timing is with extracted parasitics, 5% OCV and the
+specification's uncertainties. The SRAMs have a typical view only, so every
+figure through an SRAM is an estimate.
 
-| Target | Required | Measured | State |
-|---|---|---|---|
-| Throughput (bench workload) | 100% | 100% | met |
-| Latency, input to output | 14 cycles or less | 11 cycles | met |
-| Cells, slices and top, logic | about 206,000 | 205,683 (8 x 23,898 + 14,499, sign-off) | met |
-| Slice setup and hold, every mode and corner | 0 or more | +6.1 ps SS, +3.1 ps FF | met |
-| Top setup and hold, every mode and corner (slice views) | 0 or more | setup and hold pass at SS, TT and FF in func and shift (sign-off slack, 36 of 36) | met |
-| Flat setup (SS) and hold (SS, FF) | 0 or more | +1.0 ps, +6.5 ps, +4.6 ps, in func and shift | met |
-| Slice utilization | 53% | 53.0% | met |
-| Slice die area (outline goal) | 13,100 to 13,500 um2 | 13,356 um2 (106 x 126 um, 1.19:1) | met |
-| Subsystem outline | 1.6:1, long edge north, at most 146,500 um2 | 484 x 302.5 um, 146,410 um2 | met |
-| Channels between slices | 12 um or less | 11.984 to 12.000 um | met |
-| core_clk insertion, every instance | 595 ps or less | 564.1 ps SS, 353.0 ps FF (flat) | met |
-| core_clk skew across slices and top | 100 ps or less | 88.5 ps SS, 63.0 ps FF (flat) | met |
-| Hold buffers, share of cell area, flat | under 10% | 6.52% (slice 5.72%, top 12.68% of its own area), by the flow's record | met |
-| SLVT share of cells | 35% or less | 0.49% | met |
-| Static IR drop | 1% slice, 2% top | slice 0.44%; top VDD 1.27%, VSS 1.30% (sign-off ir, 16 um pads on a 50 um bump grid) | met |
-| Slew, every pin | Liberty's 320 ps | slice within; top within (sign-off electrical, every mode and corner) | met |
-| Clock-pin slew at TT | 60 ps | slice 30.8 ps; top within 60 ps (sign-off clocks, 16 of 16) | met |
-| Coverage (lines, branches) | 90% | 99.4%, 97.7% slice; 99.6%, 98.8% top | met |
-| Mutants caught | 26 of 30, 14 of 20 | 96.7% at both levels (the one survivor changes only round-robin fairness, which the specification does not bound), control 100% | met |
+| Target | Required | 1.0 (e5fd090) | 1.1 candidate (e50cbee) | State at 1.1 |
+|---|---|---|---|---|
+| Throughput (bench workload) | 100% | 100% | 100% (RTL unchanged) | met |
+| Latency, input to output | 14 cycles or less | 11 cycles | 11 cycles | met |
+| Cells, slices and top, logic | about 206,000 | 205,683 | the slice's unchanged; top sign-off `size` passes | met |
+| Slice setup and hold, every mode and corner | 0 or more | +6.1 ps SS, +3.1 ps FF | the same layout, SIGNOFF PASS | met |
+| Top setup and hold, every mode and corner (slice views) | 0 or more | sign-off slack 36 of 36 | sign-off slack 36 of 36 | met |
+| Flat setup (SS) and hold (SS, FF) | 0 or more | +1.0, +6.5, +4.6 ps | +11.3, +10.8, +5.2 ps, in func and shift | met |
+| Slice utilization | 53% | 53.0% | 53.0% (unchanged) | met |
+| Slice die area (outline goal) | 13,100 to 13,500 um2 | 13,356 um2 | 13,356 um2 | met |
+| Subsystem outline | 1.6:1, long edge north, at most 146,500 um2 | 146,410 um2 | 146,410 um2 (unchanged floorplan) | met |
+| Channels between slices | 12 um or less | 11.984 to 12.000 um | unchanged | met |
+| core_clk insertion, every instance | 595 ps or less | 564.1 ps SS, 353.0 ps FF | 561.2 ps SS, 343.9 ps FF (flat) | met |
+| core_clk skew across slices and top | 100 ps or less | 88.5 ps SS, 63.0 ps FF | 90.1 ps SS, 58.0 ps FF (flat) | met |
+| Hold buffers, share of cell area, flat | under 10% | 6.52% (top 12.68%) | 5.30% (top 1.64%) | met |
+| SLVT share of cells | 35% or less | 0.49% | 0.46% (8 x 121 + 228 of 260,615) | met |
+| Static IR drop | 1% slice, 2% top | slice 0.44%; top 1.27%, 1.30% | sign-off `ir` passes | met |
+| Slew, every pin | Liberty's 320 ps | within | sign-off `electrical` passes | met |
+| Clock-pin slew at TT | 60 ps | slice 30.8 ps; top within 60 ps | top: 31 pins over, at most 69.0 ps | **missed** |
+| Coverage (lines, branches) | 90% | 99.6%, 98.8% top | 99.6%, 98.8% top | met |
+| Mutants caught | 26 of 30, 14 of 20 | 96.7% at both levels | 96.7% | met |
+
+The targets of release 1.1 itself, measured by the project's own scripts
+(none is in the locked limits):
+
+| Figure | 1.0 | 1.1 target | 1.1 candidate | State |
+|---|---|---|---|---|
+| Top hold-cell area, share of its own cell area | 12.68% | at most 5% | 1.64% (62.84 of 3,833.13 um2) | met |
+| Top hold cells on scan hops | 5,655 | at most 600 | 230 | met |
+| Flat hold-buffer share | 6.52% | below 6.52% | 5.30% | met |
+| Flat setup at SS, hold at SS and FF, both modes | +1.0, +6.5, +4.6 ps | at least 0, the setup path answered | +11.3, +10.8, +5.2 ps; the gate of that path now drives its registers directly | met |
 
 ## RTL freeze
 
@@ -78,97 +88,81 @@ in the top. The slice RTL is unchanged.
 
 ## What is closed
 
-- The slice passes every sign-off check in both modes at SS, TT and FF, DRC,
-  LVS and its outline goal included: SIGNOFF PASS (28 checks) at 53.0%.
-- The top, on the slice's views, passes every sign-off check in both modes at
-  SS, TT and FF, routing, DRC, LVS, ir and its outline goal included, and its
-  figures are recorded in `runs/signoff.csv`: SIGNOFF PASS (29 checks).
-- The top's north edge is in the front-end's order, with `core_clk` at its
-  middle, and `vec_ready` is met by a placement region that holds the output
-  stage at the `vec` pins.
-- Clock insertion: a register group that lies more than 50 um from its driver
-  is clocked from the trunk node of its branch, by a repeated feed that keeps
-  out of the slices, through a copy of its clock gate where it is gated. The
-  return stations that were clocked at up to 685.5 ps now reach 563.1 ps at
-  most (flat, SS), and the longest feed below the trunk is 40.2 um. The merge's
-  hold cells fell from 971 to 267.
-- The channels between slices are at most 12 um: the floorplan steps a slice
-  west until its channel fits, since `place_macro` snaps it to the tracks.
-- Flat skew and flat hold: the post-route stage first delays every slice's
-  clock by one more BUFx2 in front of its pin driver, since flat timing read
-  the slices' registers as a group earlier than the top's, which set the flat
-  skew at SS and moved the mean clock arrival of the port budgets earlier in
-  flat timing. The slice pins came 15.4 to 22.2 ps later at SS, the top's
-  registers kept their clock, and flat skew fell from 106.3 to 88.5 ps (SS)
-  and from 74.0 to 63.0 ps (FF); the two flat hold misses on input-port paths
-  (-0.9 ps SS, -1.5 ps FF) became +6.5 and +4.6 ps at the worst endpoint.
-- The post-route hold ECO routes its nets with every other net as a regular
-  net, so the router checks them by all of its rules, and releases a net that
-  stops it with DRT-1231 for the next round. On the final top it placed 79
-  delay cells and 8 clock cells and ended with no marker, hold +6.5 ps SS and
-  +4.6 ps FF in the top's own timing; it takes about an hour, most of it the
-  router's full-die passes.
-- Every repair call records the cells that it inserts, and the hold-buffer
-  share is measured from that record (`cell_mix`, `scripts/hold_report.py`).
-- The VSS rail of the channel between the rows is fed, and the `reg_clk`
-  leaves are split by their registers' spread.
-- The own checks pass for both floorplans, the four-state reset check on RTL
-  and netlists, flat setup at SS and hold at SS and FF in both modes, flat
-  insertion and skew at SS and FF, hold-buffer area and SLVT share (`make
-  signoff-own`, judged against `signoff/pending`), and the scan shift through
-  every chain of both final netlists. On the files of the top's whole
-  sign-off run of this layout it ends `signoff: PASS`.
-- CI: `bash .ci/run` passes 12 of 12 steps at commit b0120e3 (612 s), in a fresh clone with an empty HOME: lock, design, bench, coverage and mutants of both levels, model tests, the own checks on their bad inputs, the slice flow through global placement with early sign-off and the floorplan check, the top's pin file, and the top's synthesis with early sign-off.
+- Release 1.0 (commit e5fd090): both levels signed off under the release
+  bars from a clean checkout, every own check passing.
+- The slice of release 1.1 is the slice of release 1.0: every slice stage is
+  up to date on the 1.1 flow files, and its sign-off run on that build ends
+  `SIGNOFF PASS nsrm_slice: 29 passed`, the lock compared.
+- Hold cells at the top: 859 cells, 62.84 um2, 1.64% of the top's cell area
+  (7,608 and 12.68% in 1.0), 230 of them on scan hops (5,655), 41 on the
+  merge (276). Repairs and the hold ECO take the RVT delay cells `HB1xp67` to
+  `HB4xp67`, largest first, in one call each (`flow/nsrm_top/hold_cells.tcl`).
+- Scan: the top's chains are stitched again on the built tree, leaf by leaf
+  in falling order of clock arrival at FF. One hop got a lockup latch
+  (`scan_lockup_0`, listed under `[[allow]]`); the chain report gives each
+  chain's clock, register count and lockups, the own floorplan check holds
+  the chain rules (one clock a chain, 1,500 registers, the four `core_clk`
+  chains within one register), and the scan shift simulation takes the
+  register count as the depth. Both are seen to fail on kept bad inputs.
+- Clock: the tree balances at SS and FF against the slices' insertion as flat
+  timing reads it, and builds release 1.0's clock ECO stage; the post-route
+  clock ECO is gone. The slice pins spread 17.3 ps at SS and 14.6 ps at FF
+  (20.8 and 31.7 ps in 1.0). Flat insertion is at most 561.2 ps (SS) and
+  343.9 ps (FF), flat skew 90.1 and 58.0 ps.
+- Flat setup +11.3 ps at SS, hold +10.8 ps SS and +5.2 ps FF in both modes.
+  The clock gate whose enable held flat setup to +1.0 ps in 1.0 now drives
+  its registers directly, as do the other station gates.
+- The hold ECO lists its misses one corner a session, as sign-off times them,
+  and judges its cells by the change in slack that they make.
+- The plan states that one register serves the reset of the top and all
+  eight slices, with its flat timing; the own `flat_timing` check has no
+  clock-slew item, since no SDC limits clock-path slew.
+- The top's sign-off run of the 1.1 build passes every other check that
+  finished: lock, size, structure, design, bench, equiv, coverage, crossings,
+  placement, gatesim, grid, macros, parasitics, electrical, power, slack (36
+  of 36), corners, rtl, mutants, lvs, exceptions, constrained, sdc and ir.
+  Every own check passes on the same build (`make signoff-own` ends
+  `signoff: PASS`): both floorplans, `flat_timing`, `cell_mix`, `reset_x` on
+  RTL and netlist, and the scan shift through every chain of both netlists,
+  where the top's chain 2, which holds the lockup, shifts in its 1,209
+  registers' edges.
+- CI: `bash .ci/run` passes 12 of 12 steps at commit 1bb6edf, in a fresh
+  clone with an empty HOME.
 
 ## What is open
 
-- The hold ECO times both corners in one session, and there the port
-  budgets' reference register is the one nearest the mean at both corners,
-  not the one that a session of one corner (as sign-off runs) takes: on the
-  earlier layout it arrived 7.1 ps later at FF, so the ECO read a port path
-  7 ps better than sign-off does. The 15 ps port margin covers it on this
-  layout; the stage does not correct it.
-- The clock ECO's session reads the nets in front of its new cells without
-  their extracted wires: it read `u_slice6`'s pin 26.2 ps early, where
-  extraction then found it 15.4 ps later, and a few hold cells went on paths
-  out of that slice that did not need them (merge hold cells 267 to 276).
-- Flat setup keeps 1.0 ps at SS (an ICG enable path in the event router), the
-  thinnest of the top's margins.
-- The return stations are balanced at SS only, so at FF the merge's hold is
-  still met by some delay cells (276) rather than by the clock alone.
-- Scan hops still cross branches (229 listed by the tree) and take three
-  quarters of the top's hold cells; there is no lockup latch. The worst flat
-  hold endpoints are such hops between return stations of two slices
-  (`g_return[4]` to `g_return[0]` at SS, `g_return[6]` to `g_return[3]` at
-  FF).
-- Yosys still merges the eight slice reset copies into one flop; the shared
-  synthesis script does not set keep.
-- Clock-pin slew is judged at each level by the sign-off command's clocks
-  check, and not flat. Neither level's SDC limits the slew on clock paths, so
-  the own `flat_timing` check has no clock-slew item.
-- `signoff/pending` is empty: every check, the sign-off command's and the
-  project's own, passes on the layouts described here.
+- Release 1.1 is not signed off. The top's `clocks` check fails: 31 register
+  clock pins are over the 60 ps slew limit at TT (at most 69.0 ps, on
+  `u_completion_buffer.g_return[2].station_data[19]`). They hang on the nets
+  of the station clock gates that drive their registers directly, in groups
+  of up to 16 on an `ICGx2`, and on gated taps' leaf nets that now reach the
+  gates' copies as well. Swapping those drivers to SLVT on the routed
+  database gained only 1.6 ps in a trial, since the slew comes from the
+  wires, so the groups must shrink in the tree stage (and the copies' clock
+  pins be buffered by the tree), which needs the top built again from the
+  tree.
+- The top's sign-off `routing` check did not finish: its router was killed by
+  the machine's memory (exit -9) while other runs shared the machine, and it
+  is to run again on its own.
+- The tree stage reads its long clock feeds with the M5 estimate, which reads
+  them early: the merge's `g_return[3]` groups over `u_slice1` were extracted
+  at 583.5 ps, and flat skew was 112.4 ps. The stage `8_2_trim` swaps nine of
+  their clock cells to SLVT after the hold ECO (no new wire) and brings them
+  to 561.2 ps. That is a post-route clock fix, which release 1.1 meant to do
+  without; the tree's model of long feeds is not corrected.
+- `make release` has not been run on release 1.1, and its hand-off views and
+  clock and hold report have not been rebuilt; the committed
+  `runs/clock_hold_report.txt` is that of release 1.0.
+- The slice's hold cells (3,293, 5.72%) stay as released: its utilization
+  leaves no room in the locked outline (`runs/release_1_1_baseline.rst`).
+- `signoff/pending` is empty.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit e5fd090, the commit whose figures this README gives.
-`make release` was run once in a fresh clone of it with an empty `build/`:
-make rebuilt both levels from the RTL, and the run ended `signoff: PASS`:
-
-    SIGNOFF PASS nsrm_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
-    SIGNOFF PASS nsrm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
-    PASS check_floorplan_slice, check_floorplan_top, flat_timing, cell_mix,
-         reset_x_rtl, reset_x_netlist, scan_shift_slice, scan_shift_top
-    signoff: PASS
-
-Every stage database of both levels came out bit for bit the same as the
-builds behind the records of the two layouts. The clone lay where the
-project's locked limits were not beside it, so the slice's sign-off run marked
-its lock check N/A; `signoff lock` in the clone then passed (0 of 2 locked
-files missing or changed), and the top's run compared the lock itself. The
-whole run took 5 h 39 min. `make handoff` in the same clone then built every
-hand-off view; they match those of the builds of the records but for dates,
-commit stamps and folders (record [runs/release_1_0.rst](runs/release_1_0.rst)).
+| Release | Commit | State | How to rebuild |
+|---|---|---|---|
+| 1.0 | e5fd090 | released, `make release` from a clean checkout ended `signoff: PASS` ([runs/release_1_0.rst](runs/release_1_0.rst)) | a clean checkout of e5fd090 with the locked files beside it, then `make release` (about 5 h 40 min) |
+| 1.1 | not yet released; candidate flow files at e50cbee (d739df1) | top sign-off fails `clocks` ([runs/top_1_1.rst](runs/top_1_1.rst)) | `make release` from a clean checkout of the release commit, once the top signs off |
 
 ## Using it
 
