@@ -216,12 +216,18 @@ fix belongs in the tree stage: smaller groups, and the copies' clock pins on
 buffers of their own. That needs the top built again from the tree, and it
 was not done in this run. The routing check's router was killed by the
 kernel for memory (``oom-kill`` of openroad.bin at 9.3 GB resident) while the
-own checks and a scratch timing session shared the machine.
+own checks and a scratch timing session shared the machine. Run again alone
+with an output folder of its own (``signoff run signoff/nsrm_top.toml --only
+routing``), it passed::
+
+    PASS  routing      6 of 6 items passed, 510 s
 
 Every other check that finished passed: lock, size, structure (one latch
 listed), design, bench, equiv, coverage, crossings, placement, gatesim,
 grid, macros, parasitics, electrical, power, slack (36 of 36), corners, rtl,
-mutants, lvs, exceptions, constrained, sdc and ir. The own checks on the same
+mutants, lvs, exceptions, constrained, sdc, ir and drc. The whole run ended
+``SIGNOFF FAIL nsrm_top (not signed off): 27 passed; failed: routing,
+clocks``, and wrote its figures to ``runs/signoff.csv`` (``--record``). The own checks on the same
 build pass both floorplans (the chain rules with the lockup), ``flat_timing``
 (the figures above), ``cell_mix`` (hold cells 5.30% flat, SLVT 0.46%),
 ``reset_x`` on RTL and netlist, and the scan shift of both levels, in which

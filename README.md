@@ -28,8 +28,8 @@ It meets every target of release 1.1 and, flat, every timing and clock target
 of the hand-off sheet. Its sign-off run does not pass: the `clocks` check
 finds 31 register clock pins over the 60 ps slew limit at TT (at most
 69.0 ps), on the nets of the station clock gates that now drive their
-registers directly, and its `routing` check was stopped by the machine's
-memory (exit -9) while other runs shared it, and is to run again. The slice's
+registers directly. Its `routing` check was killed for memory while other
+runs shared the machine, and passed 6 of 6 when run again on its own. The slice's
 sign-off run on the same build ends `SIGNOFF PASS nsrm_slice: 29 passed`.
 Release 1.1 is therefore not released, and `make release` has not been run
 on it.
@@ -120,14 +120,15 @@ in the top. The slice RTL is unchanged.
 - The top's sign-off run of the 1.1 build passes every other check that
   finished: lock, size, structure, design, bench, equiv, coverage, crossings,
   placement, gatesim, grid, macros, parasitics, electrical, power, slack (36
-  of 36), corners, rtl, mutants, lvs, exceptions, constrained, sdc and ir.
+  of 36), corners, rtl, mutants, lvs, exceptions, constrained, sdc, ir and
+  drc, and routing when run again alone.
   Every own check passes on the same build (`make signoff-own` ends
   `signoff: PASS`): both floorplans, `flat_timing`, `cell_mix`, `reset_x` on
   RTL and netlist, and the scan shift through every chain of both netlists,
   where the top's chain 2, which holds the lockup, shifts in its 1,209
   registers' edges.
-- CI: `bash .ci/run` passes 12 of 12 steps at commit 1bb6edf, in a fresh
-  clone with an empty HOME.
+- CI: `bash .ci/run` passes 12 of 12 steps at commit 0449bcb, in a fresh
+  clone with an empty HOME (about 10 minutes).
 
 ## What is open
 
@@ -141,9 +142,10 @@ in the top. The slice RTL is unchanged.
   wires, so the groups must shrink in the tree stage (and the copies' clock
   pins be buffered by the tree), which needs the top built again from the
   tree.
-- The top's sign-off `routing` check did not finish: its router was killed by
-  the machine's memory (exit -9) while other runs shared the machine, and it
-  is to run again on its own.
+- In the top's whole sign-off run the `routing` check's router was killed
+  for memory while the own checks shared the machine. Run again alone
+  (`signoff run signoff/nsrm_top.toml --only routing`) it passed 6 of 6, so
+  that run's verdict is a FAIL on `clocks` alone.
 - The tree stage reads its long clock feeds with the M5 estimate, which reads
   them early: the merge's `g_return[3]` groups over `u_slice1` were extracted
   at 583.5 ps, and flat skew was 112.4 ps. The stage `8_2_trim` swaps nine of
