@@ -197,3 +197,14 @@ before the clock tree. Area is standard-cell area without macros.
      - hold ECO 0 after its second round
      - 3,833
      - top_1_1.rst
+   * - release 1.1 trial of the slew fix: station gates split in groups of 8 before the tree
+     - d739df1 with the split moved ahead of the tree (not kept)
+     - top
+     - global route (scratch)
+     - -0.2
+     - -0.3
+     - +11.6 FF
+     - 0
+     - not reached
+     - 3,930
+     - top_1_1.rst

@@ -235,6 +235,28 @@ the top's chain 2 holds the lockup::
 
     PASS scan_shift_nsrm_top: chain 2 on core_clk, depth 1209 with 1 lockup, 65 bits out after 1209 shift edges, inverted
 
+A first try at the fix
+----------------------
+
+A scratch run took the tree stage to global route with the station gates
+split before the tree instead, in groups of at most 8, each copy named after
+its gate so that it keeps its station's tap, and no tree below the gates'
+own nets. The tree builder then clocked the copies, but worse than before::
+
+    at global route                  this build     groups of 8 before the tree
+    clock delay cells in the tree    1,051          2,115
+    top registers, SS                527.4 to 623.5 539.6 to 648.9 ps
+    clock pins over 60 ps at TT      106            27
+    worst clock-pin slew at TT       80.6 ps        126.3 ps (the clock pin of g_entry[6]'s result gate)
+
+(The global-route estimate reads clock-pin slew high: on release 1.0 it
+gave 74.6 ps and 21 pins over 60 ps for a layout that the clocks check
+passed.) The register target rose to 510.5 ps at SS, the balancing doubled
+its delay cells, and a gate of the completion buffer lost its clock slew, so
+the change was not kept and the flow stays as built here. A fix that keeps
+the copies off the gated taps' trees and gives the tree builder the copies'
+pins in its clusters is still to be found.
+
 What was not checked
 --------------------
 

@@ -141,7 +141,10 @@ in the top. The slice RTL is unchanged.
   database gained only 1.6 ps in a trial, since the slew comes from the
   wires, so the groups must shrink in the tree stage (and the copies' clock
   pins be buffered by the tree), which needs the top built again from the
-  tree.
+  tree. A first try, groups of 8 split before the tree builder runs, was
+  taken to global route in a scratch run and not kept: the tree doubled its
+  delay cells and another gate's clock pin reached 126 ps there
+  ([runs/top_1_1.rst](runs/top_1_1.rst)).
 - In the top's whole sign-off run the `routing` check's router was killed
   for memory while the own checks shared the machine. Run again alone
   (`signoff run signoff/nsrm_top.toml --only routing`) it passed 6 of 6, so
