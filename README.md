@@ -122,7 +122,7 @@ in the top. The slice RTL is unchanged.
   placement, gatesim, grid, macros, parasitics, electrical, power, slack (36
   of 36), corners, rtl, mutants, lvs, exceptions, constrained, sdc, ir and
   drc, and routing when run again alone.
-  Every own check passes on the same build (`make signoff-own` ends
+- Every own check passes on the same build (`make signoff-own` ends
   `signoff: PASS`): both floorplans, `flat_timing`, `cell_mix`, `reset_x` on
   RTL and netlist, and the scan shift through every chain of both netlists,
   where the top's chain 2, which holds the lockup, shifts in its 1,209
