@@ -442,8 +442,8 @@ bench:
 # Both levels are rebuilt by make (scripts/signoff.py calls it): the slice
 # first, then the top, while the sign-off command judges the slice. The
 # command then judges the top, and the own checks run on what those runs wrote
-# (build/signoff), four at a time, beside the top's run once it has written
-# its parasitics. As with the command, the target fails only
+# (build/signoff), four at a time, beside the top's run once its routing check
+# has ended. As with the command, the target fails only
 # on a miss that signoff/pending does not list. release is the same run with
 # the command's release bars, under which nothing may be open.
 .PHONY: signoff release signoff-own signoff-bad-inputs

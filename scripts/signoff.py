@@ -169,13 +169,14 @@ def signoff_all(args):
             results.append((slice_step[0], judge_step(slice_step, run(slice_step[0], slice_step[1],
                                                                           step_log(slice_step)), pending)))
         # The own checks read the netlist and parasitics that the top's run
-        # writes first, so they start once its parasitics check has ended and
-        # run beside the rest of it (most of all its DRC).
+        # writes first. They start once its routing check has ended, whose
+        # router (about 10 GB) the kernel killed for memory when they ran
+        # beside it, and run beside the rest of it (most of all its DRC).
         if os.path.isfile(step_log(top_step)):
             os.remove(step_log(top_step))
         with ThreadPoolExecutor(max_workers=1) as pool:
             top_run = pool.submit(run, top_step[0], top_step[1], step_log(top_step))
-            wait_for_check(step_log(top_step), "parasitics", top_run)
+            wait_for_check(step_log(top_step), "routing", top_run)
             own_results = own_side_by_side(own, args.own_jobs, pending)
             results.append((top_step[0], judge_step(top_step, top_run.result(), pending)))
         results += own_results

@@ -466,8 +466,13 @@ proc register_groups {registers link} {
 # gate that DIRECT_GATES names loses the buffers below it, and its registers
 # go in groups by distance, as for the leaf drivers below, of at most
 # direct_group each, the first on the gate and every other on a copy of it,
-# each gate beside its group.
+# each gate beside its group. The gate and its copies take direct_master: the
+# ICGx2 of synthesis, with up to 16 registers on its net, had a clock-pin slew
+# of up to 69.0 ps at TT on the routed 1.1 candidate (the limit is 60). On the
+# same wires ICGx3 read 49.9 ps and ICGx4 41.0; all three present the same
+# 2.27 fF at CLK, so the feed's load does not change.
 set direct_group 16
+set direct_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
 set split_gates 0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
@@ -505,6 +510,7 @@ foreach inst [$block getInsts] {
   foreach term $registers {
     $term disconnect
   }
+  $inst swapMaster $direct_master
   foreach buffer $buffers {
     set net [[$buffer findITerm Y] getNet]
     odb::dbInst_destroy $buffer

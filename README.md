@@ -185,7 +185,7 @@ in place from `$FLOW_HOME/platforms/asap7`.
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF, plain SDC by mode and pin files of both levels, the north-edge pin table and the clock and hold report, in `build/handoff` |
 | `make clock-report` | insertion per instance, skew and hold-buffer area, flat on both routed levels |
 | `make top-hold-report` | the top's hold cells by path class, from the flow's records |
-| `make signoff` | make builds both levels (all of it from a clean checkout: about five and a half hours in all), the sign-off command judges the slice while the top is built and then the top, and the own checks run four at a time beside the top's run once its parasitics are written |
+| `make signoff` | make builds both levels (all of it from a clean checkout: about five and a half hours in all), the sign-off command judges the slice while the top is built and then the top, and the own checks run four at a time beside the top's run once its routing check has ended |
 | `make release` | the same run with the sign-off command's release bars (`--release`), under which nothing may be open |
 | `make signoff-own` | the own checks alone, on the last sign-off runs |
 | `make cases` | regenerates the bench cases from the reference model |
