@@ -425,3 +425,16 @@ layout that needed a change of structure are below.
        only by the change in slack that it makes at each corner.
      - stage ``8_2_hold`` of the final top (88 endpoints listed at FF, 1 at
        SS), sign-off ``slack`` of the top, and own check ``flat_timing``
+   * - W5
+     - high
+     - Found by the sign-off command on the first 1.1 build: with the station
+       gates driving their registers directly, 31 register clock pins were
+       over the 60 ps slew limit at TT (at most 69.0 ps), on gates of
+       synthesis's ``ICGx2`` with up to 16 registers over up to 34 um.
+     - The tree stage gives each direct-drive gate and its copies
+       ``ICGx4``, whose clock pin is the same 2.27 fF; smaller groups split
+       ahead of the tree builder were tried and not kept (they doubled the
+       tree's delay cells).
+     - sign-off ``clocks`` of the top in ``runs/top_1_1b.rst`` (41.1 ps,
+       0 of 4,938 pins over), and the trial on the first build's routed
+       wires there

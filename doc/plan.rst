@@ -704,8 +704,12 @@ every other on a copy of it, each gate beside its group. The groups' delay
 cells go ahead of the gates' clock pins, so the enable keeps the timing of
 its gate. Sixteen registers are too many for an ``ICGx2`` and the wires of a
 group: on the first routed top of release 1.1 the gates' nets reached 69 ps
-of clock-pin slew at TT, over the 60 ps limit, and the copies' clock pins
-loaded the gated taps' leaf nets as well (``runs/top_1_1.rst``).
+of clock-pin slew at TT, over the 60 ps limit (``runs/top_1_1.rst``). The
+gate and its copies are therefore ``ICGx4``, whose clock pin presents the
+same 2.27 fF as the ``ICGx2``, so the feed is loaded no more: on the same
+wires the worst register read 41.0 ps, and on the layout built with it
+41.1 ps in sign-off (``runs/top_1_1b.rst``). Groups of 8 split ahead of the
+tree builder were tried instead and doubled the tree's delay cells.
 
 Port budgets between the levels
 -------------------------------

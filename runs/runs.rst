@@ -208,3 +208,14 @@ before the clock tree. Area is standard-cell area without macros.
      - not reached
      - 3,930
      - top_1_1.rst
+   * - release 1.1 candidate: direct-drive station gates as ICGx4, rebuilt from the tree
+     - 3dd290e (flow files as in 0a02d93)
+     - top
+     - GDS; SIGNOFF PASS nsrm_top (29)
+     - +8.9 (sign-off)
+     - 0
+     - +8.8 FF (sign-off)
+     - 0
+     - hold ECO 0 after its first round
+     - 3,842
+     - top_1_1b.rst

@@ -264,3 +264,6 @@ The tree's M5 estimate of long feeds was not corrected in the tree stage: the
 clock trim answers it after routing, so release 1.1 still has a post-route
 clock fix, of another kind than release 1.0's clock ECO. ``make release`` was
 not run, and the hand-off views were not rebuilt.
+
+The clock-pin slew was then fixed by giving the direct-drive gates ``ICGx4``
+in the tree stage; that build and its sign-off are ``top_1_1b.rst``.

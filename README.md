@@ -9,7 +9,7 @@ built in ASAP7 at 1.0 GHz as eight identical hardened slices (`nsrm_slice`, 16
 functions and six SRAMs each) under a top (`nsrm_top`) that holds the shared
 logic.
 
-![Routed subsystem, release 1.1 candidate](runs/pictures/top_1_1.png)
+![Routed subsystem, release 1.1 candidate](runs/pictures/top_1_1b.png)
 
 Both levels are built by make from RTL to GDS: the slice is routed with its
 LEF and three timing views, and the top is routed on them. Release 1.0 is
@@ -20,19 +20,19 @@ sign-off command's release bars and every own check passing
 
 Release 1.1 recovers the top's hold cells and moves its clock balance into
 the tree stage. It changes no function, no port and no locked limit, and the
-slice's layout is that of release 1.0. Its top was built with the flow files
-of commit e50cbee (commit d739df1 only rewrites one procedure of the tree
-stage, whose database a scratch run showed bit for bit the same), from the
-placement up, on the release 1.0 slice ([runs/top_1_1.rst](runs/top_1_1.rst)).
-It meets every target of release 1.1 and, flat, every timing and clock target
-of the hand-off sheet. Its sign-off run does not pass: the `clocks` check
-finds 31 register clock pins over the 60 ps slew limit at TT (at most
-69.0 ps), on the nets of the station clock gates that now drive their
-registers directly. Its `routing` check was killed for memory while other
-runs shared the machine, and passed 6 of 6 when run again on its own. The slice's
-sign-off run on the same build ends `SIGNOFF PASS nsrm_slice: 29 passed`.
-Release 1.1 is therefore not released, and `make release` has not been run
-on it.
+slice's layout is that of release 1.0. Its candidate is commit 0a02d93: the
+top built with its flow files from the tree stage up, on the placement of
+the first 1.1 build and the release 1.0 slice
+([runs/top_1_1b.rst](runs/top_1_1b.rst), after
+[runs/top_1_1.rst](runs/top_1_1.rst)). On that build the top's sign-off run
+ends `SIGNOFF PASS nsrm_top: 29 passed`, the slice's `SIGNOFF PASS
+nsrm_slice: 29 passed`, and every own check passes; it meets every target of
+release 1.1 and of the hand-off sheet. The first 1.1 build had failed the
+`clocks` check (31 register clock pins over 60 ps at TT, at most 69.0 ps, on
+the station gates that drive their registers directly); those gates are now
+`ICGx4`, and the worst register clock pin reads 41.1 ps. `make release` from
+a clean checkout of 0a02d93 has not ended yet, so release 1.0 is still the
+release.
 
 ## Targets and results
 
@@ -40,31 +40,32 @@ The 1.0 column comes from the release run of commit e5fd090 (record
 [runs/release_1_0.rst](runs/release_1_0.rst)): slice and top figures from its
 sign-off runs, flat figures from its own checks, hold-cell figures from the
 flow's reports of the same build. The 1.1 column comes from the build of
-[runs/top_1_1.rst](runs/top_1_1.rst) (top flow files of commit e50cbee, the
-slice of release 1.0): its sign-off runs, and the own checks and flow reports
-on that build. Timing is with extracted parasitics, 5% OCV and the
+[runs/top_1_1b.rst](runs/top_1_1b.rst) (the top's flow files of commit
+0a02d93, the slice of release 1.0): its sign-off runs, and the own checks and
+flow reports on that build. The release run of 0a02d93 has not ended, so no
+figure here comes from it. Timing is with extracted parasitics, 5% OCV and the
 specification's uncertainties. The SRAMs have a typical view only, so every
 figure through an SRAM is an estimate.
 
-| Target | Required | 1.0 (e5fd090) | 1.1 candidate (e50cbee) | State at 1.1 |
+| Target | Required | 1.0 (e5fd090) | 1.1 candidate (0a02d93) | State at 1.1 |
 |---|---|---|---|---|
 | Throughput (bench workload) | 100% | 100% | 100% (RTL unchanged) | met |
 | Latency, input to output | 14 cycles or less | 11 cycles | 11 cycles | met |
 | Cells, slices and top, logic | about 206,000 | 205,683 | the slice's unchanged; top sign-off `size` passes | met |
 | Slice setup and hold, every mode and corner | 0 or more | +6.1 ps SS, +3.1 ps FF | the same layout, SIGNOFF PASS | met |
-| Top setup and hold, every mode and corner (slice views) | 0 or more | sign-off slack 36 of 36 | sign-off slack 36 of 36 | met |
-| Flat setup (SS) and hold (SS, FF) | 0 or more | +1.0, +6.5, +4.6 ps | +11.3, +10.8, +5.2 ps, in func and shift | met |
+| Top setup and hold, every mode and corner (slice views) | 0 or more | sign-off slack 36 of 36 | sign-off slack 36 of 36 (+8.9 ps setup, +8.8 ps hold) | met |
+| Flat setup (SS) and hold (SS, FF) | 0 or more | +1.0, +6.5, +4.6 ps | +8.9, +11.6, +5.2 ps, in func and shift | met |
 | Slice utilization | 53% | 53.0% | 53.0% (unchanged) | met |
 | Slice die area (outline goal) | 13,100 to 13,500 um2 | 13,356 um2 | 13,356 um2 | met |
 | Subsystem outline | 1.6:1, long edge north, at most 146,500 um2 | 146,410 um2 | 146,410 um2 (unchanged floorplan) | met |
 | Channels between slices | 12 um or less | 11.984 to 12.000 um | unchanged | met |
-| core_clk insertion, every instance | 595 ps or less | 564.1 ps SS, 353.0 ps FF | 561.2 ps SS, 343.9 ps FF (flat) | met |
-| core_clk skew across slices and top | 100 ps or less | 88.5 ps SS, 63.0 ps FF | 90.1 ps SS, 58.0 ps FF (flat) | met |
-| Hold buffers, share of cell area, flat | under 10% | 6.52% (top 12.68%) | 5.30% (top 1.64%) | met |
-| SLVT share of cells | 35% or less | 0.49% | 0.46% (8 x 121 + 228 of 260,615) | met |
-| Static IR drop | 1% slice, 2% top | slice 0.44%; top 1.27%, 1.30% | sign-off `ir` passes | met |
+| core_clk insertion, every instance | 595 ps or less | 564.1 ps SS, 353.0 ps FF | 558.0 ps SS, 339.1 ps FF (flat) | met |
+| core_clk skew across slices and top | 100 ps or less | 88.5 ps SS, 63.0 ps FF | 90.1 ps SS, 55.0 ps FF (flat) | met |
+| Hold buffers, share of cell area, flat | under 10% | 6.52% (top 12.68%) | 5.31% (top 1.75%) | met |
+| SLVT share of cells | 35% or less | 0.49% | 0.46% (8 x 121 + 226 of 260,728) | met |
+| Static IR drop | 1% slice, 2% top | slice 0.44%; top 1.27%, 1.30% | top 1.27% (VDD), 1.30% (VSS) | met |
 | Slew, every pin | Liberty's 320 ps | within | sign-off `electrical` passes | met |
-| Clock-pin slew at TT | 60 ps | slice 30.8 ps; top within 60 ps | top: 31 pins over, at most 69.0 ps | **missed** |
+| Clock-pin slew at TT | 60 ps | slice 30.8 ps; top within 60 ps | top 41.1 ps, 0 of 4,938 pins over | met |
 | Coverage (lines, branches) | 90% | 99.6%, 98.8% top | 99.6%, 98.8% top | met |
 | Mutants caught | 26 of 30, 14 of 20 | 96.7% at both levels | 96.7% | met |
 
@@ -73,10 +74,10 @@ The targets of release 1.1 itself, measured by the project's own scripts
 
 | Figure | 1.0 | 1.1 target | 1.1 candidate | State |
 |---|---|---|---|---|
-| Top hold-cell area, share of its own cell area | 12.68% | at most 5% | 1.64% (62.84 of 3,833.13 um2) | met |
-| Top hold cells on scan hops | 5,655 | at most 600 | 230 | met |
-| Flat hold-buffer share | 6.52% | below 6.52% | 5.30% | met |
-| Flat setup at SS, hold at SS and FF, both modes | +1.0, +6.5, +4.6 ps | at least 0, the setup path answered | +11.3, +10.8, +5.2 ps; the gate of that path now drives its registers directly | met |
+| Top hold-cell area, share of its own cell area | 12.68% | at most 5% | 1.75% (67.26 of 3,841.8 um2) | met |
+| Top hold cells on scan hops | 5,655 | at most 600 | 246 | met |
+| Flat hold-buffer share | 6.52% | below 6.52% | 5.31% | met |
+| Flat setup at SS, hold at SS and FF, both modes | +1.0, +6.5, +4.6 ps | at least 0, the setup path answered | +8.9, +11.6, +5.2 ps; the gate of that path now drives its registers directly | met |
 
 ## RTL freeze
 
@@ -90,26 +91,34 @@ in the top. The slice RTL is unchanged.
 
 - Release 1.0 (commit e5fd090): both levels signed off under the release
   bars from a clean checkout, every own check passing.
+- The 1.1 candidate (commit 0a02d93, build of
+  [runs/top_1_1b.rst](runs/top_1_1b.rst)) signs off at both levels: `SIGNOFF
+  PASS nsrm_top: 29 passed` and `SIGNOFF PASS nsrm_slice: 29 passed`, the
+  lock compared, with every own check passing (`make signoff-own` ends
+  `signoff: PASS`).
 - The slice of release 1.1 is the slice of release 1.0: every slice stage is
-  up to date on the 1.1 flow files, and its sign-off run on that build ends
-  `SIGNOFF PASS nsrm_slice: 29 passed`, the lock compared.
-- Hold cells at the top: 859 cells, 62.84 um2, 1.64% of the top's cell area
-  (7,608 and 12.68% in 1.0), 230 of them on scan hops (5,655), 41 on the
+  up to date on the 1.1 flow files.
+- Hold cells at the top: 966 cells, 67.26 um2, 1.75% of the top's cell area
+  (7,608 and 12.68% in 1.0), 246 of them on scan hops (5,655), 28 on the
   merge (276). Repairs and the hold ECO take the RVT delay cells `HB1xp67` to
   `HB4xp67`, largest first, in one call each (`flow/nsrm_top/hold_cells.tcl`).
 - Scan: the top's chains are stitched again on the built tree, leaf by leaf
-  in falling order of clock arrival at FF. One hop got a lockup latch
-  (`scan_lockup_0`, listed under `[[allow]]`); the chain report gives each
-  chain's clock, register count and lockups, the own floorplan check holds
-  the chain rules (one clock a chain, 1,500 registers, the four `core_clk`
-  chains within one register), and the scan shift simulation takes the
-  register count as the depth. Both are seen to fail on kept bad inputs.
+  in falling order of clock arrival at FF, and a hop whose hold slack stays
+  below -30 ps gets a `DLLx1` lockup latch. On the candidate no hop needed
+  one (the worst read -20 to -30 ps before hold repair); the first 1.1 build
+  had one. The chain report gives each chain's clock, register count and
+  lockups, the own floorplan check holds the chain rules (one clock a chain,
+  1,500 registers, the four `core_clk` chains within one register), and the
+  scan shift simulation takes the register count as the depth. Both are seen
+  to fail on kept bad inputs.
 - Clock: the tree balances at SS and FF against the slices' insertion as flat
   timing reads it, and builds release 1.0's clock ECO stage; the post-route
-  clock ECO is gone. The slice pins spread 17.3 ps at SS and 14.6 ps at FF
-  (20.8 and 31.7 ps in 1.0). Flat insertion is at most 561.2 ps (SS) and
-  343.9 ps (FF), flat skew 90.1 and 58.0 ps.
-- Flat setup +11.3 ps at SS, hold +10.8 ps SS and +5.2 ps FF in both modes.
+  clock ECO is gone. The slice pins spread 15.2 ps at SS and 12.5 ps at FF
+  (20.8 and 31.7 ps in 1.0). Flat insertion is at most 558.0 ps (SS) and
+  339.1 ps (FF), flat skew 90.1 and 55.0 ps. The station gates that drive
+  their registers directly are `ICGx4`, and the worst register clock pin
+  reads 41.1 ps at TT in sign-off (68.98 ps with `ICGx2`).
+- Flat setup +8.9 ps at SS, hold +11.6 ps SS and +5.2 ps FF in both modes.
   The clock gate whose enable held flat setup to +1.0 ps in 1.0 now drives
   its registers directly, as do the other station gates.
 - The hold ECO lists its misses one corner a session, as sign-off times them,
@@ -117,47 +126,31 @@ in the top. The slice RTL is unchanged.
 - The plan states that one register serves the reset of the top and all
   eight slices, with its flat timing; the own `flat_timing` check has no
   clock-slew item, since no SDC limits clock-path slew.
-- The top's sign-off run of the 1.1 build passes every other check that
-  finished: lock, size, structure, design, bench, equiv, coverage, crossings,
-  placement, gatesim, grid, macros, parasitics, electrical, power, slack (36
-  of 36), corners, rtl, mutants, lvs, exceptions, constrained, sdc, ir and
-  drc, and routing when run again alone.
-- Every own check passes on the same build (`make signoff-own` ends
-  `signoff: PASS`): both floorplans, `flat_timing`, `cell_mix`, `reset_x` on
-  RTL and netlist, and the scan shift through every chain of both netlists,
-  where the top's chain 2, which holds the lockup, shifts in its 1,209
-  registers' edges.
-- CI: `bash .ci/run` passes 12 of 12 steps at commit 0449bcb, in a fresh
-  clone with an empty HOME (about 10 minutes).
+- `make signoff` and `make release` start the own checks once the top's
+  `routing` check has ended, since its router was killed for memory when
+  they ran beside it.
+- CI: `bash .ci/run` passes 12 of 12 steps at commit 3dd290e, in a fresh
+  clone with an empty HOME (16 minutes, beside a detailed route).
 
 ## What is open
 
-- Release 1.1 is not signed off. The top's `clocks` check fails: 31 register
-  clock pins are over the 60 ps slew limit at TT (at most 69.0 ps, on
-  `u_completion_buffer.g_return[2].station_data[19]`). They hang on the nets
-  of the station clock gates that drive their registers directly, in groups
-  of up to 16 on an `ICGx2`, and on gated taps' leaf nets that now reach the
-  gates' copies as well. Swapping those drivers to SLVT on the routed
-  database gained only 1.6 ps in a trial, since the slew comes from the
-  wires, so the groups must shrink in the tree stage (and the copies' clock
-  pins be buffered by the tree), which needs the top built again from the
-  tree. A first try, groups of 8 split before the tree builder runs, was
-  taken to global route in a scratch run and not kept: the tree doubled its
-  delay cells and another gate's clock pin reached 126 ps there
-  ([runs/top_1_1.rst](runs/top_1_1.rst)).
-- In the top's whole sign-off run the `routing` check's router was killed
-  for memory while the own checks shared the machine. Run again alone
-  (`signoff run signoff/nsrm_top.toml --only routing`) it passed 6 of 6, so
-  that run's verdict is a FAIL on `clocks` alone.
+- `make release` from a clean checkout of 0a02d93 was started and has not
+  ended, so release 1.1 is not released and release 1.0 stays the release.
+  Its hand-off views and clock and hold report have not been rebuilt; the
+  committed `runs/clock_hold_report.txt` is that of release 1.0.
 - The tree stage reads its long clock feeds with the M5 estimate, which reads
   them early: the merge's `g_return[3]` groups over `u_slice1` were extracted
-  at 583.5 ps, and flat skew was 112.4 ps. The stage `8_2_trim` swaps nine of
-  their clock cells to SLVT after the hold ECO (no new wire) and brings them
-  to 561.2 ps. That is a post-route clock fix, which release 1.1 meant to do
+  at 581.8 ps on the candidate. The stage `8_2_trim` swaps nine of their
+  clock cells to SLVT after the hold ECO (no new wire) and brings them to
+  558.0 ps. That is a post-route clock fix, which release 1.1 meant to do
   without; the tree's model of long feeds is not corrected.
-- `make release` has not been run on release 1.1, and its hand-off views and
-  clock and hold report have not been rebuilt; the committed
-  `runs/clock_hold_report.txt` is that of release 1.0.
+- The clock pins of clock gates are not under the limit, which judges
+  registers' clock pins: on the candidate the result gates on the leaf net
+  of `u_slice1`'s gated tap read up to 75.9 ps at TT at their `CLK`, and the
+  twelve gates on `clkbuf_near_42` up to 61.5 ps.
+- No chain of the candidate holds a lockup, so the scan shift through a
+  chain with a lockup is seen only on the kept case
+  `tests/cases/scan_shift/lockup_chain.v`.
 - The slice's hold cells (3,293, 5.72%) stay as released: its utilization
   leaves no room in the locked outline (`runs/release_1_1_baseline.rst`).
 - `signoff/pending` is empty.
@@ -167,7 +160,7 @@ in the top. The slice RTL is unchanged.
 | Release | Commit | State | How to rebuild |
 |---|---|---|---|
 | 1.0 | e5fd090 | released, `make release` from a clean checkout ended `signoff: PASS` ([runs/release_1_0.rst](runs/release_1_0.rst)) | a clean checkout of e5fd090 with the locked files beside it, then `make release` (about 5 h 40 min) |
-| 1.1 | not yet released; candidate flow files at e50cbee (d739df1) | top sign-off fails `clocks` ([runs/top_1_1.rst](runs/top_1_1.rst)) | `make release` from a clean checkout of the release commit, once the top signs off |
+| 1.1 | candidate 0a02d93, not yet released | both levels SIGNOFF PASS on the candidate's build ([runs/top_1_1b.rst](runs/top_1_1b.rst)); `make release` of 0a02d93 not ended | a clean checkout of 0a02d93 with the locked files beside it, then `make release` |
 
 ## Using it
 
