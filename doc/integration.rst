@@ -93,7 +93,7 @@ written again from the final database before release.
 
 .. north-edge pin table begin
 
-.. Written by scripts/pin_table.py from the nsrm_top database of run nsrm_top at commit 6b8974d. Do not edit.
+.. Written by scripts/pin_table.py from the nsrm_top database of run nsrm_top at commit 0a02d93. Do not edit.
 
 .. list-table::
    :header-rows: 1

@@ -219,3 +219,14 @@ before the clock tree. Area is standard-cell area without macros.
      - hold ECO 0 after its first round
      - 3,842
      - top_1_1b.rst
+   * - release 1.1: make release from a clean checkout
+     - 0a02d93
+     - both
+     - GDS; signoff: PASS under the release bars (slice 29, top 30)
+     - +8.9 top, +6.1 slice (sign-off)
+     - 0
+     - +8.8 top, +3.1 slice (sign-off)
+     - 0
+     - 0 (sign-off drc passes)
+     - 3,842 top, 4,199 slice
+     - release_1_1.rst

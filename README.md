@@ -9,50 +9,46 @@ built in ASAP7 at 1.0 GHz as eight identical hardened slices (`nsrm_slice`, 16
 functions and six SRAMs each) under a top (`nsrm_top`) that holds the shared
 logic.
 
-![Routed subsystem, release 1.1 candidate](runs/pictures/top_1_1b.png)
+![Routed subsystem, release 1.1](runs/pictures/top_1_1b.png)
 
 Both levels are built by make from RTL to GDS: the slice is routed with its
-LEF and three timing views, and the top is routed on them. Release 1.0 is
-commit e5fd090 and stays the release: `make release` from a clean checkout of
-it ended `signoff: PASS`, with `SIGNOFF PASS` at both levels under the
-sign-off command's release bars and every own check passing
-([runs/release_1_0.rst](runs/release_1_0.rst)).
+LEF and three timing views, and the top is routed on them.
 
-Release 1.1 recovers the top's hold cells and moves its clock balance into
-the tree stage. It changes no function, no port and no locked limit, and the
-slice's layout is that of release 1.0. Its candidate is commit 0a02d93: the
-top built with its flow files from the tree stage up, on the placement of
-the first 1.1 build and the release 1.0 slice
-([runs/top_1_1b.rst](runs/top_1_1b.rst), after
-[runs/top_1_1.rst](runs/top_1_1.rst)). On that build the top's sign-off run
-ends `SIGNOFF PASS nsrm_top: 29 passed`, the slice's `SIGNOFF PASS
-nsrm_slice: 29 passed`, and every own check passes; it meets every target of
-release 1.1 and of the hand-off sheet. The first 1.1 build had failed the
-`clocks` check (31 register clock pins over 60 ps at TT, at most 69.0 ps, on
-the station gates that drive their registers directly); those gates are now
-`ICGx4`, and the worst register clock pin reads 41.1 ps. `make release` from
-a clean checkout of 0a02d93 has not ended yet, so release 1.0 is still the
-release.
+Release 1.1 is commit 0a02d93, and it is the release: `make release` from a
+clean checkout of it, with the locked files beside it, ended `signoff: PASS`
+at 20:10 UTC on 2026-12-27 after 3 h 22 min, with `SIGNOFF PASS` at both
+levels under the sign-off command's release bars (slice 29 checks, top 30,
+the lock and the recorded figures compared) and every own check passing
+([runs/release_1_1.rst](runs/release_1_1.rst)). It recovers the top's hold
+cells and moves its clock balance into the tree stage; it changes no
+function, no port and no locked limit, and the slice's layout is that of
+release 1.0, byte for byte in netlist, LEF and views. The build and its
+sign-off are described in [runs/top_1_1b.rst](runs/top_1_1b.rst), after the
+first 1.1 build of [runs/top_1_1.rst](runs/top_1_1.rst), which failed the
+`clocks` check on the station gates that drive their registers directly
+(those gates are now `ICGx4`).
+
+Release 1.0 is commit e5fd090, whose `make release` from a clean checkout
+also ended `signoff: PASS` ([runs/release_1_0.rst](runs/release_1_0.rst)).
 
 ## Targets and results
 
 The 1.0 column comes from the release run of commit e5fd090 (record
 [runs/release_1_0.rst](runs/release_1_0.rst)): slice and top figures from its
 sign-off runs, flat figures from its own checks, hold-cell figures from the
-flow's reports of the same build. The 1.1 column comes from the build of
-[runs/top_1_1b.rst](runs/top_1_1b.rst) (the top's flow files of commit
-0a02d93, the slice of release 1.0): its sign-off runs, and the own checks and
-flow reports on that build. The release run of 0a02d93 has not ended, so no
-figure here comes from it. Timing is with extracted parasitics, 5% OCV and the
+flow's reports of the same build. The 1.1 column comes from the release run
+of commit 0a02d93 (record [runs/release_1_1.rst](runs/release_1_1.rst)) in
+the same way; its figures equal those of the build of
+[runs/top_1_1b.rst](runs/top_1_1b.rst) to the last digit printed. Timing is with extracted parasitics, 5% OCV and the
 specification's uncertainties. The SRAMs have a typical view only, so every
 figure through an SRAM is an estimate.
 
-| Target | Required | 1.0 (e5fd090) | 1.1 candidate (0a02d93) | State at 1.1 |
+| Target | Required | 1.0 (e5fd090) | 1.1 (0a02d93) | State at 1.1 |
 |---|---|---|---|---|
 | Throughput (bench workload) | 100% | 100% | 100% (RTL unchanged) | met |
 | Latency, input to output | 14 cycles or less | 11 cycles | 11 cycles | met |
 | Cells, slices and top, logic | about 206,000 | 205,683 | the slice's unchanged; top sign-off `size` passes | met |
-| Slice setup and hold, every mode and corner | 0 or more | +6.1 ps SS, +3.1 ps FF | the same layout, SIGNOFF PASS | met |
+| Slice setup and hold, every mode and corner | 0 or more | +6.1 ps SS, +3.1 ps FF | the same layout, SIGNOFF PASS (+6.1 ps SS, +3.1 ps FF) | met |
 | Top setup and hold, every mode and corner (slice views) | 0 or more | sign-off slack 36 of 36 | sign-off slack 36 of 36 (+8.9 ps setup, +8.8 ps hold) | met |
 | Flat setup (SS) and hold (SS, FF) | 0 or more | +1.0, +6.5, +4.6 ps | +8.9, +11.6, +5.2 ps, in func and shift | met |
 | Slice utilization | 53% | 53.0% | 53.0% (unchanged) | met |
@@ -72,7 +68,7 @@ figure through an SRAM is an estimate.
 The targets of release 1.1 itself, measured by the project's own scripts
 (none is in the locked limits):
 
-| Figure | 1.0 | 1.1 target | 1.1 candidate | State |
+| Figure | 1.0 | 1.1 target | 1.1 (0a02d93) | State |
 |---|---|---|---|---|
 | Top hold-cell area, share of its own cell area | 12.68% | at most 5% | 1.75% (67.26 of 3,841.8 um2) | met |
 | Top hold cells on scan hops | 5,655 | at most 600 | 246 | met |
@@ -91,20 +87,23 @@ in the top. The slice RTL is unchanged.
 
 - Release 1.0 (commit e5fd090): both levels signed off under the release
   bars from a clean checkout, every own check passing.
-- The 1.1 candidate (commit 0a02d93, build of
-  [runs/top_1_1b.rst](runs/top_1_1b.rst)) signs off at both levels: `SIGNOFF
-  PASS nsrm_top: 29 passed` and `SIGNOFF PASS nsrm_slice: 29 passed`, the
-  lock compared, with every own check passing (`make signoff-own` ends
-  `signoff: PASS`).
-- The slice of release 1.1 is the slice of release 1.0: every slice stage is
-  up to date on the 1.1 flow files.
+- Release 1.1 (commit 0a02d93): `make release` from a clean checkout ended
+  `signoff: PASS`, `SIGNOFF PASS nsrm_slice: 29 passed` and `SIGNOFF PASS
+  nsrm_top: 30 passed` under the release bars, every own check passing
+  ([runs/release_1_1.rst](runs/release_1_1.rst)).
+- The slice of release 1.1 is the slice of release 1.0: the release run
+  rebuilt it from the RTL to the same netlist, LEF and timing views.
+- Hand-off views: `make handoff` in the release run's clone wrote GDS, LEF,
+  Liberty, netlists, SPEF, SDC by mode and pin files of both levels, and the
+  clock and hold report; `runs/clock_hold_report.txt` and the north-edge pin
+  table in `doc/integration.rst` come from it.
 - Hold cells at the top: 966 cells, 67.26 um2, 1.75% of the top's cell area
   (7,608 and 12.68% in 1.0), 246 of them on scan hops (5,655), 28 on the
   merge (276). Repairs and the hold ECO take the RVT delay cells `HB1xp67` to
   `HB4xp67`, largest first, in one call each (`flow/nsrm_top/hold_cells.tcl`).
 - Scan: the top's chains are stitched again on the built tree, leaf by leaf
   in falling order of clock arrival at FF, and a hop whose hold slack stays
-  below -30 ps gets a `DLLx1` lockup latch. On the candidate no hop needed
+  below -30 ps gets a `DLLx1` lockup latch. On release 1.1 no hop needed
   one (the worst read -20 to -30 ps before hold repair); the first 1.1 build
   had one. The chain report gives each chain's clock, register count and
   lockups, the own floorplan check holds the chain rules (one clock a chain,
@@ -134,21 +133,17 @@ in the top. The slice RTL is unchanged.
 
 ## What is open
 
-- `make release` from a clean checkout of 0a02d93 was started and has not
-  ended, so release 1.1 is not released and release 1.0 stays the release.
-  Its hand-off views and clock and hold report have not been rebuilt; the
-  committed `runs/clock_hold_report.txt` is that of release 1.0.
 - The tree stage reads its long clock feeds with the M5 estimate, which reads
   them early: the merge's `g_return[3]` groups over `u_slice1` were extracted
-  at 581.8 ps on the candidate. The stage `8_2_trim` swaps nine of their
+  at 581.8 ps on release 1.1. The stage `8_2_trim` swaps nine of their
   clock cells to SLVT after the hold ECO (no new wire) and brings them to
   558.0 ps. That is a post-route clock fix, which release 1.1 meant to do
   without; the tree's model of long feeds is not corrected.
 - The clock pins of clock gates are not under the limit, which judges
-  registers' clock pins: on the candidate the result gates on the leaf net
+  registers' clock pins: on release 1.1 the result gates on the leaf net
   of `u_slice1`'s gated tap read up to 75.9 ps at TT at their `CLK`, and the
   twelve gates on `clkbuf_near_42` up to 61.5 ps.
-- No chain of the candidate holds a lockup, so the scan shift through a
+- No chain of release 1.1 holds a lockup, so the scan shift through a
   chain with a lockup is seen only on the kept case
   `tests/cases/scan_shift/lockup_chain.v`.
 - The slice's hold cells (3,293, 5.72%) stay as released: its utilization
@@ -159,8 +154,8 @@ in the top. The slice RTL is unchanged.
 
 | Release | Commit | State | How to rebuild |
 |---|---|---|---|
-| 1.0 | e5fd090 | released, `make release` from a clean checkout ended `signoff: PASS` ([runs/release_1_0.rst](runs/release_1_0.rst)) | a clean checkout of e5fd090 with the locked files beside it, then `make release` (about 5 h 40 min) |
-| 1.1 | candidate 0a02d93, not yet released | both levels SIGNOFF PASS on the candidate's build ([runs/top_1_1b.rst](runs/top_1_1b.rst)); `make release` of 0a02d93 not ended | a clean checkout of 0a02d93 with the locked files beside it, then `make release` |
+| 1.0 | e5fd090 | previous release, `make release` from a clean checkout ended `signoff: PASS` ([runs/release_1_0.rst](runs/release_1_0.rst)) | a clean checkout of e5fd090 with the locked files beside it, then `make release` (about 5 h 40 min) |
+| 1.1 | 0a02d93 | released, `make release` from a clean checkout ended `signoff: PASS` ([runs/release_1_1.rst](runs/release_1_1.rst)) | a clean checkout of 0a02d93 with the locked files beside it, then `make release` (about 3 h 20 min) |
 
 ## Using it
 
@@ -178,7 +173,7 @@ in place from `$FLOW_HOME/platforms/asap7`.
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF, plain SDC by mode and pin files of both levels, the north-edge pin table and the clock and hold report, in `build/handoff` |
 | `make clock-report` | insertion per instance, skew and hold-buffer area, flat on both routed levels |
 | `make top-hold-report` | the top's hold cells by path class, from the flow's records |
-| `make signoff` | make builds both levels (all of it from a clean checkout: about five and a half hours in all), the sign-off command judges the slice while the top is built and then the top, and the own checks run four at a time beside the top's run once its routing check has ended |
+| `make signoff` | make builds both levels (all of it from a clean checkout: 3 h 22 min for release 1.1), the sign-off command judges the slice while the top is built and then the top, and the own checks run four at a time beside the top's run once its routing check has ended |
 | `make release` | the same run with the sign-off command's release bars (`--release`), under which nothing may be open |
 | `make signoff-own` | the own checks alone, on the last sign-off runs |
 | `make cases` | regenerates the bench cases from the reference model |
