@@ -73,9 +73,12 @@ release 1.0, top rebuilt from the tree with the flow files of this commit):
 the slice's and the top's netlists, the slice's LEF and timing views are the
 same byte for byte, the SPEF files differ only in their ``*DATE`` line, and
 the top's GDS (17,464,961 records) differs only in the 154 date records of
-its library and structure headers. The slice is thus the layout of release
-1.0, as the release asks, and the picture of ``top_1_1b.rst`` is this
-build's:
+its library and structure headers. The slice was also compared with the
+build of release 1.0's own release run (its clean checkout of e5fd090): the
+netlist, the LEF and the three timing views are the same byte for byte, and
+the GDS (6,061,385 records) differs only in its 105 date records. The slice
+is thus the layout of release 1.0, as the release asks, and the picture of
+``top_1_1b.rst`` is this build's:
 
 .. image:: pictures/top_1_1b.png
 

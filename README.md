@@ -22,7 +22,9 @@ the lock and the recorded figures compared) and every own check passing
 ([runs/release_1_1.rst](runs/release_1_1.rst)). It recovers the top's hold
 cells and moves its clock balance into the tree stage; it changes no
 function, no port and no locked limit, and the slice's layout is that of
-release 1.0, byte for byte in netlist, LEF and views. The build and its
+release 1.0: against the build of release 1.0's own release run, its
+netlist, LEF and views are the same byte for byte and its GDS differs only
+in date records. The build and its
 sign-off are described in [runs/top_1_1b.rst](runs/top_1_1b.rst), after the
 first 1.1 build of [runs/top_1_1.rst](runs/top_1_1.rst), which failed the
 `clocks` check on the station gates that drive their registers directly
