@@ -130,8 +130,8 @@ in the top. The slice RTL is unchanged.
 - `make signoff` and `make release` start the own checks once the top's
   `routing` check has ended, since its router was killed for memory when
   they ran beside it.
-- CI: `bash .ci/run` passes 12 of 12 steps at commit 3dd290e, in a fresh
-  clone with an empty HOME (16 minutes, beside a detailed route).
+- CI: `bash .ci/run` passes 12 of 12 steps at commit ead1778, in a fresh
+  clone with an empty HOME (10 minutes).
 
 ## What is open
 
