@@ -29,9 +29,11 @@ uncertainty_ns = [0.010, 0.030]
 name = ["*"]
 uncertainty_ns = [0.010, 0.030]
 
-# Outline at RTL freeze: 53% utilization of the routed slice (cells, taps and
-# SRAMs over the core) puts the core near 104 x 124 um, a die near 106 x 126 um.
+# Outline: 53% utilization of the routed slice (cells, taps and SRAMs over the
+# core) puts the die near 106 x 126 um with the hold cells of release 1.0, and
+# near 104.5 x 124 um once those on scan hops are recovered. The range admits
+# both, and any outline within half a point of 53% if every hold cell went.
 [[goal]]
 figure = "die_area_um2"
-min = 13100.0
+min = 12700.0
 max = 13500.0
