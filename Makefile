@@ -72,7 +72,10 @@ slice-pdn: slice-floorplan
 	  env $(SLICE_ENV) STAGE_IN=$(SLICE)/2_3_floorplan.odb STAGE_OUT=$(SLICE)/3_pdn.odb \
 	  $(OPENROAD) flow/nsrm_slice/pdn.tcl
 
-# Global placement and scan stitching, with the checks that stop the flow
+# Global placement and scan stitching, with the checks that stop the flow.
+# The chains stitched here by location hold the scan nets in placement, and
+# are stitched again on the clock tree.
+SLICE_SCAN_PLAN := core_clk:0:4
 slice-global: slice-pdn
 	@$(STAGE) $(SLICE) 4_1_global "$(SLICE)/3_pdn.hash flow/global_place.tcl $(PLACE_SCRIPTS) $(SLICE_SDC)" \
 	  "$(SLICE)/4_1_global.odb" \
@@ -80,7 +83,7 @@ slice-global: slice-pdn
 	  $(OPENROAD) flow/global_place.tcl
 	@$(STAGE) $(SLICE) 4_2_stitch "$(SLICE)/4_1_global.hash flow/scan_stitch.py" "$(SLICE)/4_2_stitch.odb" \
 	  env $(SLICE_ENV) STAGE_IN=$(SLICE)/4_1_global.odb STAGE_OUT=$(SLICE)/4_2_stitch.odb \
-	  SCAN_PLAN=core_clk:0:4 SYNC_FIRST_STAGE='$(SYNC_FIRST_STAGE)' CHAIN_REPORT=$(SLICE)/scan_chains.txt \
+	  SCAN_PLAN=$(SLICE_SCAN_PLAN) SYNC_FIRST_STAGE='$(SYNC_FIRST_STAGE)' CHAIN_REPORT=$(SLICE)/scan_chains_placed.txt \
 	  $(OPENROAD_PYTHON) flow/scan_stitch.py
 	@$(STAGE) $(SLICE) 4_2_check "$(SLICE)/4_2_stitch.hash flow/check_global.tcl $(PLACE_SCRIPTS) $(SLICE_SDC)" "" \
 	  env $(SLICE_ENV) STAGE_IN=$(SLICE)/4_2_stitch.odb $(OPENROAD) flow/check_global.tcl
@@ -108,26 +111,37 @@ slice-place: slice-global
 	@grep -E "^(tns|wns)|utilization" $(SLICE)/5_report.log
 	@grep -A12 "Final congestion report" $(SLICE)/5_congestion.log | tail -3
 
-# Clock tree, with timing and hold repair at SS and FF
-SLICE_CTS := $(SLICE)/4_4_place.hash flow/nsrm_slice/cts.tcl flow/cell_record.tcl flow/corners.tcl flow/design_setup.tcl $(SLICE_SDC)
+# Clock tree, the scan chains stitched again on it as at the top, then timing
+# and hold repair at SS and FF
+SLICE_CTS := $(SLICE)/4_4_place.hash flow/nsrm_slice/cts.tcl flow/corners.tcl flow/design_setup.tcl $(SLICE_SDC)
 CLOCK_REPORT := flow/clock_report.tcl $(PLACE_SCRIPTS) $(SLICE_SDC)
+HOLD_SCRIPTS := flow/hold_cells.tcl flow/cell_record.tcl flow/corners.tcl flow/design_setup.tcl
 
 .PHONY: slice-cts slice-route slice-gds
 slice-cts: slice-place
-	@$(STAGE) $(SLICE) 7_1_cts "$(SLICE_CTS)" "$(SLICE)/cts.odb" \
-	  env $(SLICE_ENV) STAGE_IN=$(SLICE)/placed.odb STAGE_OUT=$(SLICE)/cts.odb MAX_UTILIZATION=70 HOLD_MARGIN=8 \
+	@$(STAGE) $(SLICE) 7_1_cts "$(SLICE_CTS)" "$(SLICE)/clock_tree.odb" \
+	  env $(SLICE_ENV) STAGE_IN=$(SLICE)/placed.odb STAGE_OUT=$(SLICE)/clock_tree.odb \
 	  $(OPENROAD) flow/nsrm_slice/cts.tcl
-	@$(STAGE) $(SLICE) 7_2_clock_ss "$(SLICE)/7_1_cts.hash $(CLOCK_REPORT)" "$(SLICE)/cts_clock_SS.rpt" \
-	  env $(SLICE_ENV) CORNER=SS PARASITICS=estimated STAGE_IN=$(SLICE)/cts.odb STAGE_OUT=$(SLICE)/cts_clock_SS.rpt \
+	@$(STAGE) $(SLICE) 7_1_stitch "$(SLICE)/7_1_cts.hash flow/scan_restitch.tcl flow/corners.tcl flow/design_setup.tcl $(SLICE_SDC)" \
+	  "$(SLICE)/stitched.odb $(SLICE)/scan_chains.txt" \
+	  env $(SLICE_ENV) STAGE_IN=$(SLICE)/clock_tree.odb STAGE_OUT=$(SLICE)/stitched.odb \
+	  SCAN_PLAN=$(SLICE_SCAN_PLAN) SYNC_FIRST_STAGE='$(SYNC_FIRST_STAGE)' SCAN_ARRIVAL_WINDOW=6 LOCKUP_SHORTFALL=30 \
+	  CHAIN_REPORT=$(SLICE)/scan_chains.txt $(OPENROAD) flow/scan_restitch.tcl
+	@grep '^scan_restitch: \(chain\|lockup\|.* before lockups\)' $(SLICE)/7_1_stitch.log
+	@$(STAGE) $(SLICE) 7_2_clock_ss "$(SLICE)/7_1_stitch.hash $(CLOCK_REPORT)" "$(SLICE)/cts_clock_SS.rpt" \
+	  env $(SLICE_ENV) CORNER=SS PARASITICS=estimated STAGE_IN=$(SLICE)/stitched.odb STAGE_OUT=$(SLICE)/cts_clock_SS.rpt \
 	  $(OPENROAD) flow/clock_report.tcl
-	@$(STAGE) $(SLICE) 7_2_clock_ff "$(SLICE)/7_1_cts.hash $(CLOCK_REPORT)" "$(SLICE)/cts_clock_FF.rpt" \
-	  env $(SLICE_ENV) CORNER=FF PARASITICS=estimated STAGE_IN=$(SLICE)/cts.odb STAGE_OUT=$(SLICE)/cts_clock_FF.rpt \
+	@$(STAGE) $(SLICE) 7_2_clock_ff "$(SLICE)/7_1_stitch.hash $(CLOCK_REPORT)" "$(SLICE)/cts_clock_FF.rpt" \
+	  env $(SLICE_ENV) CORNER=FF PARASITICS=estimated STAGE_IN=$(SLICE)/stitched.odb STAGE_OUT=$(SLICE)/cts_clock_FF.rpt \
 	  $(OPENROAD) flow/clock_report.tcl
+	@$(STAGE) $(SLICE) 7_3_repair "$(SLICE)/7_1_stitch.hash flow/repair.tcl $(HOLD_SCRIPTS) $(SLICE_SDC)" "$(SLICE)/cts.odb" \
+	  env $(SLICE_ENV) STAGE_IN=$(SLICE)/stitched.odb STAGE_OUT=$(SLICE)/cts.odb REPAIR_LABEL=cts \
+	  MAX_UTILIZATION=70 HOLD_MARGIN=8 $(OPENROAD) flow/repair.tcl
 	@cat $(SLICE)/cts_clock_SS.rpt $(SLICE)/cts_clock_FF.rpt
 
 # Global route with repair, detailed route, fill
 slice-route: slice-cts
-	@$(STAGE) $(SLICE) 8_1_global "$(SLICE)/7_1_cts.hash flow/global_route.tcl flow/cell_record.tcl flow/corners.tcl flow/design_setup.tcl $(SLICE_SDC)" \
+	@$(STAGE) $(SLICE) 8_1_global "$(SLICE)/7_3_repair.hash flow/global_route.tcl $(HOLD_SCRIPTS) $(SLICE_SDC)" \
 	  "$(SLICE)/global_route.odb" \
 	  env $(SLICE_ENV) STAGE_IN=$(SLICE)/cts.odb STAGE_OUT=$(SLICE)/global_route.odb LAYER_ADJUSTMENT=0.25 \
 	  MAX_UTILIZATION=70 HOLD_MARGIN=8 $(OPENROAD) flow/global_route.tcl
@@ -268,48 +282,52 @@ TOP_CLOCK_SS = CORNER=SS BLOCK_CLOCK_REPORT=$(SLICE)/final_clock_SS.rpt
 TOP_CLOCK_FF = CORNER=FF BLOCK_LIBS=$(SLICE)/nsrm_slice_FF.lib BLOCK_CLOCK_REPORT=$(SLICE)/final_clock_FF.rpt
 TOP_TREE = BLOCK_CLOCK_REPORT_SS=$(SLICE)/final_clock_SS.rpt BLOCK_CLOCK_REPORT_FF=$(SLICE)/final_clock_FF.rpt \
   SLICE_CLOCK_LEAD='SS 18.9 FF 6.6' TRUNK_FF_WEIGHT=0.3 \
-  DIRECT_GATES='u_event_router.g_station*.u_gate.u_icg u_dispatch.g_station*.u_gate.u_icg u_completion_buffer.g_return*.u_gate.u_icg'
-TOP_HOLD_SCRIPTS := flow/nsrm_top/hold_cells.tcl flow/cell_record.tcl flow/corners.tcl flow/design_setup.tcl $(TOP_SDC)
+  DIRECT_GATES='u_event_router.g_station*.u_gate.u_icg u_dispatch.g_station*.u_gate.u_icg u_completion_buffer.g_return*.u_gate.u_icg \
+  u_command_skid.u_out_gate.u_icg u_command_skid.u_skid_gate.u_icg'
+TOP_HOLD_SCRIPTS := $(HOLD_SCRIPTS) $(TOP_SDC)
+# Long nets from the strip to the channel between the rows cross the slices on
+# M7, and their routes vary from run to run: some came out of routing with
+# twice the slew that repair at placement had seen. A cap on wire length and a
+# margin keep them clear of the limit.
+TOP_REPAIR_DESIGN := -slew_margin 20 -cap_margin 20 -max_wire_length 100
 
 .PHONY: top-cts top-route top-gds
 top-cts: top-place
 	@$(STAGE) $(TOP) 7_1_cts "$(TOP)/4_4_place.hash $(TOP_VIEWS) $(SLICE_CLOCK) flow/nsrm_top/cts.tcl flow/corners.tcl $(PLACE_SCRIPTS) $(TOP_SDC)" \
 	  "$(TOP)/clock_tree.odb" \
-	  env $(TOP_ENV) $(TOP_BLOCK_LIBS) $(TOP_TREE) STAGE_IN=$(TOP)/placed.odb \
+	  env $(TOP_ENV) $(TOP_BLOCK_LIBS) $(TOP_TREE) STAGE_IN=$(TOP)/placed.odb LAYER_ADJUSTMENT=0.25 \
 	  STAGE_OUT=$(TOP)/clock_tree.odb $(TOP_OPENROAD) flow/nsrm_top/cts.tcl
-	@$(STAGE) $(TOP) 7_1_stitch "$(TOP)/7_1_cts.hash flow/nsrm_top/scan_restitch.tcl flow/corners.tcl flow/design_setup.tcl $(TOP_SDC)" \
+	@$(STAGE) $(TOP) 7_1_stitch "$(TOP)/7_1_cts.hash flow/scan_restitch.tcl flow/corners.tcl flow/design_setup.tcl $(TOP_SDC)" \
 	  "$(TOP)/stitched.odb $(TOP)/scan_chains.txt" \
 	  env $(TOP_ENV) $(TOP_BLOCK_LIBS) STAGE_IN=$(TOP)/clock_tree.odb STAGE_OUT=$(TOP)/stitched.odb \
 	  SCAN_PLAN=$(TOP_SCAN_PLAN) SYNC_FIRST_STAGE='$(SYNC_FIRST_STAGE)' SCAN_ARRIVAL_WINDOW=6 LOCKUP_SHORTFALL=30 \
-	  CHAIN_REPORT=$(TOP)/scan_chains.txt $(TOP_OPENROAD) flow/nsrm_top/scan_restitch.tcl
+	  CHAIN_REPORT=$(TOP)/scan_chains.txt $(TOP_OPENROAD) flow/scan_restitch.tcl
 	@grep '^scan_restitch: \(chain\|lockup\|.* before lockups\)' $(TOP)/7_1_stitch.log
 	@$(STAGE) $(TOP) 7_2_clock_ss "$(TOP)/7_1_stitch.hash $(TOP_CLOCK_REPORT)" "$(TOP)/tree_clock_SS.rpt" \
-	  env $(TOP_ENV) $(TOP_CLOCK_SS) PARASITICS=estimated STAGE_IN=$(TOP)/stitched.odb \
+	  env $(TOP_ENV) $(TOP_CLOCK_SS) PARASITICS=global LAYER_ADJUSTMENT=0.25 STAGE_IN=$(TOP)/stitched.odb \
 	  STAGE_OUT=$(TOP)/tree_clock_SS.rpt $(TOP_OPENROAD) flow/nsrm_top/clock_report.tcl
 	@$(STAGE) $(TOP) 7_2_clock_ff "$(TOP)/7_1_stitch.hash $(TOP_CLOCK_REPORT)" "$(TOP)/tree_clock_FF.rpt" \
-	  env $(TOP_ENV) $(TOP_CLOCK_FF) PARASITICS=estimated STAGE_IN=$(TOP)/stitched.odb \
+	  env $(TOP_ENV) $(TOP_CLOCK_FF) PARASITICS=global LAYER_ADJUSTMENT=0.25 STAGE_IN=$(TOP)/stitched.odb \
 	  STAGE_OUT=$(TOP)/tree_clock_FF.rpt $(TOP_OPENROAD) flow/nsrm_top/clock_report.tcl
-	@$(STAGE) $(TOP) 7_3_repair "$(TOP)/7_1_stitch.hash flow/nsrm_top/repair.tcl $(TOP_HOLD_SCRIPTS)" \
+	@$(STAGE) $(TOP) 7_3_repair "$(TOP)/7_1_stitch.hash flow/repair.tcl $(TOP_HOLD_SCRIPTS)" \
 	  "$(TOP)/cts.odb" \
 	  env $(TOP_ENV) $(TOP_BLOCK_LIBS) STAGE_IN=$(TOP)/stitched.odb STAGE_OUT=$(TOP)/cts.odb \
-	  MAX_UTILIZATION=90 HOLD_MARGIN=8 $(TOP_OPENROAD) flow/nsrm_top/repair.tcl
+	  REPAIR_LABEL=repair REPAIR_DESIGN='$(TOP_REPAIR_DESIGN)' \
+	  MAX_UTILIZATION=90 HOLD_MARGIN=8 $(TOP_OPENROAD) flow/repair.tcl
 	@$(STAGE) $(TOP) 7_4_clock_ss "$(TOP)/7_3_repair.hash $(TOP_CLOCK_REPORT)" "$(TOP)/cts_clock_SS.rpt" \
-	  env $(TOP_ENV) $(TOP_CLOCK_SS) PARASITICS=estimated STAGE_IN=$(TOP)/cts.odb \
+	  env $(TOP_ENV) $(TOP_CLOCK_SS) PARASITICS=global LAYER_ADJUSTMENT=0.25 STAGE_IN=$(TOP)/cts.odb \
 	  STAGE_OUT=$(TOP)/cts_clock_SS.rpt $(TOP_OPENROAD) flow/nsrm_top/clock_report.tcl
 	@$(STAGE) $(TOP) 7_4_clock_ff "$(TOP)/7_3_repair.hash $(TOP_CLOCK_REPORT)" "$(TOP)/cts_clock_FF.rpt" \
-	  env $(TOP_ENV) $(TOP_CLOCK_FF) PARASITICS=estimated STAGE_IN=$(TOP)/cts.odb \
+	  env $(TOP_ENV) $(TOP_CLOCK_FF) PARASITICS=global LAYER_ADJUSTMENT=0.25 STAGE_IN=$(TOP)/cts.odb \
 	  STAGE_OUT=$(TOP)/cts_clock_FF.rpt $(TOP_OPENROAD) flow/nsrm_top/clock_report.tcl
 	@cat $(TOP)/cts_clock_SS.rpt $(TOP)/cts_clock_FF.rpt
 
-# Global route with repair, detailed route, the timing and hold ECOs, fill.
-# The last ECO swaps to SLVT the clock cells of the registers that the tree
-# clocked later than the flat skew allows, where it read a long feed early,
-# and mends setup with one more round of threshold-voltage swaps.
+# Global route with repair, detailed route, the timing and hold ECOs, fill
 top-route: top-cts
-	@$(STAGE) $(TOP) 8_1_global "$(TOP)/7_3_repair.hash flow/nsrm_top/global_route.tcl flow/global_route.tcl $(TOP_HOLD_SCRIPTS)" \
+	@$(STAGE) $(TOP) 8_1_global "$(TOP)/7_3_repair.hash flow/global_route.tcl $(TOP_HOLD_SCRIPTS)" \
 	  "$(TOP)/global_route.odb" \
 	  env $(TOP_ENV) $(TOP_BLOCK_LIBS) STAGE_IN=$(TOP)/cts.odb STAGE_OUT=$(TOP)/global_route.odb LAYER_ADJUSTMENT=0.25 \
-	  MAX_UTILIZATION=90 HOLD_MARGIN=12 $(TOP_OPENROAD) flow/nsrm_top/global_route.tcl
+	  MAX_UTILIZATION=90 HOLD_MARGIN=12 $(TOP_OPENROAD) flow/global_route.tcl
 	@$(STAGE) $(TOP) 8_1_clock_ss "$(TOP)/8_1_global.hash $(TOP_CLOCK_REPORT)" "$(TOP)/global_clock_SS.rpt" \
 	  env $(TOP_ENV) $(TOP_CLOCK_SS) PARASITICS=global STAGE_IN=$(TOP)/global_route.odb \
 	  STAGE_OUT=$(TOP)/global_clock_SS.rpt $(TOP_OPENROAD) flow/nsrm_top/clock_report.tcl
@@ -331,13 +349,8 @@ top-route: top-cts
 	  HOLD_ECO_MARGIN=5 HOLD_ECO_PORT_MARGIN=15 HOLD_ECO_FILE=$(TOP)/hold_eco_cells.txt ROUTE_THREADS=$(TOP_ROUTE_THREADS) DROUTE_END_ITER=10 \
 	  bash -c 'rm -f $(TOP)/routed_hold.odb && HOLD_ECO_STEP=extract $(TOP_OPENROAD) flow/nsrm_top/hold_eco.tcl && for corner in SS FF; do HOLD_ECO_STEP=list CORNER=$$corner BLOCK_LIBS=$(SLICE)/nsrm_slice_$$corner.lib $(TOP_OPENROAD) flow/nsrm_top/hold_eco.tcl || exit 1; done && HOLD_ECO_STEP=choose $(TOP_OPENROAD) flow/nsrm_top/hold_eco.tcl && HOLD_ECO_STEP=place $(TOP_OPENROAD_PYTHON) flow/nsrm_top/hold_eco_route.py && for round in 1 2 3 4 5 6; do HOLD_ECO_STEP=route $(TOP_OPENROAD_PYTHON) flow/nsrm_top/hold_eco_route.py || exit 1; test -f $(TOP)/routed_hold.odb && break; done'
 	@grep '^hold_eco: .*\(WNS\|endpoints\)\|router markers' $(TOP)/8_2_hold.log
-	@$(STAGE) $(TOP) 8_2_trim "$(TOP)/8_2_hold.hash flow/nsrm_top/clock_trim.tcl flow/timing_eco.tcl flow/apply_swaps.tcl flow/libs.tcl $(TOP_HOLD_SCRIPTS) $(SLICE_CLOCK)" \
-	  "$(TOP)/routed_trim.odb" \
-	  env $(TOP_ENV) $(TOP_BLOCK_LIBS) $(TOP_CLOCK_SS) SLICE_CLOCK_LEAD='SS 18.9 FF 6.6' CLOCK_TRIM_MARGIN=15 CLOCK_TRIM_BAND=15 \
-	  bash -c 'STAGE_IN=$(TOP)/routed_hold.odb SWAP_FILE=$(TOP)/clock_trim_swaps.txt $(TOP_OPENROAD) flow/nsrm_top/clock_trim.tcl && STAGE_IN=$(TOP)/routed_hold.odb STAGE_OUT=$(TOP)/routed_clock.odb SWAP_FILE=$(TOP)/clock_trim_swaps.txt $(TOP_OPENROAD) flow/apply_swaps.tcl && STAGE_IN=$(TOP)/routed_clock.odb SWAP_FILE=$(TOP)/vt_eco_final_swaps.txt $(TOP_OPENROAD) flow/timing_eco.tcl && STAGE_IN=$(TOP)/routed_clock.odb STAGE_OUT=$(TOP)/routed_trim.odb SWAP_FILE=$(TOP)/vt_eco_final_swaps.txt $(TOP_OPENROAD) flow/apply_swaps.tcl'
-	@grep '^clock_trim: .*\(limit\|latest\)\|^vt_eco: .*WNS\|cells swapped' $(TOP)/8_2_trim.log
-	@$(STAGE) $(TOP) 8_3_fill "$(TOP)/8_2_trim.hash flow/fill.tcl" "$(TOP)/final.odb $(TOP)/final.def" \
-	  env $(TOP_ENV) STAGE_IN=$(TOP)/routed_trim.odb $(TOP_OPENROAD) flow/fill.tcl
+	@$(STAGE) $(TOP) 8_3_fill "$(TOP)/8_2_hold.hash flow/fill.tcl" "$(TOP)/final.odb $(TOP)/final.def" \
+	  env $(TOP_ENV) STAGE_IN=$(TOP)/routed_hold.odb $(TOP_OPENROAD) flow/fill.tcl
 	@$(STAGE) $(TOP) 8_4_clock_ss "$(TOP)/8_3_fill.hash $(TOP_CLOCK_REPORT)" "$(TOP)/final_clock_SS.rpt" \
 	  env $(TOP_ENV) $(TOP_CLOCK_SS) PARASITICS=extracted STAGE_IN=$(TOP)/final.odb \
 	  STAGE_OUT=$(TOP)/final_clock_SS.rpt $(TOP_OPENROAD) flow/nsrm_top/clock_report.tcl

@@ -1,9 +1,11 @@
-# Global route, then repair on its parasitics at both corners
+# Global route, then repair on its parasitics at both corners, hold with the
+# kit's delay cells
 read_db $::env(STAGE_IN)
 source $::env(FLOW_DIR)/corners.tcl
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/design_setup.tcl
 source $::env(FLOW_DIR)/cell_record.tcl
+source $::env(FLOW_DIR)/hold_cells.tcl
 set level_dir $::env(LEVEL_DIR)
 set top_layer $::env(TOP_ROUTING_LAYER)
 
@@ -22,7 +24,7 @@ set before [instance_names]
 repair_timing -setup -repair_tns 100 -max_utilization $::env(MAX_UTILIZATION)
 record_inserted global_route_setup $before
 set before [instance_names]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
+repair_hold_cells $::env(HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
 record_inserted global_route_hold $before
 global_route -start_incremental
 detailed_placement

@@ -62,6 +62,17 @@ if {$sdc_mode eq "shift"} {
   set queue_budget 550
   set other_budget 450
 }
+# The flow times both corners in one session, so its reference register for
+# these delays is the one nearest the mean at both corners, not the one
+# nearest the mean at SS that a session of SS alone takes, as sign-off's does.
+# With the 1.2 tree at global route the two were 13.8 ps apart, and a port
+# path that the flow's repair had closed read -11.4 ps at SS alone. The flow
+# mode therefore gives each core_clk port budget 15 ps more.
+if {$sdc_mode eq "flow"} {
+  set command_budget [expr {$command_budget + 15}]
+  set queue_budget [expr {$queue_budget + 15}]
+  set other_budget [expr {$other_budget + 15}]
+}
 set register_budget [expr {0.4 * $reg_period}]
 
 # Command in and translated command out

@@ -1,8 +1,8 @@
-# Slice clock tree, then setup and hold repair against the built tree
+# Slice clock tree. The chains are stitched again on it and the repairs
+# follow, in stages of their own.
 read_db $::env(STAGE_IN)
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/design_setup.tcl
-source $::env(FLOW_DIR)/cell_record.tcl
 set block [ord::get_db_block]
 
 set_routing_layers -signal M2-$::env(TOP_ROUTING_LAYER) -clock M4-$::env(TOP_ROUTING_LAYER)
@@ -93,7 +93,8 @@ estimate_parasitics -placement
 # SRAM clock balance
 # The SRAM leaves sit higher in the tree than the gated registers' leaves, so
 # each SRAM clock pin gets delay buffers until it is within 10 ps of the mean
-# register arrival.
+# register arrival. They go ahead of the SRAM's leaf buffer: a BUFx2 at the
+# pin itself drove the 25 fF clock pin at 79 ps of slew at TT on release 1.1.
 proc arrival {pin} {
   return [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
 }
@@ -113,18 +114,19 @@ foreach sram $sram_insts {
   set pin [$sram findITerm clk]
   set sta_pin [get_pins [$sram getName]/clk]
   set before [arrival $sta_pin]
+  set leaf [[[$pin getNet] getFirstOutput] getInst]
+  set input [$leaf findITerm A]
   while {$register_mean - [arrival $sta_pin] > 10} {
-    set net [$pin getNet]
-    set driver [[$net getFirstOutput] getInst]
+    set net [$input getNet]
     set delay [odb::dbInst_create $block $delay_master clkbuf_sram_delay_$index]
-    $delay setLocation {*}[$driver getLocation]
+    $delay setLocation {*}[$leaf getLocation]
     $delay setPlacementStatus PLACED
     set delay_net [odb::dbNet_create $block clknet_sram_delay_$index]
     $delay_net setSigType CLOCK
-    $pin disconnect
+    $input disconnect
     [$delay findITerm A] connect $net
     [$delay findITerm Y] connect $delay_net
-    $pin connect $delay_net
+    $input connect $delay_net
     incr index
     estimate_parasitics -placement
   }
@@ -138,20 +140,6 @@ report_clock_skew
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Setup, then hold at both corners with a margin for extraction
-set before [instance_names]
-repair_timing -setup -repair_tns 100 -max_utilization $::env(MAX_UTILIZATION)
-record_inserted cts_setup $before
-set before [instance_names]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
-record_inserted cts_hold $before
-detailed_placement
 check_placement -verbose
 global_connect
-estimate_parasitics -placement
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
-report_design_area
-
 write_db $::env(STAGE_OUT)

@@ -13,7 +13,12 @@ if {$::env(PARASITICS) eq "extracted"} {
   write_spef $::env(LEVEL_DIR)/final_$corner.spef
   read_spef $::env(LEVEL_DIR)/final_$corner.spef
 } elseif {$::env(PARASITICS) eq "global"} {
-  # The global routes' layers and lengths, as a check before detailed routing
+  # The global routes' layers and lengths, as the tree balanced its registers
+  # on them, and as a check before detailed routing
+  if {![grt::have_routes]} {
+    set_global_routing_layer_adjustment M2-$::env(TOP_ROUTING_LAYER) $::env(LAYER_ADJUSTMENT)
+    global_route -allow_congestion
+  }
   estimate_parasitics -global_routing
 } else {
   # The trunk's own wire model, as the tree was balanced with it

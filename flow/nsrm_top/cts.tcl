@@ -257,6 +257,23 @@ detailed_placement
 # centre, ahead of the balancing below.
 set leaf_reach [expr {25 * $dbu}]
 set leaf_link [expr {20 * $dbu}]
+# A clock gate's CLK pin loads its net four times as much as a register's
+# (2.07 against 0.46 fF), so reach alone does not bound the slew of a group of
+# gates. On release 1.1 nine g_entry result gates 23.5 um from their driver
+# (18.6 fF, 437 um fF) read 75.9 ps at TT, where no register group went over
+# 105 um fF. A group therefore also moves when its reach times its load
+# passes leaf_reach_load.
+set leaf_reach_load 200.0
+# The buffer of a moved group follows its load: twelve gates (24.8 fF) on a
+# BUFx4f read 61.5 ps at TT on release 1.1.
+proc leaf_master {load} {
+  if {$load <= 16.0} {
+    return BUFx4f_ASAP7_75t_L
+  } elseif {$load <= 32.0} {
+    return BUFx8_ASAP7_75t_L
+  }
+  return BUFx12f_ASAP7_75t_L
+}
 set leaf_count 0
 # A group far from its driver is not fed by one wire: on the return stations
 # of the merge such a wire ran 200 um from the strip down a channel to the
@@ -431,6 +448,19 @@ proc feed_net {net origin x y} {
   }
   return $feed
 }
+# Clock-pin load of a group, from the Liberty of the repair corner
+proc clock_load {terms} {
+  set load 0.0
+  foreach term $terms {
+    set master [[$term getInst] getMaster]
+    set key [$master getName]/[[$term getMTerm] getName]
+    if {![info exists ::pin_load($key)]} {
+      set ::pin_load($key) [get_property [lindex [get_lib_pins */$key] 0] capacitance]
+    }
+    set load [expr {$load + $::pin_load($key)}]
+  }
+  return $load
+}
 proc register_groups {registers link} {
   set groups {}
   set left $registers
@@ -586,7 +616,8 @@ foreach net [$block getNets] {
     set x [expr {$x / $count}]
     set y [expr {$y / $count}]
     set reach [expr {abs($x - [lindex $origin 0]) + abs($y - [lindex $origin 1])}]
-    if {$reach <= $leaf_reach} {
+    set load [clock_load $group]
+    if {$reach <= $leaf_reach && $reach * $load / $dbu <= $leaf_reach_load} {
       continue
     }
     foreach term $group {
@@ -605,14 +636,14 @@ foreach net [$block getNets] {
         set driver_name clkgate_copy_$copy_count
         incr copy_count
       } else {
-        set leaf_net [clock_buffer clkbuf_near_$leaf_count BUFx4f_ASAP7_75t_L $x $y $feed]
+        set leaf_net [clock_buffer clkbuf_near_$leaf_count [leaf_master $load] $x $y $feed]
         set driver_name clkbuf_near_$leaf_count
         incr leaf_count
       }
       set fed "from [$node_net getName]"
       set region_of_net([$leaf_net getName]) $region
     } else {
-      set leaf_net [clock_buffer clkbuf_near_$leaf_count BUFx4f_ASAP7_75t_L $x $y [feed_net $net $origin $x $y]]
+      set leaf_net [clock_buffer clkbuf_near_$leaf_count [leaf_master $load] $x $y [feed_net $net $origin $x $y]]
       set driver_name clkbuf_near_$leaf_count
       set fed "from its driver"
       incr leaf_count
@@ -620,8 +651,8 @@ foreach net [$block getNets] {
     foreach term $group {
       $term connect $leaf_net
     }
-    puts [format "  %s: %d of the %d registers of %s, %.1f um from its driver, fed %s" $driver_name $count \
-      [llength $registers] [$net getName] [expr {double($reach) / $dbu}] $fed]
+    puts [format "  %s: %d of the %d clock pins of %s, %.1f um from its driver, %.1f fF, fed %s" $driver_name \
+      $count [llength $registers] [$net getName] [expr {double($reach) / $dbu}] $load $fed]
   }
 }
 puts "leaf nets moved to a driver beside their registers: $leaf_count buffers, $copy_count clock gate copies,\
@@ -876,12 +907,32 @@ foreach corner $corners index {0 1} {
   set trunk_target($corner) [expr {[::tcl::mathop::+ {*}[lmap pin $pins {lindex $pin $index}]] / [llength $pins]}]
 }
 
-# The registers below the taps are read with the M5 estimate, which also
-# reads the trunk above them. So each tap's target carries the difference
-# between the two models at the slice pin of its branch.
+# The registers below the taps are read on global routes. The M5 estimate
+# takes each wire at its Steiner length, and on release 1.1 the router took
+# the feeds in the strip up to twice as far (a 37 um feed went 21 um north
+# and back for 80 um of wire), so the merge's g_return[3] groups were
+# extracted 33 ps later than the estimate had them and the rest up to 54 ps
+# earlier. On the same database the global routes put every register within
+# 35 to 66 ps of extraction, late. Those parasitics also read the trunk above
+# the registers, so each tap's target carries the difference between the two
+# models at the slice pin of its branch.
+set global_routed 0
+proc register_parasitics {} {
+  detailed_placement
+  if {$::global_routed} {
+    global_route -end_incremental
+  } else {
+    set_global_routing_layer_adjustment M2-$::env(TOP_ROUTING_LAYER) $::env(LAYER_ADJUSTMENT)
+    global_route -allow_congestion
+    set ::global_routed 1
+  }
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+}
 set trunk_pins $pins
 set_wire_rc -clock -layer M5
-set leaf_pins [slice_pins]
+register_parasitics
+set leaf_pins [lmap slice $slices {arrivals [$slice findITerm core_clk]}]
 foreach corner $corners {
   set model_offset(reg_clk,$corner) 0.0
 }
@@ -890,7 +941,7 @@ foreach slice $slices trunk_pin $trunk_pins leaf_pin $leaf_pins {
     set model_offset([$slice getName],$corner) [expr {$leaf - $trunk}]
     set station_target([$slice getName],$corner) [expr {$leaf + $slice_mean($corner)}]
   }
-  puts [format "  %s pin SS/FF %.1f/%.1f ps, %.1f/%.1f ps with the M5 estimate" [$slice getName] {*}$trunk_pin {*}$leaf_pin]
+  puts [format "  %s pin SS/FF %.1f/%.1f ps, %.1f/%.1f ps on global routes" [$slice getName] {*}$trunk_pin {*}$leaf_pin]
 }
 
 # Each tap's latest cluster, then every other cluster, to the mean of the
@@ -918,8 +969,7 @@ foreach corner $corners {
 puts [format "register target SS %.1f ps, FF %.1f ps" $target(SS) $target(FF)]
 foreach phase {taps clusters} {
   for {set pass 0} {$pass < 4} {incr pass} {
-    detailed_placement
-    estimate_parasitics -placement
+    register_parasitics
     set added 0
     foreach key $taps {
       set region [lindex [split $key ,] 0]
@@ -950,6 +1000,7 @@ foreach phase {taps clusters} {
     }
   }
 }
+global_route -end_incremental
 puts "trimming slice drivers again after the register taps"
 set_wire_rc -clock -h_resistance 0.0226 -h_capacitance 0.11 -v_resistance 0.0208 -v_capacitance 0.11
 size_slice_drivers

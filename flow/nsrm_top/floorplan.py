@@ -15,7 +15,7 @@ SIDE_MARGIN_UM = 12.0
 SOUTH_MARGIN_UM = 6.0
 ASPECT = 1.6
 CORE_MARGIN_UM = 1.0
-MIN_STRIP_UM = 25.0
+MIN_STRIP_UM = 32.5
 EAST_PIN_PITCH_UM = 0.96
 OUTPUT_STAGE_ROWS = 20
 OUTPUT_STAGE_MARGIN_UM = 4.0
@@ -41,7 +41,7 @@ height = width / ASPECT
 strip = height - SOUTH_MARGIN_UM - 2 * slice_height - CHANNEL_UM
 print(f"outline {width:.3f} x {height:.3f} um, slices {slice_width:.3f} x {slice_height:.3f} um, "
       f"north strip {strip:.3f} um")
-if strip < MIN_STRIP_UM:
+if strip < MIN_STRIP_UM - 1e-6:
     raise SystemExit(f"north strip of {strip:.1f} um is under {MIN_STRIP_UM} um")
 
 design.evalTclString(

@@ -1,4 +1,4 @@
-# Hold repair with the kit's delay cells at the top
+# Hold repair with the kit's delay cells
 # repair_timing -hold inserts a single cell type per call, the one with the
 # most delay per um2 that it may use. So each call allows one RVT delay cell,
 # largest first, and repairs to the margin less the delay that the next
@@ -18,16 +18,12 @@ proc repair_hold_cells {margin args} {
   if {[[ord::get_db] findMaster HB1xp67_ASAP7_75t_R] eq "NULL"} {
     read_lef $::env(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef
   }
-  set command repair_timing
-  if {[llength [info commands repair_timing_common]]} {
-    set command repair_timing_common
-  }
   foreach {cell reach} $::hold_cells {
     set lib_cells [get_lib_cells */$cell]
     unset_dont_use $lib_cells
     set_opt_config -disable_buffer_pruning true
     puts "hold_cells: $cell to [expr {$margin - $reach}] ps"
-    $command -hold -hold_margin [expr {$margin - $reach}] {*}$args
+    repair_timing -hold -hold_margin [expr {$margin - $reach}] {*}$args
     set_opt_config -disable_buffer_pruning false
     set_dont_use $lib_cells
   }

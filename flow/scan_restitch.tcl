@@ -1,4 +1,4 @@
-# Top scan chains stitched again on the built clock tree
+# Scan chains stitched again on the built clock tree
 read_db $::env(STAGE_IN)
 source $::env(FLOW_DIR)/corners.tcl
 set ::clock_tree_built 1
@@ -267,19 +267,34 @@ foreach entry [split $::env(SCAN_PLAN) ,] {
   }
 }
 
-# The scan_out gate of each chain moves beside its new last register
+# Each chain's new last register drives its scan_out. At the top that is the
+# chain's scan_out gate, which moves beside the register. At the slice it is
+# the port's output buffer, which stays beside the port, or the port itself.
 foreach item $chain_nets {
   lassign $item index port chain net
   set gate [$block findInst scan_out_gate_$index]
-  if {$gate eq "NULL"} {
-    error "scan_restitch: no scan_out_gate_$index"
+  if {$gate ne "NULL"} {
+    set input [$gate findITerm A]
+    $input disconnect
+    $input connect $net
+    set location [[lindex $chain end] getLocation]
+    $gate setLocation {*}$location
+    $gate setPlacementStatus PLACED
+    continue
   }
-  set input [$gate findITerm A]
-  $input disconnect
-  $input connect $net
-  set location [[lindex $chain end] getLocation]
-  $gate setLocation {*}$location
-  $gate setPlacementStatus PLACED
+  set scan_out [$block findBTerm "scan_out\[$index\]"]
+  if {$scan_out eq "NULL"} {
+    error "scan_restitch: chain $index has neither scan_out_gate_$index nor a scan_out\[$index\] port"
+  }
+  set driver [[$scan_out getNet] getFirstOutput]
+  if {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    set input [[$driver getInst] findITerm A]
+    $input disconnect
+    $input connect $net
+  } else {
+    $scan_out disconnect
+    $scan_out connect $net
+  }
 }
 detailed_placement
 estimate_parasitics -placement
