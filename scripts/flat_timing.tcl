@@ -162,4 +162,32 @@ if {$::env(FLAT_LATENCY)} {
   }
 }
 
+# Clock-pin slew of gates and memories
+# Sign-off holds the registers' clock pins to their limit; the clock pins of
+# the clock gates and the SRAMs are read here.
+if {[info exists ::env(FLAT_CLOCK_SLEW)] && $::env(FLAT_CLOCK_SLEW)} {
+  set sinks {}
+  foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+    lappend sinks gate [get_pins -of_objects $cell -filter "name == CLK"]
+  }
+  foreach memory [get_cells -hierarchical -filter "ref_name =~ fakeram*"] {
+    foreach pin [get_pins -of_objects $memory -filter "direction == input && name == clk"] {
+      lappend sinks memory $pin
+    }
+  }
+  set counts [dict create gate 0 memory 0]
+  foreach {kind pin} $sinks {
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew]} {
+      set slew [format %.3f $slew]
+    } else {
+      set slew nan
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    emit slew $kind $slew [get_full_name $pin] [expr {$net eq "" ? "none" : [get_full_name $net]}]
+    dict incr counts $kind
+  }
+  emit slew_pins {*}[dict values $counts]
+}
+
 emit done

@@ -43,6 +43,13 @@ def own_checks(rtl):
          ["--sdc", "sdc/nsrm_top.sdc", "--out", f"{OWN}/flat_timing"]),
         ("cell_mix", OPENROAD_PYTHON + ["scripts/cell_mix.py", "--block", f"{SLICE}/final.odb", "--top", f"{TOP}/final.odb",
                                         "--block-inserted", f"{SLICE}/inserted", "--top-inserted", f"{TOP}/inserted"]),
+        ("clock_report", OPENROAD_PYTHON + ["scripts/clock_report.py", "--sdc", "sdc/nsrm_top.sdc",
+                                            "--top-netlist", f"{top_run}/layout/final.v",
+                                            "--block-netlist", f"{slice_run}/layout/final.v"] + spefs +
+         ["--top-spef", f"TT={top_run}/parasitics/TT.spef", "--block-spef", f"TT={slice_run}/parasitics/TT.spef",
+          "--top-database", f"{TOP}/final.odb", "--block-database", f"{SLICE}/final.odb",
+          "--top-inserted", f"{TOP}/inserted", "--block-inserted", f"{SLICE}/inserted",
+          "--out", f"{OWN}/clock_report"]),
         ("reset_x_rtl", ["python3", "scripts/reset_x.py", "--out", f"{OWN}/reset_x_rtl"] + rtl),
         ("reset_x_netlist", ["python3", "scripts/reset_x.py", "--netlist", "--out", f"{OWN}/reset_x_netlist",
                              f"{SLICE}/synth.v", f"{TOP}/synth.v"]),
@@ -280,6 +287,11 @@ def bad_inputs(args):
                                                 "tests/cases/floorplan/bad_chains_top.txt"],
          ["chain_clocks", "chain_balance", "chain_ends", "chain_lockups", "chain_report"],
          ["chain_length", "chain_cover", "outline"]),
+        ("floorplan_slice_chains", OPENROAD_PYTHON + ["scripts/check_floorplan.py", "nsrm_slice",
+                                                      "tests/cases/floorplan/bad_chains_slice.def",
+                                                      "tests/cases/floorplan/bad_chains_slice.txt"],
+         ["chain_balance", "chain_ends", "chain_lockups", "chain_report"],
+         ["chains", "chain_clocks", "chain_length", "chain_cover", "aspect", "sram_places", "pin_sides"]),
         ("handoff_sdc", ["python3", "scripts/handoff_sdc.py", "--design", "tiny_top", "--netlist",
                          f"{flat}/block.v", f"{flat}/top.v", "--check", "tests/cases/handoff/helper_sourced.sdc"],
          ["sdc_tiny_top_helper_sourced.sdc"], []),
@@ -292,6 +304,16 @@ def bad_inputs(args):
                          f"python3 scripts/check_gds.py --top-gds {work}/handoff_gds/top.gds "
                          f"--block-gds {work}/handoff_gds/block.gds --top tiny_top --block tiny_block --instances 2"],
          ["gds_tiny_top_tiny_block_layout"], ["gds_tiny_top_instances"]),
+        ("clock_slew", ["bash", "-c", " ".join(
+            OPENROAD_PYTHON + ["tests/cases/clock_slew/make_case.py", f"{work}/clock_slew", "&&"] +
+            OPENROAD_PYTHON + ["scripts/clock_report.py", "--top", "tiny_top", "--block", "tiny_block", "--instances", "2", "--memories", "0",
+                               "--sdc", f"{flat}/tiny.sdc", "--top-netlist", "tests/cases/clock_slew/top.v",
+                               "--block-netlist", "tests/cases/clock_slew/block.v"] +
+            [f"--{level}-spef {corner}={work}/clock_slew/{level}.spef" for level in ("top", "block")
+             for corner in ("SS", "FF", "TT")] +
+            [f"--{level}-database {work}/clock_slew/{level}.odb --{level}-inserted {work}/clock_slew/{level}_inserted"
+             for level in ("top", "block")] + ["--out", f"{work}/clock_slew"])],
+         ["clock_gate_slew_tt"], ["clock_slew_session_tt", "memory_clock_slew_tt"]),
     ]
 
     failed = 0
