@@ -16,6 +16,7 @@ SLICE_ASPECT = (1.0, 1.5)
 TOP_ASPECT = 1.6
 TOP_ASPECT_TOLERANCE = 0.01
 CHANNEL_UM = 12.0
+MIN_STRIP_UM = 32.5
 KEEP_OUT_UM = 2.0
 EDGE_UM = 2.0
 CLOCK_CENTRE_UM = 2.0
@@ -55,8 +56,14 @@ def load(path):
         lefs = ["asap7_tech_1x_201209.lef"]
         lefs += [f"asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("R", "L", "SL")]
         lefs += [f"{ram}.lef" for ram in SLICE_SRAMS]
+        lefs = [os.path.join(platform, lef) for lef in lefs]
+        # A LEF beside the DEF with its name (X.lef for X.def) is read as well,
+        # because a kept case may place masters that the kit does not hold.
+        own_lef = path[:-len(".def")] + ".lef"
+        if os.path.isfile(own_lef):
+            lefs.append(own_lef)
         for lef in lefs:
-            tech.readLef(os.path.join(platform, lef))
+            tech.readLef(lef)
         design.readDef(path)
     else:
         design.readDb(path)
@@ -351,10 +358,12 @@ def top_slices(block):
           f"channels {sorted(round(gap, 3) for gap in gaps)} um, at most {CHANNEL_UM}")
 
     strip = top - max(b[3] for b in rows[0])
+    check("strip", strip >= MIN_STRIP_UM - 1e-3,
+          f"{strip:.3f} um of top logic above the near row, at least {MIN_STRIP_UM} um")
     west = min(b[0] for b in boxes) - left
     east = right - max(b[2] for b in boxes)
     south = min(b[1] for b in boxes) - bottom
-    print(f"note margins: strip {strip:.3f} um, west {west:.3f} um, east {east:.3f} um, south {south:.3f} um")
+    print(f"note margins: west {west:.3f} um, east {east:.3f} um, south {south:.3f} um")
 
 
 def driven_by_port(net, port, depth=0):
