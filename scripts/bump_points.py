@@ -13,15 +13,30 @@ rewritten.
 Usage: python3 scripts/bump_points.py [signoff/nsrm_top.toml]
 """
 
+import os
+import re
 import sys
 
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CONFIG = "signoff/nsrm_top.toml"
 BEGIN = "# BEGIN bump points (written by scripts/bump_points.py)"
 END = "# END bump points"
 
-# Die of the top, in um (flow/nsrm_top/floorplan.py)
-DIE_X_UM = 484.0
-DIE_Y_UM = 302.5
+
+def constant(path, name):
+    with open(os.path.join(ROOT, path)) as handle:
+        found = re.search(rf"^{name} = ([0-9.]+)$", handle.read(), re.MULTILINE)
+    if not found:
+        sys.exit(f"bump_points: no {name} in {path}")
+    return float(found.group(1))
+
+
+# Die of the top, from the slice outline as flow/nsrm_top/floorplan.py sets it
+SLICE_X_UM = constant("flow/nsrm_slice/floorplan.py", "DIE_WIDTH_UM")
+COLUMNS = constant("flow/nsrm_top/floorplan.py", "COLUMNS")
+DIE_X_UM = (2 * constant("flow/nsrm_top/floorplan.py", "SIDE_MARGIN_UM") + COLUMNS * SLICE_X_UM
+            + (COLUMNS - 1) * constant("flow/nsrm_top/floorplan.py", "CHANNEL_UM"))
+DIE_Y_UM = DIE_X_UM / constant("flow/nsrm_top/floorplan.py", "ASPECT")
 CORE_MARGIN_UM = 1.0
 PITCH_UM = 50.0
 # M9 straps (flow/nsrm_top/pdn.tcl): 2 um wide, a VSS and a VDD strap in
@@ -93,7 +108,8 @@ def main():
     out = text[:start] + table() + text[end + 1:]
     with open(path, "w") as handle:
         handle.write("\n".join(out) + "\n")
-    print(f"bump_points: {path}: {len(bump_points('VDD'))} VDD and {len(bump_points('VSS'))} VSS points")
+    print(f"bump_points: {path}: die {DIE_X_UM:.3f} x {DIE_Y_UM:.3f} um, {len(bump_points('VDD'))} VDD and "
+          f"{len(bump_points('VSS'))} VSS points")
 
 
 if __name__ == "__main__":

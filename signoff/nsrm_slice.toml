@@ -52,7 +52,7 @@ model = ["tb/models/fakeram7_128x64.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps every flop for a scan flop and stitches the four chains by location after global placement"
+reason = "the flow swaps every flop for a scan flop, stitches the four chains by location after global placement, and stitches them again on the slice's clock tree, by leaf in falling order of clock arrival at FF, with a DLLx1 lockup latch on a hop whose hold slack stays below -30 ps (none on this layout)"
 
 [[allow]]
 what = "unread_input"

@@ -8,9 +8,10 @@ from openroad import Design, Tech
 sys.path.insert(0, os.environ["FLOW_DIR"])
 from pin_file import place_pins  # noqa: E402
 
-# Outline: 106 um by 126 um, with the core 1 um inside the die
-DIE_WIDTH_UM = 106.0
-DIE_HEIGHT_UM = 126.0
+# Outline as derived from the routed cell area by scripts/slice_outline.py,
+# with the core 1 um inside the die
+DIE_WIDTH_UM = 104.382
+DIE_HEIGHT_UM = 123.93
 CORE_MARGIN_UM = 1.0
 STACK_GAP_UM = 0.54
 
