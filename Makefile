@@ -30,6 +30,16 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 SRAMS := fakeram7_256x34 fakeram_256x64 fakeram7_128x64
 SYNC_FIRST_STAGE := (^|\.)stage1(?!\w)
 
+# Post-route hold ECO of a level: extraction, the misses listed one corner a
+# session as sign-off times them, the delay cells chosen, placed and routed in
+# up to six rounds. Arguments: level folder, openroad, openroad -python, and
+# settings of the sessions of one corner ($$corner).
+HOLD_ECO = rm -f $(1)/routed_hold.odb && HOLD_ECO_STEP=extract $(2) flow/hold_eco.tcl && \
+  for corner in SS FF; do HOLD_ECO_STEP=list CORNER=$$corner $(4) $(2) flow/hold_eco.tcl || exit 1; done && \
+  HOLD_ECO_STEP=choose $(2) flow/hold_eco.tcl && HOLD_ECO_STEP=place $(3) flow/hold_eco_route.py && \
+  for round in 1 2 3 4 5 6; do HOLD_ECO_STEP=route $(3) flow/hold_eco_route.py || exit 1; \
+  test -f $(1)/routed_hold.odb && break; done
+
 # Settings that every stage of a level shares. A stage reruns when its command
 # or the content of its inputs changes, so stage settings stay on their line.
 COMMON_ENV = FLOW_DIR=flow FLOW_VT='$(FLOW_VT)' THREADS=$(THREADS) DONT_USE_CELLS='$(DONT_USE_CELLS)'
@@ -153,8 +163,14 @@ slice-route: slice-cts
 	  env $(SLICE_ENV) STAGE_IN=$(SLICE)/routed.odb STAGE_OUT=$(SLICE)/routed_eco.odb SWAP_FILE=$(SLICE)/vt_eco_swaps.txt \
 	  bash -c '$(OPENROAD) flow/timing_eco.tcl && $(OPENROAD) flow/apply_swaps.tcl'
 	@grep '^vt_eco: .*WNS\|cells swapped' $(SLICE)/8_2_eco.log
-	@$(STAGE) $(SLICE) 8_3_fill "$(SLICE)/8_2_eco.hash flow/fill.tcl" "$(SLICE)/final.odb $(SLICE)/final.def" \
-	  env $(SLICE_ENV) STAGE_IN=$(SLICE)/routed_eco.odb $(OPENROAD) flow/fill.tcl
+	@$(STAGE) $(SLICE) 8_2_hold "$(SLICE)/8_2_eco.hash flow/hold_eco.tcl flow/hold_eco_route.py flow/libs.tcl $(HOLD_SCRIPTS) $(SLICE_SDC)" \
+	  "$(SLICE)/routed_hold.odb" \
+	  env $(SLICE_ENV) STAGE_IN=$(SLICE)/routed_eco.odb STAGE_OUT=$(SLICE)/routed_hold.odb \
+	  HOLD_ECO_MARGIN=5 HOLD_ECO_PORT_MARGIN=15 HOLD_ECO_FILE=$(SLICE)/hold_eco_cells.txt ROUTE_THREADS=$(ROUTE_THREADS) DROUTE_END_ITER=10 \
+	  bash -c '$(call HOLD_ECO,$(SLICE),$(OPENROAD),$(OPENROAD_PYTHON),)'
+	@grep '^hold_eco: .*\(WNS\|endpoints\)\|router markers' $(SLICE)/8_2_hold.log
+	@$(STAGE) $(SLICE) 8_3_fill "$(SLICE)/8_2_hold.hash flow/fill.tcl" "$(SLICE)/final.odb $(SLICE)/final.def" \
+	  env $(SLICE_ENV) STAGE_IN=$(SLICE)/routed_hold.odb $(OPENROAD) flow/fill.tcl
 	@$(STAGE) $(SLICE) 8_4_clock_ss "$(SLICE)/8_3_fill.hash $(CLOCK_REPORT)" "$(SLICE)/final_clock_SS.rpt" \
 	  env $(SLICE_ENV) CORNER=SS PARASITICS=extracted STAGE_IN=$(SLICE)/final.odb \
 	  STAGE_OUT=$(SLICE)/final_clock_SS.rpt $(OPENROAD) flow/clock_report.tcl
@@ -343,11 +359,11 @@ top-route: top-cts
 	  env $(TOP_ENV) $(TOP_BLOCK_LIBS) STAGE_IN=$(TOP)/routed.odb STAGE_OUT=$(TOP)/routed_eco.odb SWAP_FILE=$(TOP)/vt_eco_swaps.txt \
 	  bash -c '$(TOP_OPENROAD) flow/timing_eco.tcl && $(TOP_OPENROAD) flow/apply_swaps.tcl'
 	@grep '^vt_eco: .*WNS\|cells swapped' $(TOP)/8_2_eco.log
-	@$(STAGE) $(TOP) 8_2_hold "$(TOP)/8_2_eco.hash flow/nsrm_top/hold_eco.tcl flow/nsrm_top/hold_eco_route.py flow/libs.tcl $(TOP_HOLD_SCRIPTS)" \
+	@$(STAGE) $(TOP) 8_2_hold "$(TOP)/8_2_eco.hash flow/hold_eco.tcl flow/hold_eco_route.py flow/libs.tcl $(TOP_HOLD_SCRIPTS)" \
 	  "$(TOP)/routed_hold.odb" \
 	  env $(TOP_ENV) $(TOP_BLOCK_LIBS) STAGE_IN=$(TOP)/routed_eco.odb STAGE_OUT=$(TOP)/routed_hold.odb \
 	  HOLD_ECO_MARGIN=5 HOLD_ECO_PORT_MARGIN=15 HOLD_ECO_FILE=$(TOP)/hold_eco_cells.txt ROUTE_THREADS=$(TOP_ROUTE_THREADS) DROUTE_END_ITER=10 \
-	  bash -c 'rm -f $(TOP)/routed_hold.odb && HOLD_ECO_STEP=extract $(TOP_OPENROAD) flow/nsrm_top/hold_eco.tcl && for corner in SS FF; do HOLD_ECO_STEP=list CORNER=$$corner BLOCK_LIBS=$(SLICE)/nsrm_slice_$$corner.lib $(TOP_OPENROAD) flow/nsrm_top/hold_eco.tcl || exit 1; done && HOLD_ECO_STEP=choose $(TOP_OPENROAD) flow/nsrm_top/hold_eco.tcl && HOLD_ECO_STEP=place $(TOP_OPENROAD_PYTHON) flow/nsrm_top/hold_eco_route.py && for round in 1 2 3 4 5 6; do HOLD_ECO_STEP=route $(TOP_OPENROAD_PYTHON) flow/nsrm_top/hold_eco_route.py || exit 1; test -f $(TOP)/routed_hold.odb && break; done'
+	  bash -c '$(call HOLD_ECO,$(TOP),$(TOP_OPENROAD),$(TOP_OPENROAD_PYTHON),BLOCK_LIBS=$(SLICE)/nsrm_slice_$$corner.lib)'
 	@grep '^hold_eco: .*\(WNS\|endpoints\)\|router markers' $(TOP)/8_2_hold.log
 	@$(STAGE) $(TOP) 8_3_fill "$(TOP)/8_2_hold.hash flow/fill.tcl" "$(TOP)/final.odb $(TOP)/final.def" \
 	  env $(TOP_ENV) STAGE_IN=$(TOP)/routed_hold.odb $(TOP_OPENROAD) flow/fill.tcl

@@ -53,15 +53,21 @@ foreach inst $registers {
 }
 
 # Old scan connections
-# Each SI pin leaves its net, and buffers that then drive nothing go with it.
+# Each SI pin leaves its net, and buffers that then drive nothing go with it,
+# but for the input buffers of the scan_in ports: a chain's first register
+# hung straight on its port breaks the rule that every port meets a buffer.
 foreach inst $registers {
   [$inst findITerm SI] disconnect
+}
+proc port_buffer {inst} {
+  set input [$inst findITerm A]
+  return [expr {$input ne "NULL" && [$input getNet] ne "NULL" && [llength [[$input getNet] getBTerms]] > 0}]
 }
 set removed 0
 for {set pass 0} {$pass < 16} {incr pass} {
   set idle {}
   foreach inst [$block getInsts] {
-    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]] || [port_buffer $inst]} {
       continue
     }
     set output [$inst findITerm Y]
@@ -254,6 +260,12 @@ foreach entry [split $::env(SCAN_PLAN) ,] {
     if {$net eq "NULL"} {
       set net [odb::dbNet_create $block "scan_in_[expr {$first + $index}]"]
       $scan_in connect $net
+    }
+    foreach term [$net getITerms] {
+      if {[port_buffer [$term getInst]]} {
+        set net [[[$term getInst] findITerm Y] getNet]
+        break
+      }
     }
     foreach inst $chain {
       [$inst findITerm SI] connect $net

@@ -23,7 +23,7 @@ SLEW_LISTED = 10
 SLEW_KINDS = ["gate", "memory"]
 SPEF_MISMATCH = re.compile(r"Warning \d+: .*\.spef line \d+, .* not found")
 BLOCK_LABELS = ["cts_setup", "cts_hold", "global_route_design", "global_route_setup", "global_route_hold",
-                "global_route_design_margin"]
+                "global_route_design_margin", "hold_eco"]
 TOP_LABELS = ["repair_design", "repair_setup", "repair_hold", "global_route_design", "global_route_setup",
               "global_route_hold", "global_route_design_margin"]
 

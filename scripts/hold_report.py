@@ -8,7 +8,7 @@ from collections import Counter, defaultdict
 
 import odb
 
-BLOCK_LABELS = ["cts_hold", "global_route_hold"]
+BLOCK_LABELS = ["cts_hold", "global_route_hold", "hold_eco"]
 TOP_LABELS = ["repair_hold", "global_route_hold"]
 CLASSES = ["dispatch into the slices", "8:1 result merge", "scan hops", "register port", "other"]
 BLOCK_CLASSES = ["scan hops", "SRAM inputs", "slice input ports", "other"]

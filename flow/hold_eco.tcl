@@ -1,4 +1,4 @@
-# Post-route hold ECO on the routed top, ahead of hold_eco_route.py
+# Post-route hold ECO on a routed level, ahead of hold_eco_route.py
 # HOLD_ECO_STEP=extract writes the routed parasitics. HOLD_ECO_STEP=list, one
 # corner a session as sign-off times it, lists the endpoints under their
 # margin at that corner. HOLD_ECO_STEP=choose tries the delay cells with both
@@ -38,8 +38,13 @@ if {$step eq "extract"} {
 # another one.
 if {$step eq "list"} {
   source $::env(FLOW_DIR)/libs.tcl
+  # Parasitics ahead of the constraints, as sign-off reads them, so that the
+  # port budgets' reference register is the one that sign-off takes
+  set sdc_file $::env(SDC_FILE)
+  set ::env(SDC_FILE) ""
   source $::env(FLOW_DIR)/design_setup.tcl
   read_spef $spef
+  read_sdc $sdc_file
   puts [format "hold_eco: before %s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $corner \
     [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
   report_checks -path_delay min -group_path_count 5 -digits 1 > $level_dir/hold_eco_before_$corner.rpt

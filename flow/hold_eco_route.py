@@ -1,4 +1,4 @@
-"""Post-route hold ECO, the chosen delay cells on the routed top: placed (HOLD_ECO_STEP=place), then routed
+"""Post-route hold ECO, the chosen delay cells on a routed level: placed (HOLD_ECO_STEP=place), then routed
 (HOLD_ECO_STEP=route) by a detailed route of the whole database, in which only their nets lack wires."""
 
 import os
