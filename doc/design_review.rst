@@ -438,3 +438,104 @@ layout that needed a change of structure are below.
      - sign-off ``clocks`` of the top in ``runs/top_1_1b.rst`` (41.1 ps,
        0 of 4,938 pins over), and the trial on the first build's routed
        wires there
+
+Review of the release 1.2 change
+--------------------------------
+
+The change of release 1.2 was worked through the budgets and limits by
+reading, before it was built: the slice's chains stitched on its tree, its
+hold repair with delay cells, and the outlines that follow from the smaller
+cell area. Rows X1 to X4 are that review's findings. Rows Y1 to Y4 are what
+the builds of the change found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - ID
+     - Severity
+     - Finding
+     - Resolution
+     - Covered by
+   * - X1
+     - high
+     - The slice's locked die-area goal of 13,100 to 13,500 um2 excluded the
+       outline that the band gives once about 200 um2 of hold cells go: the
+       smallest die that it admitted at the planned shape filled only
+       52.45%.
+     - The locked goal is 12,700 to 13,500 um2. The derived outline is
+       104.382 by 123.93 um (12,936 um2).
+     - sign-off ``goals`` of the 1.2 slice and ``check_floorplan_slice``
+       (``utilization`` of the routed slice), ``runs/slice_1_2.rst``
+   * - X2
+     - medium
+     - A checkout of an earlier release holds that release's copy of the
+       slice limits, which no longer equals the lock, so its lock check
+       fails.
+     - An earlier release is rebuilt with a lock folder filled from its own
+       checkout's copies of the locked files, and the README's table of
+       releases says so.
+     - ``signoff lock`` in a clean checkout of 0a02d93, passing with its own
+       copies and failing with the current lock (``runs/lock_release_1_1.rst``)
+   * - X3
+     - medium
+     - For a core of about 12,480 um2 the die area hardly changes with
+       shape, so the smallest die is a square, which makes the subsystem
+       about 515 um wide, over the top's locked area.
+     - The width comes first: the smallest site-grid width at which the
+       height that fills 53% keeps the strip at 32.5 um
+       (``19.5 + 2.5w - 2h``), then the smallest row-grid height
+       (``scripts/slice_outline.py``).
+     - the derivation in the plan (section "Floorplan") and in
+       ``runs/slice_1_2_measure.rst``, and the floorplan check of both
+       levels (``aspect``, ``outline``, ``channels``, ``strip``), whose
+       ``strip`` item fails on the kept top ``short_strip_top.def``
+   * - X4
+     - low
+     - The top's free area (die less slices) falls by about 1%, so its
+       density rises by as much.
+     - None beyond stating it in the plan, since the top's own cells fill
+       under 10% of that area.
+     - the top's placed density and global-route overflow beside release
+       1.1's in ``runs/top_1_2.rst``
+   * - Y1
+     - medium
+     - Clock gates' ``CLK`` pins were held to no limit. On release 1.1 nine
+       ``g_entry`` result gates 23.5 um from their leaf driver read 75.9 ps
+       at TT, and twelve request gates on a ``BUFx4f`` 61.5 ps.
+     - A group of a leaf net moves to a buffer of its own when its reach
+       times its clock-pin load passes 200 um fF, and that buffer is sized
+       by the load.
+     - own check ``clock_report`` (``clock_gate_slew_tt``) on the final
+       top, which fails on release 1.1 and on the kept case
+       ``tests/cases/clock_slew``
+   * - Y2
+     - medium
+     - Found by the new clock report on release 1.1: every slice's SRAM
+       clock pins read 77.6 to 79.0 ps at TT, driven by the last ``BUFx2``
+       of their delay chain. The sign-off command does not read them.
+     - The delay buffers stand ahead of each SRAM's leaf buffer, which
+       drives the clock pin.
+     - own check ``clock_report`` (``memory_clock_slew_tt``) on the final
+       layouts
+   * - Y3
+     - medium
+     - The tree stage read its long feeds with the M5 estimate: on the 1.1
+       tree the estimate spread the top's registers over 87 ps against
+       extraction, and a post-route clock trim had to swap nine clock cells.
+     - The tree stage balances the top's registers on global routes, which
+       read them within about 31 ps of each other against extraction. The
+       trim is gone.
+     - the tree stage's comparison on the 1.1 tree (plan, section
+       "Clock"), flat insertion and skew of the final top (own checks
+       ``flat_timing`` and ``clock_report``)
+   * - Y4
+     - medium
+     - At global route a path from ``cmd_out_ready`` that the flow's repair
+       had closed read -11.4 ps in a session at SS alone: with both corners
+       loaded the port delays' reference register lay 13.8 ps earlier.
+     - The flow mode of the top's constraints gives every ``core_clk`` port
+       budget 15 ps more. The gates of the command skid drive their
+       registers directly, which answers the ``cmd_in_valid`` path.
+     - the top's clock report at global route (``global_clock_SS.rpt``) in
+       ``runs/top_1_2.rst``

@@ -316,17 +316,20 @@ Test
 
 Every flop is a scan flop (SDFH) except the reset synchronizers' own flops.
 Chains hold at most 1,500 flops and never end on a synchronizer's first stage.
-Each slice has four chains, stitched by location. The top has four
+Each slice has four chains, which start and end at its scan ports on its
+north edge. The top has four
 ``core_clk`` chains and one ``reg_clk`` chain of its own, so the top has 37
 ``scan_in`` and ``scan_out`` ports: 0 to 3 for the top's ``core_clk`` chains, 4 for
 its ``reg_clk`` chain, and ``5 + 4s + k`` for chain ``k`` of slice ``s``.
 
-The top's chains are stitched by location after global placement, which keeps
-the scan nets in placement, and again once the clock tree is built
-(``flow/nsrm_top/scan_restitch.tcl``). A chain stitched by location joins
-registers on the branches of different slices, whose skew then counts in
-full against hold at FF. In release 1.0 that cost 5,655 hold cells on scan
-hops, three quarters of the top's hold area. The second stitch cuts each
+The chains of both levels are stitched by location after global placement,
+which keeps the scan nets in placement, and again once the level's clock tree
+is built (``flow/scan_restitch.tcl``). A chain stitched by location joins
+registers on leaves of different arrival, whose skew then counts in full
+against hold at FF. In release 1.0 that cost the top 5,655 hold cells on
+scan hops, three quarters of its hold area, and each slice 2,766 of its
+3,293. The top's chains have been stitched on its tree since release 1.1, and
+the slice's since release 1.2. The second stitch cuts each
 clock's registers into bands by x, one a chain, with equal register counts
 (the four ``core_clk`` chains within one register of each other; the
 ``reg_clk`` chain holds its 97 registers alone, since balancing it against the
@@ -338,8 +341,9 @@ as equal. Of those, the one that shares the most of the tree with the last
 leaf comes next, because the derates count in full on the clock path that
 two registers do not share, and the nearest of equals after that. A strict
 order would cross the band for every hop between leaves, and the window
-costs a hop at most 6 ps of skew. The ``scan_out`` gates move beside the new
-last registers.
+costs a hop at most 6 ps of skew. At the top the ``scan_out`` gates move
+beside the new last registers. In the slice each chain's last register drives
+the output buffer of its ``scan_out`` pin, which stays beside the pin.
 
 A hop whose hold slack is still below -30 ps at SS or FF after that, with
 the shared clock path credited, gets a lockup latch in place of about three
@@ -401,28 +405,77 @@ and ``u_slice4`` to ``u_slice7`` the far row along the south edge.
 The slice holds 2,564 um2 of SRAM. On the first outline, a die of 108 um by
 128 um, the routed slice had 4,257 um2 of standard cells (taps, tree, hold and
 repair buffers included), so with the SRAMs 6,820 um2 filled 51.2% of the
-core. The die is
-now 106 um by 126 um (aspect 1.19). Its core lies 1 um inside the die on the
-site and row grid, 103.95 um by 123.66 um or 12,854 um2, and the same cells
-fill 53.1% of it. At placement the slice is about 50% full, and the tree, the
-hold buffers and the last repair add the rest. The floorplan check holds the
-routed slice to 52.5 to 53.5%, counting cells, taps and SRAMs but no filler.
+core, and releases 1.0 and 1.1 used a die of 106 um by 126 um, which that
+slice filled to 53.07%. The floorplan check holds the routed slice to 52.5 to
+53.5%, counting cells, taps and SRAMs but no filler. At placement the slice
+is about 50% full, and the tree, the hold buffers and the last repair add the
+rest.
+
+Release 1.2 stitches the slice's chains on its tree and repairs its hold with
+delay cells, which took 224 um2 out of the routed slice, so its outline was
+derived again. A first build of the new flow on the old outline
+(``runs/slice_1_2_measure.rst``) gave 6,537.78 um2 of cells and SRAMs and
+53.63 um2 of taps, 0.417% of the core, a share that stays with the core's
+area. At 1.6:1, with 12 um channels and the margins of release 1.1 (12 um at
+the sides, 6 um in the south), the strip of top logic above the near row is
+19.5 + 2.5w - 2h um for a slice die of w by h, so it keeps its 32.5 um only
+while h <= 1.25w - 6.5, and the top's locked area needs w <= 106 um. A
+square slice would be the smallest die but would make the subsystem about
+515 um wide, so the width comes first. ``scripts/slice_outline.py`` takes,
+for each width on the site grid (0.054 um), the smallest height on the row
+grid (0.27 um) at which those cells fill at most 53% of the core, and stops
+at the first width whose height keeps the strip:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Die width (um)
+     - Height that fills 53% (um)
+     - Core (um)
+     - Fill
+     - Strip (um)
+   * - 104.274
+     - 123.93
+     - 102.222 x 121.77
+     - 52.94%
+     - 32.32
+   * - 104.328
+     - 123.93
+     - 102.276 x 121.77
+     - 52.91%
+     - 32.46
+   * - 104.382
+     - 123.93
+     - 102.330 x 121.77
+     - 52.88%
+     - 32.60
+
+The slice die is therefore 104.382 um by 123.93 um (12,936 um2, aspect
+1.19), its core 102.33 um by 121.77 um (12,461 um2), 1 um inside the die on
+the site and row grid. The SRAMs keep their places against the core's edges,
+and the pins keep their order on the north edge at a pitch of 0.35 um.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Size
+     - Release 1.1
+     - Release 1.2
    * - Slice die
-     - 106 um x 126 um, aspect 1.19
+     - 106 um x 126 um = 13,356 um2
+     - 104.382 um x 123.93 um = 12,936 um2
    * - Slice core
      - 103.95 um x 123.66 um = 12,854 um2
+     - 102.33 um x 121.77 um = 12,461 um2
    * - SRAMs
-     - 4 x 375.1 + 702.2 + 361.2 = 2,564 um2
+     - 2,564 um2
+     - 2,564 um2
    * - Cells, taps and buffers as routed
      - 4,257 um2
+     - about 4,027 um2
    * - Utilization as routed
-     - (2,564 + 4,257) / 12,854 = 53.1%
+     - 53.07%
+     - about 52.9%
 
 The outline of the subsystem follows from the slices:
 
@@ -430,15 +483,31 @@ The outline of the subsystem follows from the slices:
    :header-rows: 1
 
    * - Item
-     - Size
+     - Release 1.1
+     - Release 1.2
    * - Width
      - 12 + 4 x 106 + 3 x 12 + 12 = 484 um
+     - 12 + 4 x 104.382 + 3 x 12 + 12 = 477.528 um
    * - Height at 1.6:1
-     - 484 / 1.6 = 302.5 um
+     - 302.5 um
+     - 298.455 um
    * - Rows and channels
-     - 6 (south margin) + 2 x 126 + 12 (channel) = 270 um
+     - 6 + 2 x 126 + 12 = 270 um
+     - 6 + 2 x 123.93 + 12 = 265.86 um
    * - North strip
-     - 302.5 - 270 = 32.5 um
+     - 32.5 um
+     - 32.595 um
+   * - Die
+     - 146,410 um2
+     - 142,520 um2
+   * - Free area (die less slices)
+     - 39,562 um2
+     - 39,032 um2
+
+The top's own cells fill under 10% of its free area, so the 1.3% that the
+free area loses raises the top's density by as much, and the top's placed
+density and global-route overflow are compared with release 1.1's in its run
+record.
 
 Top cells are placed only in the strip, the channels and the margins. The
 far-row buses run down the channel beside their column, with their stations in
@@ -456,23 +525,26 @@ the two halves have different pitches:
    * - Ports
      - Pins
      - Pitch
-     - x on the 484 um die
+     - x on the 477.528 um die of release 1.2
    * - ``cmd_in``, ``cmd_out``
      - 162 + 146
-     - 239 / 308 = 0.78 um
-     - 2.4 to 240.6 um
+     - 235.76 / 308 = 0.77 um
+     - 2.4 to 237.4 um
    * - ``core_clk``
      - 1
      -
-     - 242.0 um
+     - 238.8 um
    * - ``q_req``, ``q_resp``, ``evt``, ``vec``
      - 50 + 18 + 34 + 26
-     - 239 / 128 = 1.87 um
-     - 243.9 to 481.1 um
+     - 235.76 / 128 = 1.84 um
+     - 240.7 to 474.6 um
    * - ``vec`` alone
      - 26
-     - 1.87 um
-     - 434.4 to 481.1 um
+     - 1.84 um
+     - 428.6 to 474.6 um
+
+On the 484 um die of releases 1.0 and 1.1 the pitches were 0.78 and
+1.87 um, with the clock at 242.0 um.
 
 The ``vec`` port is thus at the east end, about 175 um east of the arbiter's
 slots among the slices' links, and ``vec_ready`` has only 1,000 - 550 - 30 =
@@ -711,6 +783,61 @@ wires the worst register read 41.0 ps, and on the layout built with it
 41.1 ps in sign-off (``runs/top_1_1b.rst``). Groups of 8 split ahead of the
 tree builder were tried instead and doubled the tree's delay cells.
 
+Release 1.2 changes the top's tree in three ways.
+
+A clock gate's ``CLK`` pin loads its net about four and a half times as much
+as a register's clock pin (2.07 against 0.46 fF), so reach alone does not
+bound the slew of a group of gates. On release 1.1 nine ``g_entry`` result
+gates 23.5 um from their driver (18.6 fF) read 75.9 ps at TT, while no
+register group's reach times load came above 105 um fF. A group of a leaf net
+therefore also moves to a buffer of its own when its reach times its load
+passes 200 um fF, and the buffer of a moved group follows its load: a
+``BUFx4f`` up to 16 fF, a ``BUFx8`` up to 32 fF and a ``BUFx12f`` above.
+Twelve request gates (24.8 fF) on a ``BUFx4f`` had read 61.5 ps.
+
+The top's registers are balanced on global routes. The M5 estimate takes each
+wire at its Steiner length, and in the strip the router took some feeds up to
+twice as far: a 37 um feed of the merge went 21 um north and back for 80 um
+of wire. On the release 1.1 tree, read at SS on the same netlist, the two
+models compare with extraction as follows (extracted less modelled arrival):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - M5 estimate (ps)
+     - Global routes (ps)
+   * - All 4,938 top registers
+     - -53.6 to +33.5 (median -20.7)
+     - -66.3 to -35.5 (median -41.3)
+   * - ``g_return[3]``, 59 registers
+     - -26.0 to +33.5
+     - -47.8 to -38.7
+   * - The eight slice pins
+     - -35.5 to -10.6
+     - -47.0 to -34.2
+
+Global routes read every register late by about the same amount, which the
+balance does not mind, while the estimate spread them over 87 ps. So once
+every leaf stands, the tree stage routes the placed design globally and reads
+the registers on those routes while it adds delay cells, routing again
+incrementally after each pass. The trunk keeps its own wire model, and each
+tap's target carries the difference between the two models at its slice pin,
+as before. The stage's clock reports read the same global routes.
+
+The two gates of the command skid buffer (``u_out_gate`` and ``u_skid_gate``,
+160 registers each) drive their registers directly, as the station gates do.
+On release 1.1 the out gate stood at the root of its register tree, its clock
+pin at 299.6 ps against about 500 ps for its registers, and the path from
+``cmd_in_valid`` to its enable missed by 15.9 ps at global route. With the
+gate and its ten copies beside their groups the same path met at global route
+on the release 1.1 placement (+1.1 ps).
+
+In the slice, the SRAMs' delay buffers now stand ahead of each SRAM's leaf
+buffer, which drives the SRAM's 25 fF clock pin itself. On release 1.1 the
+last ``BUFx2`` delay buffer drove that pin, and it read 77.6 to 79.0 ps at
+TT in every slice.
+
 Port budgets between the levels
 -------------------------------
 
@@ -724,6 +851,20 @@ and the top 620 ps, so a flat path keeps 30 ps in hand. The minimum delays are
 0, so the slice repairs hold at its own pins. Because each station is clocked
 from the branch of the slice it serves, one set of numbers holds in all eight
 positions. In ``shift`` every port gets 40% of the 10 ns period.
+
+The slice of release 1.2 has a new tree in a smaller outline, and the budgets
+stay. They count from the mean clock arrival at the slice's registers, and
+the top balances each station to the mean of the registers of the slice that
+it serves, so a change of the slice's insertion moves both ends of a boundary
+path alike and one set of numbers still holds in all eight positions.
+
+The flow times both corners in one session, and there the reference register
+of the port delays is the one nearest the mean at both corners, not the one
+nearest the mean at SS that a session of SS alone takes. On the release 1.1
+placement with the 1.2 tree the two stood 13.8 ps apart at global route, and
+a path from ``cmd_out_ready`` that the flow's repair had closed read -11.4 ps
+at SS alone. The flow mode of the top's constraints therefore gives every
+``core_clk`` port budget 15 ps more.
 
 Routing and timing ECO
 ----------------------
@@ -785,24 +926,16 @@ new cells without their nets' extracted wires, and read ``u_slice6``'s pin
 26.2 ps early. From release 1.1 the tree stage builds that stage and balances
 the top's registers to the slices' flat insertion, and the clock ECO is gone.
 
-The tree stage reads its long feeds with the M5 estimate, which reads them
-early. On the first routed top of release 1.1 the groups of the merge's
-``g_return[3]`` that stand in the strip over ``u_slice1``, fed 176 um from
-``u_slice3``'s branch through four repeaters and given five delay cells by
-the balancing, were extracted at 583.5 ps at SS, and flat skew was 112.4 ps.
-So the last stage after the hold ECO (``8_2_trim``,
-``flow/nsrm_top/clock_trim.tcl``) swaps clock cells from LVT to SLVT on
-extracted timing, which needs no new wire. Every register later than a limit
-gets its clock cells swapped, nearest the register first, a cell only where
-every clock pin below it lies within 15 ps of the limit, so that no register
-on time moves and no slice pin moves at all. The limit is the slices'
-earliest register (the earliest slice pin, plus the slice's own earliest
-insertion less its lead over flat timing) plus 100 ps, less 15 ps. A round of
-the timing ECO's setup swaps follows, since the hold ECO's routes took 1.1 ps
-of setup at SS.
+Release 1.1 ended with a post-route clock trim (``8_2_trim``), which swapped
+clock cells from LVT to SLVT on extracted timing where a register came out
+later than the flat skew allowed: the merge's ``g_return[3]`` groups over
+``u_slice1``, fed 176 um from ``u_slice3``'s branch through four repeaters,
+were extracted at 581.8 ps at SS, and nine swaps brought them to 558.0 ps.
+From release 1.2 the tree stage balances the top's registers on global
+routes (see "Clock"), and the trim is gone.
 
-Hold-repair cells at the top
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Hold-repair cells
+~~~~~~~~~~~~~~~~~
 
 Every hold cell of release 1.0 is an LVT ``BUFx2``. Repair may use only LVT
 and SLVT cells (RVT is read for the constraints' port drivers alone), and the
@@ -872,23 +1005,18 @@ ranks buffers by.
 
 From release 1.1 the top's hold repairs (after the tree and at global route)
 and its post-route hold ECO use the RVT delay cells ``HB1xp67`` to
-``HB4xp67``. Of the RVT buffers these give the most delay per um2 (the RVT
-``BUFx2`` gives less than ``HB1xp67``), so none other is used. Flops, clock
-cells and setup-critical logic keep their threshold voltage, so only delay
-cells on hold paths change. ``repair_timing -hold`` inserts one cell type per
-call, the one with the most delay per um2 among those it may use, which would
-put an ``HB4xp67`` on every endpoint that misses by a picosecond. The top's
-repairs (``flow/nsrm_top/hold_cells.tcl``) therefore make four calls, each
-allowing one delay cell, largest first, and each repairing to the margin less
-what the next smaller cell gives at FF (28, 19, 11 and 0 ps), so that an
-endpoint ends with at most one cell smaller than the last large one. The
-cells are allowed only for the call, and buffer pruning is off meanwhile,
-because it offers hold repair the buffers of one threshold voltage only. The
-flow reads the RVT cells' LEF for the first call. At global route the common
-stage's ``repair_timing -hold`` goes to the same procedure
-(``flow/nsrm_top/global_route.tcl``). The slice keeps its cells.
-Its routed utilization is (2,564 + 4,257) / 12,854 = 53.07%, and the floorplan
-check's floor of 52.5% in an outline that the locked die-area goal fixes lets
-it lose only about 73 um2. Delay cells at 2.2 times the delay per um2 would
-take about 130 um2 from its 240 um2 of hold cells and leave it near 52.0%, so
-its layout stays as released.
+``HB4xp67``, and from release 1.2 the slice's do as well. Of the RVT buffers
+these give the most delay per um2 (the RVT ``BUFx2`` gives less than
+``HB1xp67``), so none other is used. Flops, clock cells and setup-critical
+logic keep their threshold voltage, so only delay cells on hold paths change.
+``repair_timing -hold`` inserts one cell type per call, the one with the most
+delay per um2 among those it may use, which would put an ``HB4xp67`` on every
+endpoint that misses by a picosecond. The repairs (``flow/hold_cells.tcl``)
+therefore make four calls, each allowing one delay cell, largest first, and
+each repairing to the margin less what the next smaller cell gives at FF (28,
+19, 11 and 0 ps), so that an endpoint ends with at most one cell smaller than
+the last large one. The cells are allowed only for the call, and buffer
+pruning is off meanwhile, because it offers hold repair the buffers of one
+threshold voltage only. The flow reads the RVT cells' LEF for the first call.
+The repair after the tree (``flow/repair.tcl``) and the one at global route
+(``flow/global_route.tcl``) call it at both levels.
