@@ -33,6 +33,15 @@ first 1.1 build of [runs/top_1_1.rst](runs/top_1_1.rst), which failed the
 Release 1.0 is commit e5fd090, whose `make release` from a clean checkout
 also ended `signoff: PASS` ([runs/release_1_0.rst](runs/release_1_0.rst)).
 
+Release 1.2, a slice area recovery on a smaller outline, is in progress and
+is not released; release 1.1 stays the release until it is. It stitches the
+slice's scan chains on the slice's clock tree and repairs the slice's hold
+with delay cells, as the top has since 1.1, and gives the slice and the
+subsystem the outlines that the utilization and channel rules give for the
+smaller cell area: the slice die is 104.382 um by 123.93 um (12,936 um2,
+derived in `doc/plan.rst`, section "Floorplan") and the subsystem 477.528 um
+by 298.455 um. Its state is given below and in "What is open".
+
 ## Targets and results
 
 The 1.0 column comes from the release run of commit e5fd090 (record
