@@ -167,9 +167,12 @@ listed in the README.
 Not checked here
 ----------------
 
-The slice's TT clock-pin slew of its SRAMs and gates is read by the project's
-clock report on the flat layout, which needs the top's sign-off run; it has
-not run on this slice. Flat timing of the slice in the subsystem has not run
-either.
+The slew at the slice's SRAM and clock-gate clock pins is judged by the
+project's clock report on the flat layout, which needs the top's sign-off
+run, and it has not run on this slice. A session of the slice alone at TT,
+on its sign-off TT parasitics with the clock pin driven as its constraints
+drive it, read at most 22.9 ps at the 32 gates and 42.6 ps at the 6 SRAM
+clock pins (77.6 to 79.0 ps flat in release 1.1, with a ``BUFx2`` at the
+pin). Flat timing of the slice in the subsystem has not run either.
 
 .. image:: pictures/slice_1_2.png

@@ -54,27 +54,32 @@ the same way; its figures equal those of the build of
 specification's uncertainties. The SRAMs have a typical view only, so every
 figure through an SRAM is an estimate.
 
-| Target | Required | 1.0 (e5fd090) | 1.1 (0a02d93) | State at 1.1 |
-|---|---|---|---|---|
-| Throughput (bench workload) | 100% | 100% | 100% (RTL unchanged) | met |
-| Latency, input to output | 14 cycles or less | 11 cycles | 11 cycles | met |
-| Cells, slices and top, logic | about 206,000 | 205,683 | the slice's unchanged; top sign-off `size` passes | met |
-| Slice setup and hold, every mode and corner | 0 or more | +6.1 ps SS, +3.1 ps FF | the same layout, SIGNOFF PASS (+6.1 ps SS, +3.1 ps FF) | met |
-| Top setup and hold, every mode and corner (slice views) | 0 or more | sign-off slack 36 of 36 | sign-off slack 36 of 36 (+8.9 ps setup, +8.8 ps hold) | met |
-| Flat setup (SS) and hold (SS, FF) | 0 or more | +1.0, +6.5, +4.6 ps | +8.9, +11.6, +5.2 ps, in func and shift | met |
-| Slice utilization | 53% | 53.0% | 53.0% (unchanged) | met |
-| Slice die area (outline goal) | 13,100 to 13,500 um2 | 13,356 um2 | 13,356 um2 | met |
-| Subsystem outline | 1.6:1, long edge north, at most 146,500 um2 | 146,410 um2 | 146,410 um2 (unchanged floorplan) | met |
-| Channels between slices | 12 um or less | 11.984 to 12.000 um | unchanged | met |
-| core_clk insertion, every instance | 595 ps or less | 564.1 ps SS, 353.0 ps FF | 558.0 ps SS, 339.1 ps FF (flat) | met |
-| core_clk skew across slices and top | 100 ps or less | 88.5 ps SS, 63.0 ps FF | 90.1 ps SS, 55.0 ps FF (flat) | met |
-| Hold buffers, share of cell area, flat | under 10% | 6.52% (top 12.68%) | 5.31% (top 1.75%) | met |
-| SLVT share of cells | 35% or less | 0.49% | 0.46% (8 x 121 + 226 of 260,728) | met |
-| Static IR drop | 1% slice, 2% top | slice 0.44%; top 1.27%, 1.30% | top 1.27% (VDD), 1.30% (VSS) | met |
-| Slew, every pin | Liberty's 320 ps | within | sign-off `electrical` passes | met |
-| Clock-pin slew at TT | 60 ps | slice 30.8 ps; top within 60 ps | top 41.1 ps, 0 of 4,938 pins over | met |
-| Coverage (lines, branches) | 90% | 99.6%, 98.8% top | 99.6%, 98.8% top | met |
-| Mutants caught | 26 of 30, 14 of 20 | 96.7% at both levels | 96.7% | met |
+The 1.2 column is the slice of [runs/slice_1_2.rst](runs/slice_1_2.rst),
+signed off at commit c94b4a8, and the top built on it at commit TOPCOMMIT
+([runs/top_1_2.rst](runs/top_1_2.rst)), whose sign-off has not run yet, so
+its figures are the flow's own reports and are marked so.
+
+| Target | Required | 1.0 (e5fd090) | 1.1 (0a02d93) | State at 1.1 | 1.2 build (not released) |
+|---|---|---|---|---|---|
+| Throughput (bench workload) | 100% | 100% | 100% (RTL unchanged) | met | 100% (RTL unchanged, slice sign-off bench) |
+| Latency, input to output | 14 cycles or less | 11 cycles | 11 cycles | met | 11 cycles (slice sign-off bench) |
+| Cells, slices and top, logic | about 206,000 | 205,683 | the slice's unchanged; top sign-off `size` passes | met | synthesis unchanged (23,898 a slice) |
+| Slice setup and hold, every mode and corner | 0 or more | +6.1 ps SS, +3.1 ps FF | the same layout, SIGNOFF PASS (+6.1 ps SS, +3.1 ps FF) | met | SIGNOFF PASS, +2.2 ps SS, +5.4 ps FF |
+| Top setup and hold, every mode and corner (slice views) | 0 or more | sign-off slack 36 of 36 | sign-off slack 36 of 36 (+8.9 ps setup, +8.8 ps hold) | met | TOPSLACK |
+| Flat setup (SS) and hold (SS, FF) | 0 or more | +1.0, +6.5, +4.6 ps | +8.9, +11.6, +5.2 ps, in func and shift | met | not run |
+| Slice utilization | 53% | 53.0% | 53.0% (unchanged) | met | 52.94% |
+| Slice die area (outline goal) | 12,700 to 13,500 um2 (13,100 to 13,500 until 1.2) | 13,356 um2 | 13,356 um2 | met | 12,936 um2 (104.382 x 123.93 um) |
+| Subsystem outline | 1.6:1, long edge north, at most 146,500 um2 | 146,410 um2 | 146,410 um2 (unchanged floorplan) | met | 142,521 um2 (477.528 x 298.455 um) |
+| Channels between slices | 12 um or less | 11.984 to 12.000 um | unchanged | met | 11.922 to 12.000 um |
+| core_clk insertion, every instance | 595 ps or less | 564.1 ps SS, 353.0 ps FF | 558.0 ps SS, 339.1 ps FF (flat) | met | TOPINS |
+| core_clk skew across slices and top | 100 ps or less | 88.5 ps SS, 63.0 ps FF | 90.1 ps SS, 55.0 ps FF (flat) | met | TOPSKEW |
+| Hold buffers, share of cell area, flat | under 10% | 6.52% (top 12.68%) | 5.31% (top 1.75%) | met | TOPHOLDFLAT |
+| SLVT share of cells | 35% or less | 0.49% | 0.46% (8 x 121 + 226 of 260,728) | met | not measured |
+| Static IR drop | 1% slice, 2% top | slice 0.44%; top 1.27%, 1.30% | top 1.27% (VDD), 1.30% (VSS) | met | slice 0.44%, 0.40%; top not run |
+| Slew, every pin | Liberty's 320 ps | within | sign-off `electrical` passes | met | slice `electrical` passes; top not run |
+| Clock-pin slew at TT | 60 ps | slice 30.8 ps; top within 60 ps | top 41.1 ps, 0 of 4,938 pins over | met | slice 33.1 ps; top not run |
+| Coverage (lines, branches) | 90% | 99.6%, 98.8% top | 99.6%, 98.8% top | met | slice 99.4%, 97.7% |
+| Mutants caught | 26 of 30, 14 of 20 | 96.7% at both levels | 96.7% | met | slice 96.7% |
 
 The targets of release 1.1 itself, measured by the project's own scripts
 (none is in the locked limits):
@@ -85,6 +90,21 @@ The targets of release 1.1 itself, measured by the project's own scripts
 | Top hold cells on scan hops | 5,655 | at most 600 | 246 | met |
 | Flat hold-buffer share | 6.52% | below 6.52% | 5.31% | met |
 | Flat setup at SS, hold at SS and FF, both modes | +1.0, +6.5, +4.6 ps | at least 0, the setup path answered | +8.9, +11.6, +5.2 ps; the gate of that path now drives its registers directly | met |
+
+The targets of release 1.2, measured by the project's own scripts (only the
+die area is in the locked limits):
+
+| Figure | 1.1 | 1.2 target | 1.2 build | State |
+|---|---|---|---|---|
+| Slice hold-cell area, share of its own cell area | 5.72% | at most 2% | 0.56% (22.35 of 3,977.9 um2) | met on the slice |
+| Slice hold cells on scan hops | 2,766 | at most 300 | 24 | met on the slice |
+| Slice routed utilization, die | 53.07% at 106 x 126 um | 52.5% to 53.5% in the derived outline, aspect 1:1 to 1.5:1 | 52.94% at 104.382 x 123.93 um, 1.19:1 | met on the slice |
+| Subsystem outline | 484 x 302.5 um | 1.6:1 on the new slice, channels at most 12 um, strip at least 32.5 um | 477.528 x 298.455 um, channels 11.922 to 12.000 um, strip 32.595 um | built, not signed off |
+| Flat hold-buffer share | 5.31% | at most 2.5% | TOPHOLDFLAT | open |
+| Top hold-cell area, share of its own cell area | 1.75% | at most 5% | TOPHOLD | open |
+| Clock-gate clock-pin slew at TT, every gate | 75.9 ps | at most 60 ps | TOPGATE | open |
+| Post-route clock cell swaps | 9 | none, or the trim kept with its reason | none: the trim stage is gone | met in the flow |
+| Flat setup at SS, hold at SS and FF, both modes | +8.9, +11.6, +5.2 ps | at least 0 | not run | open |
 
 ## RTL freeze
 
@@ -111,7 +131,7 @@ in the top. The slice RTL is unchanged.
 - Hold cells at the top: 966 cells, 67.26 um2, 1.75% of the top's cell area
   (7,608 and 12.68% in 1.0), 246 of them on scan hops (5,655), 28 on the
   merge (276). Repairs and the hold ECO take the RVT delay cells `HB1xp67` to
-  `HB4xp67`, largest first, in one call each (`flow/nsrm_top/hold_cells.tcl`).
+  `HB4xp67`, largest first, in one call each (`flow/hold_cells.tcl`).
 - Scan: the top's chains are stitched again on the built tree, leaf by leaf
   in falling order of clock arrival at FF, and a hop whose hold slack stays
   below -30 ps gets a `DLLx1` lockup latch. On release 1.1 no hop needed
@@ -139,34 +159,55 @@ in the top. The slice RTL is unchanged.
 - `make signoff` and `make release` start the own checks once the top's
   `routing` check has ended, since its router was killed for memory when
   they ran beside it.
-- CI: `bash .ci/run` passes 12 of 12 steps at commit ead1778, in a fresh
-  clone with an empty HOME (10 minutes).
+- Release 1.2, slice: the chains are stitched again on the slice's tree
+  (no lockup needed), hold repair and a post-route hold ECO use the delay
+  cells, and the slice stands on the outline derived from a measurement
+  build, 104.382 x 123.93 um. `SIGNOFF PASS nsrm_slice: 28 passed` at commit
+  c94b4a8 (setup +2.2 ps, hold +5.4 ps, IR 0.44%, utilization 52.94%), with
+  299 hold cells (0.56%), 24 on scan hops ([runs/slice_1_2.rst](runs/slice_1_2.rst)).
+- Release 1.2, checks: the project's clock report reads every clock-gate
+  and SRAM clock pin at TT, flat, and `make signoff` fails where one is over
+  60 ps (own check `clock_report`); it fails on release 1.1 (gates at 75.9 ps,
+  SRAM pins at 79.0 ps) and on the kept case `tests/cases/clock_slew`. The
+  floorplan check holds the strip of top logic to 32.5 um and fails on a
+  kept top with a 30.1 um strip; it fails on a kept slice chain file as well.
+- Release 1.2, lock: the locked slice goal is 12,700 to 13,500 um2. A clean
+  checkout of 0a02d93 passes `signoff lock` against a lock folder filled from
+  its own copies and fails against the current lock
+  ([runs/lock_release_1_1.rst](runs/lock_release_1_1.rst)).
+- CI: `bash .ci/run` passes 12 of 12 steps at commit c94b4a8, in a fresh
+  clone with an empty HOME (8.5 minutes).
 
 ## What is open
 
-- The tree stage reads its long clock feeds with the M5 estimate, which reads
-  them early: the merge's `g_return[3]` groups over `u_slice1` were extracted
-  at 581.8 ps on release 1.1. The stage `8_2_trim` swaps nine of their
-  clock cells to SLVT after the hold ECO (no new wire) and brings them to
-  558.0 ps. That is a post-route clock fix, which release 1.1 meant to do
-  without; the tree's model of long feeds is not corrected.
-- The clock pins of clock gates are not under the limit, which judges
-  registers' clock pins: on release 1.1 the result gates on the leaf net
-  of `u_slice1`'s gated tap read up to 75.9 ps at TT at their `CLK`, and the
-  twelve gates on `clkbuf_near_42` up to 61.5 ps.
-- No chain of release 1.1 holds a lockup, so the scan shift through a
-  chain with a lockup is seen only on the kept case
-  `tests/cases/scan_shift/lockup_chain.v`.
-- The slice's hold cells (3,293, 5.72%) stay as released: its utilization
-  leaves no room in the locked outline (`runs/release_1_1_baseline.rst`).
+- Release 1.2 is not released. Its top was built on the signed-off slice
+  (TOPSTATE), and its sign-off, the own checks on both levels (flat timing,
+  the clock report at TT, the scan shift through the top's chains, of which
+  chain 2 now holds a lockup), the recorded figures and `make release` from
+  a clean checkout have not run. So every top and flat figure of the 1.2
+  column above is open, and so are the hand-off views and
+  `doc/integration.rst` for 1.2.
+- The tree stage balances the top's registers on global routes, and the
+  post-route clock trim is gone; whether extraction then leaves flat skew
+  under 100 ps without it is known only once the top is signed off.
+- The M5 straps of the slice stand on the core's 5.4 um grid, so the east
+  banks, flush with the narrower core's east edge, lie under one strap of
+  each rail where they lay under two: 55 supply vias a rail against 110.
+  The slice's IR drop did not move (0.44%), and the grid is as it was.
+- The flow's sessions take the port budgets' reference register when they
+  read the constraints, before parasitics, and with both corners loaded. The
+  top's flow mode gives its port budgets 15 ps more for that, and the hold
+  ECO of both levels reads parasitics first, as sign-off does; the other
+  stages do not.
 - `signoff/pending` is empty.
 
 ## Releases
 
 | Release | Commit | State | How to rebuild |
 |---|---|---|---|
-| 1.0 | e5fd090 | previous release, `make release` from a clean checkout ended `signoff: PASS` ([runs/release_1_0.rst](runs/release_1_0.rst)) | a clean checkout of e5fd090 with the locked files beside it, then `make release` (about 5 h 40 min) |
-| 1.1 | 0a02d93 | released, `make release` from a clean checkout ended `signoff: PASS` ([runs/release_1_1.rst](runs/release_1_1.rst)) | a clean checkout of 0a02d93 with the locked files beside it, then `make release` (about 3 h 20 min) |
+| 1.0 | e5fd090 | previous release, `make release` from a clean checkout ended `signoff: PASS` ([runs/release_1_0.rst](runs/release_1_0.rst)) | a clean checkout of e5fd090, with a lock folder beside it filled from that checkout's own copies of the locked files (the current lock holds release 1.2's slice goal), then `make release` (about 5 h 40 min) |
+| 1.1 | 0a02d93 | the release, `make release` from a clean checkout ended `signoff: PASS` ([runs/release_1_1.rst](runs/release_1_1.rst)) | a clean checkout of 0a02d93, with a lock folder beside it filled from that checkout's own copies of the locked files ([runs/lock_release_1_1.rst](runs/lock_release_1_1.rst)), then `make release` (about 3 h 20 min) |
+| 1.2 | not yet | in progress: slice signed off, top built, not signed off | not yet released |
 
 ## Using it
 
@@ -182,7 +223,7 @@ in place from `$FLOW_HOME/platforms/asap7`.
 | `make slice-abstract` | the slice to GDS, with its LEF and a timing view for SS, TT and FF, one corner a session |
 | `make top-gds` | the top to GDS on the slice's views, with the slices' GDS merged |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF, plain SDC by mode and pin files of both levels, the north-edge pin table and the clock and hold report, in `build/handoff` |
-| `make clock-report` | insertion per instance, skew and hold-buffer area, flat on both routed levels |
+| `make clock-report` | insertion per instance, skew, the slew at every clock-gate and SRAM clock pin at TT (from the sign-off runs' TT parasitics) and hold-buffer area, flat on both routed levels |
 | `make top-hold-report` | the top's hold cells by path class, from the flow's records |
 | `make signoff` | make builds both levels (all of it from a clean checkout: 3 h 22 min for release 1.1), the sign-off command judges the slice while the top is built and then the top, and the own checks run four at a time beside the top's run once its routing check has ended |
 | `make release` | the same run with the sign-off command's release bars (`--release`), under which nothing may be open |
