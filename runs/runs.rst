@@ -230,3 +230,58 @@ before the clock tree. Area is standard-cell area without macros.
      - 0 (sign-off drc passes)
      - 3,842 top, 4,199 slice
      - release_1_1.rst
+   * - release 1.2 measurement: the new slice flow on the 1.1 outline
+     - 84db3c9 (flow files, SRAM delay buffers as before)
+     - slice
+     - fill (not signed off)
+     - +0.7 (flow, extracted)
+     - 0
+     - +2.9 FF (flow)
+     - 0
+     - 0 (router)
+     - 3,972
+     - slice_1_2_measure.rst
+   * - release 1.2 slice, first build on 104.382 x 123.93 um
+     - 84db3c9
+     - slice
+     - GDS; SIGNOFF FAIL nsrm_slice (slack, electrical on scan_in[0])
+     - +1.0 (sign-off)
+     - 0
+     - -21.6 SS (sign-off)
+     - 0
+     - 0 (sign-off drc passes)
+     - 3,975
+     - slice_1_2.rst
+   * - release 1.2 slice: scan_in buffers kept, post-route hold ECO
+     - 6084def
+     - slice
+     - GDS; SIGNOFF PASS nsrm_slice (28)
+     - +2.2 (sign-off)
+     - 0
+     - +5.4 FF (sign-off)
+     - 0
+     - 0 (sign-off drc passes)
+     - 3,980
+     - slice_1_2.rst
+   * - release 1.2 top on the first 1.2 slice's views (probe)
+     - 6084def
+     - top
+     - global route (scratch)
+     - -0.6 (flow mode), +0.1 (func)
+     - -1.9
+     - +9.8 FF
+     - 0
+     - not reached
+     - 3,816
+     - top_1_2.rst
+   * - release 1.2 top on the signed-off slice
+     - 6084def
+     - top
+     - timing ECO after detailed routing; hold ECO not finished
+     - +1.4 (flow, extracted)
+     - 0
+     - +0.8 (flow)
+     - 0
+     - 0 (router)
+     - 3,850 (before the hold ECO)
+     - top_1_2.rst

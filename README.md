@@ -55,8 +55,9 @@ specification's uncertainties. The SRAMs have a typical view only, so every
 figure through an SRAM is an estimate.
 
 The 1.2 column is the slice of [runs/slice_1_2.rst](runs/slice_1_2.rst),
-signed off at commit c94b4a8, and the top built on it at commit TOPCOMMIT
-([runs/top_1_2.rst](runs/top_1_2.rst)), whose sign-off has not run yet, so
+signed off at commit c94b4a8, and the top built on it with the flow files of
+commit 6084def ([runs/top_1_2.rst](runs/top_1_2.rst)) through detailed
+routing and the timing ECO. Its hold ECO, GDS and sign-off have not run, so
 its figures are the flow's own reports and are marked so.
 
 | Target | Required | 1.0 (e5fd090) | 1.1 (0a02d93) | State at 1.1 | 1.2 build (not released) |
@@ -65,15 +66,15 @@ its figures are the flow's own reports and are marked so.
 | Latency, input to output | 14 cycles or less | 11 cycles | 11 cycles | met | 11 cycles (slice sign-off bench) |
 | Cells, slices and top, logic | about 206,000 | 205,683 | the slice's unchanged; top sign-off `size` passes | met | synthesis unchanged (23,898 a slice) |
 | Slice setup and hold, every mode and corner | 0 or more | +6.1 ps SS, +3.1 ps FF | the same layout, SIGNOFF PASS (+6.1 ps SS, +3.1 ps FF) | met | SIGNOFF PASS, +2.2 ps SS, +5.4 ps FF |
-| Top setup and hold, every mode and corner (slice views) | 0 or more | sign-off slack 36 of 36 | sign-off slack 36 of 36 (+8.9 ps setup, +8.8 ps hold) | met | TOPSLACK |
+| Top setup and hold, every mode and corner (slice views) | 0 or more | sign-off slack 36 of 36 | sign-off slack 36 of 36 (+8.9 ps setup, +8.8 ps hold) | met | not signed off; after the timing ECO setup +1.4 ps SS, hold +0.8 ps (flow) |
 | Flat setup (SS) and hold (SS, FF) | 0 or more | +1.0, +6.5, +4.6 ps | +8.9, +11.6, +5.2 ps, in func and shift | met | not run |
 | Slice utilization | 53% | 53.0% | 53.0% (unchanged) | met | 52.94% |
 | Slice die area (outline goal) | 12,700 to 13,500 um2 (13,100 to 13,500 until 1.2) | 13,356 um2 | 13,356 um2 | met | 12,936 um2 (104.382 x 123.93 um) |
 | Subsystem outline | 1.6:1, long edge north, at most 146,500 um2 | 146,410 um2 | 146,410 um2 (unchanged floorplan) | met | 142,521 um2 (477.528 x 298.455 um) |
 | Channels between slices | 12 um or less | 11.984 to 12.000 um | unchanged | met | 11.922 to 12.000 um |
-| core_clk insertion, every instance | 595 ps or less | 564.1 ps SS, 353.0 ps FF | 558.0 ps SS, 339.1 ps FF (flat) | met | TOPINS |
-| core_clk skew across slices and top | 100 ps or less | 88.5 ps SS, 63.0 ps FF | 90.1 ps SS, 55.0 ps FF (flat) | met | TOPSKEW |
-| Hold buffers, share of cell area, flat | under 10% | 6.52% (top 12.68%) | 5.31% (top 1.75%) | met | TOPHOLDFLAT |
+| core_clk insertion, every instance | 595 ps or less | 564.1 ps SS, 353.0 ps FF | 558.0 ps SS, 339.1 ps FF (flat) | met | 564.2 ps SS, 342.6 ps FF (top clock report, extracted, before the hold ECO) |
+| core_clk skew across slices and top | 100 ps or less | 88.5 ps SS, 63.0 ps FF | 90.1 ps SS, 55.0 ps FF (flat) | met | 98.6 ps SS, 57.6 ps FF (the same report); flat not run |
+| Hold buffers, share of cell area, flat | under 10% | 6.52% (top 12.68%) | 5.31% (top 1.75%) | met | not measured (slice 0.56%, top 1.43% before its hold ECO) |
 | SLVT share of cells | 35% or less | 0.49% | 0.46% (8 x 121 + 226 of 260,728) | met | not measured |
 | Static IR drop | 1% slice, 2% top | slice 0.44%; top 1.27%, 1.30% | top 1.27% (VDD), 1.30% (VSS) | met | slice 0.44%, 0.40%; top not run |
 | Slew, every pin | Liberty's 320 ps | within | sign-off `electrical` passes | met | slice `electrical` passes; top not run |
@@ -100,9 +101,9 @@ die area is in the locked limits):
 | Slice hold cells on scan hops | 2,766 | at most 300 | 24 | met on the slice |
 | Slice routed utilization, die | 53.07% at 106 x 126 um | 52.5% to 53.5% in the derived outline, aspect 1:1 to 1.5:1 | 52.94% at 104.382 x 123.93 um, 1.19:1 | met on the slice |
 | Subsystem outline | 484 x 302.5 um | 1.6:1 on the new slice, channels at most 12 um, strip at least 32.5 um | 477.528 x 298.455 um, channels 11.922 to 12.000 um, strip 32.595 um | built, not signed off |
-| Flat hold-buffer share | 5.31% | at most 2.5% | TOPHOLDFLAT | open |
-| Top hold-cell area, share of its own cell area | 1.75% | at most 5% | TOPHOLD | open |
-| Clock-gate clock-pin slew at TT, every gate | 75.9 ps | at most 60 ps | TOPGATE | open |
+| Flat hold-buffer share | 5.31% | at most 2.5% | not measured; 0.69% with the 1.1 top | open |
+| Top hold-cell area, share of its own cell area | 1.75% | at most 5% | 1.43% before the hold ECO (55.2 um2, flow) | open |
+| Clock-gate clock-pin slew at TT, every gate | 75.9 ps | at most 60 ps | not read (no TT sign-off parasitics of the top yet) | open |
 | Post-route clock cell swaps | 9 | none, or the trim kept with its reason | none: the trim stage is gone | met in the flow |
 | Flat setup at SS, hold at SS and FF, both modes | +8.9, +11.6, +5.2 ps | at least 0 | not run | open |
 
@@ -181,15 +182,19 @@ in the top. The slice RTL is unchanged.
 ## What is open
 
 - Release 1.2 is not released. Its top was built on the signed-off slice
-  (TOPSTATE), and its sign-off, the own checks on both levels (flat timing,
+  (through detailed routing and the timing ECO; its hold ECO was routing when the session's runs ended, and reruns from its stage), and its sign-off, the own checks on both levels (flat timing,
   the clock report at TT, the scan shift through the top's chains, of which
   chain 2 now holds a lockup), the recorded figures and `make release` from
   a clean checkout have not run. So every top and flat figure of the 1.2
   column above is open, and so are the hand-off views and
   `doc/integration.rst` for 1.2.
 - The tree stage balances the top's registers on global routes, and the
-  post-route clock trim is gone; whether extraction then leaves flat skew
-  under 100 ps without it is known only once the top is signed off.
+  post-route clock trim is gone. On the routed top the latest top register
+  comes at 549.1 ps (581.8 ps before the trim in 1.1), but the skew has moved
+  to the early side: the return stations of `g_return[5]` come at 465.6 ps,
+  about 15 ps early, and the top's clock report reads 98.6 ps of skew at SS
+  against the 100 ps limit. Flat timing read 5 ps more than that report on
+  1.1, so flat skew may fail; it has not run ([runs/top_1_2.rst](runs/top_1_2.rst)).
 - The M5 straps of the slice stand on the core's 5.4 um grid, so the east
   banks, flush with the narrower core's east edge, lie under one strap of
   each rail where they lay under two: 55 supply vias a rail against 110.
