@@ -176,8 +176,8 @@ in the top. The slice RTL is unchanged.
   checkout of 0a02d93 passes `signoff lock` against a lock folder filled from
   its own copies and fails against the current lock
   ([runs/lock_release_1_1.rst](runs/lock_release_1_1.rst)).
-- CI: `bash .ci/run` passes 12 of 12 steps at commit c94b4a8, in a fresh
-  clone with an empty HOME (8.5 minutes).
+- CI: `bash .ci/run` passes 12 of 12 steps at commit 1b20356, in a fresh
+  clone with an empty HOME (9 minutes).
 
 ## What is open
 
