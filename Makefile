@@ -361,7 +361,7 @@ top-route: top-cts
 	@$(STAGE) $(TOP) 8_2_slew "$(TOP)/8_2_detail.hash $(SLICE)/9_lib_tt.hash flow/slew_eco.tcl flow/hold_eco_route.py flow/libs.tcl $(TOP_HOLD_SCRIPTS)" \
 	  "$(TOP)/routed_slew.odb" \
 	  env $(TOP_ENV) $(TOP_BLOCK_LIBS) STAGE_IN=$(TOP)/routed.odb STAGE_OUT=$(TOP)/routed_slew.odb SLEW_ECO_DIR=$(TOP)/slew_eco \
-	  CLOCK_SLEW_LIMIT=60 CLOCK_SLEW_MARGIN=3 SIGNAL_SLEW_LIMIT=320 SIGNAL_SLEW_MARGIN=10 \
+	  CLOCK_SLEW_LIMIT=60 CLOCK_SLEW_MARGIN=3 SIGNAL_SLEW_LIMIT=320 SIGNAL_SLEW_MARGIN=10 SIGNAL_SLEW_BUFFER=BUFx12f_ASAP7_75t_L \
 	  ROUTE_THREADS=$(TOP_ROUTE_THREADS) DROUTE_END_ITER=10 \
 	  bash -c 'rm -f $(TOP)/routed_slew.odb && \
 	    SLEW_ECO_STEP=clock CORNER=TT BLOCK_LIBS=$(SLICE)/nsrm_slice_TT.lib $(TOP_OPENROAD) flow/slew_eco.tcl && \

@@ -964,20 +964,29 @@ tree is the one of ``runs/top_1_2.rst``.
 
 The signal part answers nets that cross a slice. A net from the strip to the
 channel between the slice rows spans a slice of 123.93 um where no cell can
-stand, so the 100 um cap of the repair after the tree cannot split it. On the
-first complete 1.2 top the router took five such nets over the slices for
-about twice their span on M4 to M7, with 44 to 60 fF of wire, and the
+stand, so the 100 um cap of the repair after the tree cannot split it. The
+slice's abstract obstructs M1 to M6, so the top has only M7 over a slice,
+which its straps share. On the first complete 1.2 top the router took five
+such nets down the 12 um columns between the slices on M3 to M5 or over a
+slice on M7, for up to twice their span (44 to 60 fF of wire), and the
 repeaters at their far ends read 327 to 365 ps of input slew against the
 Liberty limit of 320 ps, from drivers at about 21 ps; the timing ECO's swap
-of a driver to SLVT cannot mend that. At SS the part takes every pin over
-288 ps (the limit less 10%) whose slew is at least twice its driver's, puts
-its net on a rule of twice the width and spacing on M4 to M7, which halves
-the wire's resistance, and routes it again with the clock part's nets. A
-pin that its driver sets is left to the timing ECO's swaps. As committed in
-release 1.2 this part does not work: on the first top built with it the
-router left 258 markers after eight passes, 240 of them ASAP7's ``Rect
-Only`` rule on M4 to M6, which the double-width wires break, and the run was
-stopped (``runs/top_1_2.rst``). Both parts share
+of a driver to SLVT cannot mend that. At SS the part takes every load pin
+over 288 ps (the limit less 10%) whose slew is at least twice its driver's,
+and drives those pins of a net through a new ``BUFx12f`` (LVT, the repair's
+own repeater) placed in the rows where the longer of its two Manhattan
+spans, from the driver and to the loads' centre, is shortest. For a net from
+the strip to the channel that point lies in the column beside the slice,
+half way down, and splits a span of about 128 um into two of about 99 um.
+The new and resized cells are legalised with every other cell locked, and
+the split nets are routed again with the clock part's nets. A pin that its
+driver sets is listed and left to the timing ECO's swaps.
+
+A first form of this part put the nets on a rule of twice the width and
+spacing on M4 to M7 instead, to halve the wire's resistance; on the top
+built with it the router left 258 markers after eight passes, 240 of them
+ASAP7's ``Rect Only`` rule on M4 to M6, which the double-width wires break,
+and the run was stopped (``runs/top_1_2.rst``). Both parts share
 one route, and each route of an ECO at the top runs the detailed router's
 passes over the whole die (50 to 60 minutes), so the slew and hold ECOs
 together cost the top about two hours after detailed routing.

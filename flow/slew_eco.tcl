@@ -12,20 +12,26 @@
 # whose enables come from far: keep the margin small (plan, section "Routing
 # and timing ECO").
 #
-# Signal pins: the Liberty limit of 320 ps at SS. A net from the strip to the
-# channel between the slice rows crosses a slice, where no buffer can stand,
-# and the router took such nets over the slices on M4 to M7 for about twice
-# their 128 um span: on the same top five repeater inputs read 327 to 365 ps.
-# A load pin over the limit less SIGNAL_SLEW_MARGIN percent, at least twice
-# its driver's output slew (so that the wire, not the driver, makes it), puts
-# its net on a rule of twice the width and spacing on M4 to M7.
+# Signal pins: the Liberty limit of 320 ps at SS. The strip and the channel
+# between the slice rows are 124 um apart, and the only layer that the slices
+# leave free is M7, which the top's straps share: the router takes most nets
+# from the strip to that channel down the 12 um columns between the slices on
+# M3 to M5, for about twice their span. On the first complete top of release
+# 1.2 five repeater inputs read 327 to 365 ps there, and a rule of twice the
+# width and spacing on M4 to M7 for such nets left 258 router markers after
+# eight passes. A load pin over the limit less SIGNAL_SLEW_MARGIN percent, at
+# least twice its driver's output slew (so that the wire, not the driver, makes
+# it), is instead driven through a new SIGNAL_SLEW_BUFFER placed in the rows
+# at the point that makes the longer of its two Manhattan spans shortest: for
+# a net from the strip to the channel, in the column beside it, half way down.
+# A pin over the limit that its driver makes is listed and left.
 #
-# The resized cells are then legalized with every other cell locked, and the
-# nets of the resized cells and the widened nets lose their wires and get new
-# guides; hold_eco_route.py routes them.
+# The resized and new cells are then legalized with every other cell locked,
+# and the nets of the resized cells and the split nets lose their wires and get
+# new guides; hold_eco_route.py routes them.
 #
 # SLEW_ECO_STEP=clock (a TT session) writes SLEW_ECO_DIR/swaps.txt,
-# SLEW_ECO_STEP=signal (an SS session) SLEW_ECO_DIR/wide_nets.txt, and
+# SLEW_ECO_STEP=signal (an SS session) SLEW_ECO_DIR/buffers.txt, and
 # SLEW_ECO_STEP=place applies both and writes SLEW_ECO_DIR/hold_eco_placed.odb
 # for the router, or STAGE_OUT directly when nothing is to change.
 set start [clock milliseconds]
@@ -38,7 +44,7 @@ set step $::env(SLEW_ECO_STEP)
 set eco_dir $::env(SLEW_ECO_DIR)
 file mkdir $eco_dir
 set swap_file $eco_dir/swaps.txt
-set wide_file $eco_dir/wide_nets.txt
+set buffer_file $eco_dir/buffers.txt
 set spef $eco_dir/before.spef
 read_db $::env(STAGE_IN)
 set ::clock_tree_built 1
@@ -177,8 +183,9 @@ if {$step eq "signal"} {
   set limit [expr {$liberty_limit * (100.0 - $::env(SIGNAL_SLEW_MARGIN)) / 100.0}]
   set_max_transition $limit [current_design]
   report_check_types -max_slew -violators > $eco_dir/signal_slew_$corner.rpt
-  set wide [dict create]
+  set split [dict create]
   set left {}
+  set left_nets {}
   set count 0
   set report [open $eco_dir/signal_slew_$corner.rpt]
   while {[gets $report line] >= 0} {
@@ -209,25 +216,99 @@ if {$step eq "signal"} {
       lappend left [format "%s %.1f ps, its driver %.1f ps: set by the driver, not the wire" $name $slew $driver_slew]
       continue
     }
-    dict set wide $net_name [format "%s %.1f ps, its driver %.1f ps" $name $slew $driver_slew]
+    if {![dict exists $split $net_name]} {
+      dict set split $net_name [dict create pins {} why {}]
+    }
+    dict with split $net_name {
+      lappend pins $name
+      lappend why [format "%s %.1f ps, its driver %.1f ps" $name $slew $driver_slew]
+    }
   }
   close $report
   foreach line [lsort -unique $left] {
     puts "slew_eco: left: $line"
   }
-  set out [open $wide_file w]
-  dict for {net why} $wide {
-    puts $out [list $net $why]
-    puts "slew_eco: wide rule for $net: $why"
+
+  # A point in the rows for each new buffer. Along a row the longer of the
+  # two spans is least where they are equal, at an end of the row, or at the
+  # driver's or the loads' x: those are the candidates.
+  set dbu [$block getDbUnitsPerMicron]
+  proc term_xy {term} {
+    lassign [$term getAvgXY] ok x y
+    if {!$ok} {
+      error "slew_eco: [term_name $term] has no pin shape"
+    }
+    return [list $x $y]
+  }
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend rows [list [expr {[$box xMin] + $dbu}] [expr {[$box xMax] - 5 * $dbu}] \
+      [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set out [open $buffer_file w]
+  set index 0
+  dict for {net_name entry} $split {
+    set db_net [$block findNet $net_name]
+    set driver [$db_net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "slew_eco: $net_name has no driver in the database"
+    }
+    lassign [term_xy $driver] xd yd
+    set xl 0
+    set yl 0
+    set pins [dict get $entry pins]
+    foreach name $pins {
+      set term [sta::sta_to_db_pin [get_pins $name]]
+      if {$term eq "NULL"} {
+        error "slew_eco: $name is no instance pin"
+      }
+      lassign [term_xy $term] x y
+      set xl [expr {$xl + $x / double([llength $pins])}]
+      set yl [expr {$yl + $y / double([llength $pins])}]
+    }
+    set best {}
+    foreach row $rows {
+      lassign $row x0 x1 y
+      if {$x1 <= $x0} {
+        continue
+      }
+      set k [expr {abs($y - $yd) - abs($y - $yl)}]
+      foreach x [list $x0 $x1 $xd $xl [expr {($xd + $xl - $k) / 2.0}] [expr {($xd + $xl + $k) / 2.0}]] {
+        set x [expr {min(max($x, $x0), $x1)}]
+        set d1 [expr {abs($x - $xd) + abs($y - $yd)}]
+        set d2 [expr {abs($x - $xl) + abs($y - $yl)}]
+        set cost [expr {max($d1, $d2)}]
+        if {$best eq "" || $cost < [lindex $best 0]} {
+          set best [list $cost $x $y $d1 $d2]
+        }
+      }
+    }
+    lassign $best cost x y d1 d2
+    set direct [expr {(abs($xl - $xd) + abs($yl - $yd)) / double($dbu)}]
+    if {$cost / double($dbu) >= $direct} {
+      lappend left_nets [format "%s: no point in the rows shortens its %.1f um span" $net_name $direct]
+      continue
+    }
+    incr index
+    set x [expr {$x / double($dbu)}]
+    set y [expr {$y / double($dbu)}]
+    puts $out [list $net_name $pins $x $y slew_buffer_$index slew_net_$index]
+    puts [format "slew_eco: split %s at (%.1f, %.1f): %.1f um from its driver %s and %.1f um from its loads, %.1f um apart; %s" \
+      $net_name $x $y [expr {$d1 / double($dbu)}] [term_name $driver] [expr {$d2 / double($dbu)}] $direct \
+      [join [dict get $entry why] "; "]]
   }
   close $out
-  puts [format "slew_eco: %d signal pins over %.1f ps at %s (Liberty %.1f ps less %s%%), %d nets to widen" \
-    $count $limit $corner $liberty_limit $::env(SIGNAL_SLEW_MARGIN) [dict size $wide]]
+  foreach line $left_nets {
+    puts "slew_eco: left: $line"
+  }
+  puts [format "slew_eco: %d signal pins over %.1f ps at %s (Liberty %.1f ps less %s%%), %d nets to split" \
+    $count $limit $corner $liberty_limit $::env(SIGNAL_SLEW_MARGIN) $index]
   lap "signal slew at $corner"
   exit
 }
 
-# Resize, widen, legalize, and new guides for the nets of both
+# Resize, split, legalize, and new guides for the nets of both
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/design_setup.tcl
 set_routing_layers -signal M2-$::env(TOP_ROUTING_LAYER) -clock M4-$::env(TOP_ROUTING_LAYER)
@@ -237,13 +318,13 @@ while {[gets $list line] >= 0} {
   dict set swaps {*}$line
 }
 close $list
-set wide_nets {}
-set list [open $wide_file]
+set buffers {}
+set list [open $buffer_file]
 while {[gets $list line] >= 0} {
-  lappend wide_nets [lindex $line 0]
+  lappend buffers $line
 }
 close $list
-if {![dict size $swaps] && $wide_nets eq ""} {
+if {![dict size $swaps] && $buffers eq ""} {
   puts "slew_eco: nothing to change; the routed database goes on unchanged"
   write_db $::env(STAGE_OUT)
   exit
@@ -268,20 +349,34 @@ dict for {name master} $swaps {
     }
   }
 }
+set buffer_master $::env(SIGNAL_SLEW_BUFFER)
+foreach entry $buffers {
+  lassign $entry net_name pins x y buffer_name new_net
+  insert_buffer -buffer_cell $buffer_master -load_pins [get_pins $pins] -location [list $x $y] \
+    -buffer_name $buffer_name -net_name $new_net
+  # insert_buffer appends a number to both names: find the buffer as the new
+  # driver of the first load
+  set load [sta::sta_to_db_pin [get_pins [lindex $pins 0]]]
+  set driver [[$load getNet] getFirstOutput]
+  set inst [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
+  if {$inst eq "NULL" || ![string match ${buffer_name}* [$inst getName]]} {
+    error "slew_eco: insert_buffer put no $buffer_name ahead of [lindex $pins 0] on $net_name"
+  }
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+  puts "slew_eco: [$inst getName] [[$inst getMaster] getName] at ([lindex [$inst getLocation] 0], [lindex [$inst getLocation] 1]) on $net_name"
+}
 detailed_placement
 dict for {inst status} $placement {
   $inst setPlacementStatus $status
 }
 check_placement -verbose
 global_connect
-if {$wide_nets ne ""} {
-  create_ndr -name slew_wide -width {M4:M7 *2} -spacing {M4:M7 *2}
-  foreach name $wide_nets {
-    assign_ndr -ndr slew_wide -net $name
-    dict set touched $name [$block findNet $name]
-  }
-}
-lap "resize, legalization and rules"
+lap "resize, buffers and legalization"
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
