@@ -558,8 +558,11 @@ the builds of the change found.
        (limit 320 ps). Their nets cross a slice from the strip, where the
        repair's 100 um cap cannot split them, and the router took them over
        the slice for about twice their span.
-     - The signal part of the slew ECO puts every net whose wire takes a pin
-       over 288 ps at SS on a rule of twice the width and spacing on M4 to
-       M7, and routes it again. The router did not converge on that rule
-       (``Rect Only`` markers on M4 to M6), so the finding stays open.
+     - The signal part of the slew ECO drives every pin that its wire takes
+       over 288 ps at SS through a new buffer at the point in the rows that
+       halves the longer span, in the column beside the slice, and routes
+       the split nets again. A first form, a rule of twice the width and
+       spacing on M4 to M7, did not route (``Rect Only`` markers on M4 to
+       M6). On the second complete top sign-off ``electrical`` passes; the
+       finding stays open until that top's sign-off run passes as a whole.
      - sign-off ``electrical`` on the top, ``runs/top_1_2.rst``

@@ -290,19 +290,79 @@ The router did not converge on the widened nets. After 3,051 markers at its
 first pass, its eighth still held 258, 240 of them ``Rect Only`` on M4 to M6
 (54, 171 and 15): ASAP7's rules want plain rectangles on those layers, and
 the double-width wires, with their narrower ends at pins and vias, break
-that. The run was stopped at that pass, ahead of its marker rounds, which
-would each have cost another pass over the whole die. A rule that widens
-only layers without that restriction, or a wider spacing alone, is the next
-step; neither has been tried.
+that. The run was stopped at that pass, ahead of its marker rounds.
+
+Why the nets were long
+~~~~~~~~~~~~~~~~~~~~~~
+
+The slice's LEF obstructs M1 to M6 over the whole slice, so the top has only
+M7 over a slice, which its straps share. Read layer by layer from the routed
+database of the first complete top, five of the seven nets from the strip
+ran down the 12 um columns between the slices (the net of ``wire10133/A``:
+63.9 um of M4 and 177.3 um of M5; that of ``wire10020/A``: 137.3 um of M3),
+and two over a slice on M7 (the net of ``wire10146/A``: 153.2 um of M7 and
+100.7 um of M4 to M6). A column has rows, so a buffer can stand half way.
+
+Second complete top: the nets split in the column
+-------------------------------------------------
+
+The signal part of the slew ECO now drives the pins that their wire takes
+over 288 ps through a new ``BUFx12f`` (LVT) at the point in the rows where
+the longer of its two spans is shortest (plan, section "Routing and timing
+ECO"; commit e3ad263). ``make top-gds`` ran again from ``8_2_slew`` on the
+same routed database, 8 threads and 12 for routing. It split eight nets::
+
+    slew_eco: split net10142 at (234.8, 203.7): 99.2 um from its driver max_length10147/Y and 99.2 um from its loads, 129.1 um apart; wire10146/A 370.5 ps, its driver 28.5 ps
+    slew_eco: split net10130 at (351.1, 203.4): 98.4 um from its driver max_length10135/Y and 98.3 um from its loads, 127.9 um apart; wire10133/A 357.7 ps, its driver 23.6 ps
+    slew_eco: split net12139 at (351.1, 196.2): 89.2 um from its driver wire12144/Y and 89.0 um from its loads, 161.3 um apart; wire10020/A 346.0 ps, its driver 12.2 ps
+    ...
+    slew_eco: 41 signal pins over 288.0 ps at SS (Liberty 320.0 ps less 10%), 8 nets to split
+
+Legalisation moved no cell more than 1.8 um. The ECO route of the 18 nets
+(the eight split nets, their eight new nets and the clock part's two) ended
+with no marker after 2,659 s for the whole stage::
+
+    pass      0     1     2     3    4    5    6
+    markers  1747  1253  1242  20    1    1    0
+
+The timing ECO then read only the two driver-set pins over 320 ps
+(``_15291_/Y`` 356.6 ps and ``_14065_/Y`` 341.0 ps) and swapped their
+drivers to SLVT::
+
+    vt_eco: before setup WNS -65.2 ps, hold WNS -4.7 ps, hold TNS -13.4 ps
+    vt_eco: after setup WNS 2.4 ps, hold WNS -1.4 ps, hold TNS -1.7 ps
+
+The hold ECO put 81 delay cells in (4.91 um2) and routed with no marker
+(2,952 s)::
+
+    hold_eco: after SS setup WNS 2.3 ps TNS 0.0 ps, hold WNS 22.0 ps TNS 0.0 ps
+    hold_eco: after FF setup WNS 184.8 ps TNS 0.0 ps, hold WNS 2.6 ps TNS 0.0 ps
+
+The top's own clock report on the final database::
+
+    insertion top      SS  4838 pins  min  465.5  mean  498.6  max  549.8 ps
+    insertion all      SS  min  465.5  max  564.1  skew  98.7 ps
+    insertion all      FF  min  285.1  max  342.6  skew  57.5 ps
+    hold buffers 845, 60.1 um2 of 3857.3 um2 standard-cell area (1.56%), clock delay cells 1250
+
+Sign-off of the second top
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/nsrm_top.toml -j 12 --out build/signoff/nsrm_top
+--record`` ran on this build alone. When this record was written, every
+check that had ended (28) passed or was not applicable, ``electrical``
+among them (13 of 13), as did ``slack`` (36 of 36), ``ir``, ``lvs``,
+``macros`` and ``mutants``; ``routing``, ``drc``, ``levels`` and ``goals``
+had not ended.
 
 Not run
 -------
 
-The top with the signal part of the slew ECO has not been built past that
-stopped route or signed off, and so neither the recorded figures nor ``make release``
-have run on release 1.2.
+The verdict of that sign-off run, the own checks on it, the hand-off views
+and ``make release`` from a clean checkout have not run on release 1.2 when
+this was written.
 
 .. image:: pictures/top_1_2.png
 
-The picture is of the final database of the build judged above, drawn
+The picture is of the final database of the second complete top, drawn
 by the flow's image stage.

@@ -42,9 +42,11 @@ smaller cell area: the slice die is 104.382 um by 123.93 um (12,936 um2,
 derived in `doc/plan.rst`, section "Floorplan") and the subsystem 477.528 um
 by 298.455 um. The slice is signed off. The first complete top on it passed
 every own check and every sign-off check that ran except `electrical`, on
-five repeater inputs at 327 to 365 ps of slew against 320 ps; the flow now
-widens those nets after routing, and the top built with that is not yet
-signed off. Its state is given below and in "What is open".
+five repeater inputs at 327 to 365 ps of slew against 320 ps. The flow now
+splits such nets with a buffer in the column beside the slice (commit
+e3ad263); the second complete top, built with it, passes `electrical` and
+every other sign-off check that had ended when this was written, and its
+sign-off run had not ended. Its state is given below and in "What is open".
 
 ## Targets and results
 
@@ -200,19 +202,21 @@ in the top. The slice RTL is unchanged.
 
 ## What is open
 
-- Release 1.2 is not released, and its top is not signed off. On the first
-  complete top, sign-off `electrical` fails: five repeaters in the channel
-  between the slice rows read 327 to 365 ps of input slew (limit 320 ps) at
-  the end of nets that cross a slice from the strip, which the router took
-  over the slice for about twice their span. The flow's slew ECO now puts
-  such nets (eight on that layout) on a rule of twice the width and spacing,
-  but the router did not converge on it: 258 markers after eight passes, 240
-  of them ASAP7's `Rect Only` rule on M4 to M6, and the run was stopped. The
-  signal part of the slew ECO is therefore known not to work as committed.
-  A top with working wide nets, its sign-off, the recorded top figures and `make release` from a clean
-  checkout have not run. So every top and flat figure of the 1.2 column is
-  of a layout that the flow no longer builds, and the hand-off views and
-  `doc/integration.rst` for 1.2 are open.
+- Release 1.2 is not released, and its top is not yet signed off. On the
+  first complete top, sign-off `electrical` failed: five repeaters in the
+  channel between the slice rows read 327 to 365 ps of input slew (limit
+  320 ps) at the end of nets from the strip, which the router took down the
+  columns between the slices or over a slice on M7 for up to twice their
+  span. A rule of twice the width and spacing for such nets did not route
+  (258 markers after eight passes, `Rect Only` on M4 to M6). The slew ECO now
+  splits each such net with a `BUFx12f` half way, in the column: on the
+  second complete top it split eight nets, routed with no marker, and
+  sign-off `electrical` passes 13 of 13 ([runs/top_1_2.rst](runs/top_1_2.rst)).
+  That sign-off run's `routing`, `drc`, `levels` and `goals` had not ended
+  when this was written, and the own checks on it, the recorded top figures,
+  the hand-off views and `make release` from a clean checkout have not run.
+  The 1.2 column's top and flat figures are still those of the first
+  complete top.
 - The sign-off run of that top was killed by the kernel for memory after
   its `macros` check, while the rebuilt top's router and the own checks ran
   beside it; `routing`, `ir`, `drc`, `levels` and `goals` ran again on the
