@@ -349,18 +349,28 @@ Sign-off of the second top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/nsrm_top.toml -j 12 --out build/signoff/nsrm_top
---record`` ran on this build alone. When this record was written, every
-check that had ended (28) passed or was not applicable, ``electrical``
-among them (13 of 13), as did ``slack`` (36 of 36), ``ir``, ``lvs``,
-``macros`` and ``mutants``; ``routing``, ``drc``, ``levels`` and ``goals``
-had not ended.
+--record`` ran on this build alone and passed::
+
+    PASS  electrical   13 of 13 items passed, 484 s
+    PASS  slack        36 of 36 items passed, 485 s
+    PASS  ir           2 of 2 items passed, 805 s
+    PASS  routing      6 of 6 items passed, 1057 s
+    PASS  drc          3 of 3 items passed, 1827 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    figures: ... die_area_um2=1.4252e+05 core_area_um2=1.4083e+05 cell_area_um2=3858 wire_length_um=5.5595e+05 power_mw=223.21 period_ns=1 setup_slack_ns=0.002346 hold_slack_ns=0.006429 ...
+    SIGNOFF PASS nsrm_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its IR drop is 1.20% on VDD (8.42 mV worst) and 1.14% on VSS, and its figures are recorded in
+``runs/signoff.csv``. Its ``drc`` ran the deck on 288 of the die's 1,440
+windows, as sign-off draws them.
 
 Not run
 -------
 
-The verdict of that sign-off run, the own checks on it, the hand-off views
-and ``make release`` from a clean checkout have not run on release 1.2 when
-this was written.
+When this was written the own checks on that sign-off run were running, and
+the hand-off views and ``make release`` from a clean checkout had not run on
+release 1.2.
 
 .. image:: pictures/top_1_2.png
 

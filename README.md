@@ -44,9 +44,11 @@ by 298.455 um. The slice is signed off. The first complete top on it passed
 every own check and every sign-off check that ran except `electrical`, on
 five repeater inputs at 327 to 365 ps of slew against 320 ps. The flow now
 splits such nets with a buffer in the column beside the slice (commit
-e3ad263); the second complete top, built with it, passes `electrical` and
-every other sign-off check that had ended when this was written, and its
-sign-off run had not ended. Its state is given below and in "What is open".
+e3ad263); the second complete top, built with it, is at SIGNOFF PASS
+nsrm_top (29 passed; setup +2.3 ps, hold +6.4 ps, IR 1.20%), with its
+figures in `runs/signoff.csv`. Release 1.2 is still not released: the run
+from a clean checkout has not run. Its state is given below and in "What is
+open".
 
 ## Targets and results
 
@@ -202,21 +204,14 @@ in the top. The slice RTL is unchanged.
 
 ## What is open
 
-- Release 1.2 is not released, and its top is not yet signed off. On the
-  first complete top, sign-off `electrical` failed: five repeaters in the
-  channel between the slice rows read 327 to 365 ps of input slew (limit
-  320 ps) at the end of nets from the strip, which the router took down the
-  columns between the slices or over a slice on M7 for up to twice their
-  span. A rule of twice the width and spacing for such nets did not route
-  (258 markers after eight passes, `Rect Only` on M4 to M6). The slew ECO now
-  splits each such net with a `BUFx12f` half way, in the column: on the
-  second complete top it split eight nets, routed with no marker, and
-  sign-off `electrical` passes 13 of 13 ([runs/top_1_2.rst](runs/top_1_2.rst)).
-  That sign-off run's `routing`, `drc`, `levels` and `goals` had not ended
-  when this was written, and the own checks on it, the recorded top figures,
-  the hand-off views and `make release` from a clean checkout have not run.
-  The 1.2 column's top and flat figures are still those of the first
-  complete top.
+- Release 1.2 is not released: `make release` from a clean checkout, the
+  hand-off views and `doc/integration.rst` for 1.2 have not run. Its second
+  complete top is signed off (SIGNOFF PASS nsrm_top, 29 passed; the first
+  failed `electrical` on five repeater inputs at 327 to 365 ps, which the slew
+  ECO now answers by splitting such nets with a `BUFx12f` in the column
+  beside the slice; [runs/top_1_2.rst](runs/top_1_2.rst)). The 1.2 column's
+  top and flat figures are still those of the first complete top, except
+  that `runs/signoff.csv` holds the second's.
 - The sign-off run of that top was killed by the kernel for memory after
   its `macros` check, while the rebuilt top's router and the own checks ran
   beside it; `routing`, `ir`, `drc`, `levels` and `goals` ran again on the
