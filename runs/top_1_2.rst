@@ -365,12 +365,24 @@ Its IR drop is 1.20% on VDD (8.42 mV worst) and 1.14% on VSS, and its figures ar
 ``runs/signoff.csv``. Its ``drc`` ran the deck on 288 of the die's 1,440
 windows, as sign-off draws them.
 
+The own checks on that sign-off run (``make signoff-own``) all pass::
+
+    PASS flat_timing_setup_ss: func SS WNS +2.3 ps TNS 0.0 ps; shift SS WNS +791.6 ps TNS 0.0 ps
+    PASS flat_timing_hold_ss: func SS WNS +17.7 ps TNS 0.0 ps; shift SS WNS +17.7 ps TNS 0.0 ps
+    PASS flat_timing_hold_ff: func FF WNS +5.4 ps TNS 0.0 ps; shift FF WNS +5.4 ps TNS 0.0 ps
+    PASS clock_skew_ss: 84.3 ps (465.5 to 549.8 ps), target 100 ps
+    PASS clock_skew_ff: 45.3 ps (284.8 to 330.1 ps), target 100 ps
+    PASS clock_gate_slew_tt: 0 of 406 clock-gate CLK pins over 60 ps, worst 57.2 ps at clkgate_direct_73/CLK on clknet_near_45
+    PASS memory_clock_slew_tt: 0 of 48 SRAM clock pins over 60 ps, worst 42.6 ps
+    PASS hold_buffer_area: 238.89 um2 of 35680.19 um2 flat (8 x nsrm_slice and nsrm_top), 0.67%, target under 10%
+    PASS slvt_share: 0.60% of cells (8 x 124 + 423 of 236579), target at most 35.0%
+    PASS check_floorplan_slice, check_floorplan_top, cell_mix, reset_x_rtl, reset_x_netlist, scan_shift_slice, scan_shift_top
+
 Not run
 -------
 
-When this was written the own checks on that sign-off run were running, and
-the hand-off views and ``make release`` from a clean checkout had not run on
-release 1.2.
+``make release`` from a clean checkout has not run on release 1.2, so the
+release's own record does not exist yet.
 
 .. image:: pictures/top_1_2.png
 

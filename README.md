@@ -63,13 +63,11 @@ specification's uncertainties. The SRAMs have a typical view only, so every
 figure through an SRAM is an estimate.
 
 The 1.2 column is the slice of [runs/slice_1_2.rst](runs/slice_1_2.rst),
-signed off at commit c94b4a8, and the first complete top built on it
+signed off at commit c94b4a8, and the second complete top built on it
 ([runs/top_1_2.rst](runs/top_1_2.rst)), with the flow files of commit
-55eebb9 and the slew ECO's clock part (then stage `8_2_clock`, now the clock
-part of `8_2_slew`) but not its signal part: its sign-off run
-(failed on `electrical` alone) and the own checks on that run. That top is
-not the one that the flow now builds, so its figures are not recorded in
-`runs/signoff.csv`.
+e3ad263: its sign-off run (SIGNOFF PASS nsrm_top, figures in
+`runs/signoff.csv`) and the own checks on that run (all pass). Neither is
+yet the run of `make release` from a clean checkout.
 
 | Target | Required | 1.0 (e5fd090) | 1.1 (0a02d93) | State at 1.1 | 1.2 build (not released) |
 |---|---|---|---|---|---|
@@ -77,21 +75,21 @@ not the one that the flow now builds, so its figures are not recorded in
 | Latency, input to output | 14 cycles or less | 11 cycles | 11 cycles | met | 11 cycles (slice sign-off bench) |
 | Cells, slices and top, logic | about 206,000 | 205,683 | the slice's unchanged; top sign-off `size` passes | met | synthesis unchanged (23,898 a slice) |
 | Slice setup and hold, every mode and corner | 0 or more | +6.1 ps SS, +3.1 ps FF | the same layout, SIGNOFF PASS (+6.1 ps SS, +3.1 ps FF) | met | SIGNOFF PASS, +2.2 ps SS, +5.4 ps FF |
-| Top setup and hold, every mode and corner (slice views) | 0 or more | sign-off slack 36 of 36 | sign-off slack 36 of 36 (+8.9 ps setup, +8.8 ps hold) | met | sign-off `slack` 36 of 36 passes; setup +2.0 ps, hold +2.5 ps FF (flow) |
-| Flat setup (SS) and hold (SS, FF) | 0 or more | +1.0, +6.5, +4.6 ps | +8.9, +11.6, +5.2 ps, in func and shift | met | +2.0, +17.7, +5.4 ps, in func and shift |
+| Top setup and hold, every mode and corner (slice views) | 0 or more | sign-off slack 36 of 36 | sign-off slack 36 of 36 (+8.9 ps setup, +8.8 ps hold) | met | SIGNOFF PASS, slack 36 of 36 (+2.3 ps setup, +6.4 ps hold) |
+| Flat setup (SS) and hold (SS, FF) | 0 or more | +1.0, +6.5, +4.6 ps | +8.9, +11.6, +5.2 ps, in func and shift | met | +2.3, +17.7, +5.4 ps, in func and shift |
 | Slice utilization | 53% | 53.0% | 53.0% (unchanged) | met | 52.94% |
 | Slice die area (outline goal) | 12,700 to 13,500 um2 (13,100 to 13,500 until 1.2) | 13,356 um2 | 13,356 um2 | met | 12,936 um2 (104.382 x 123.93 um) |
 | Subsystem outline | 1.6:1, long edge north, at most 146,500 um2 | 146,410 um2 | 146,410 um2 (unchanged floorplan) | met | 142,521 um2 (477.528 x 298.455 um) |
 | Channels between slices | 12 um or less | 11.984 to 12.000 um | unchanged | met | 11.922 to 12.000 um |
 | core_clk insertion, every instance | 595 ps or less | 564.1 ps SS, 353.0 ps FF | 558.0 ps SS, 339.1 ps FF (flat) | met | 549.8 ps SS, 330.1 ps FF (flat) |
 | core_clk skew across slices and top | 100 ps or less | 88.5 ps SS, 63.0 ps FF | 90.1 ps SS, 55.0 ps FF (flat) | met | 84.3 ps SS, 45.3 ps FF (flat) |
-| Hold buffers, share of cell area, flat | under 10% | 6.52% (top 12.68%) | 5.31% (top 1.75%) | met | 0.67% (slice 0.56%, top 1.55%) |
-| SLVT share of cells | 35% or less | 0.49% | 0.46% (8 x 121 + 226 of 260,728) | met | 0.60% (8 x 124 + 419 of 236,567) |
+| Hold buffers, share of cell area, flat | under 10% | 6.52% (top 12.68%) | 5.31% (top 1.75%) | met | 0.67% (slice 0.56%, top 1.56%) |
+| SLVT share of cells | 35% or less | 0.49% | 0.46% (8 x 121 + 226 of 260,728) | met | 0.60% (8 x 124 + 423 of 236,579) |
 | Static IR drop | 1% slice, 2% top | slice 0.44%; top 1.27%, 1.30% | top 1.27% (VDD), 1.30% (VSS) | met | slice 0.44%, 0.40%; top 1.20% (VDD), 1.14% (VSS) |
-| Slew, every pin | Liberty's 320 ps | within | sign-off `electrical` passes | met | slice `electrical` passes; top fails: 5 pins at 327 to 365 ps (open) |
-| Clock-pin slew at TT | 60 ps | slice 30.8 ps; top within 60 ps | top 41.1 ps, 0 of 4,938 pins over | met | slice 33.1 ps; gates 57.1 ps, SRAM pins 42.6 ps (flat) |
-| Coverage (lines, branches) | 90% | 99.6%, 98.8% top | 99.6%, 98.8% top | met | slice 99.4%, 97.7% |
-| Mutants caught | 26 of 30, 14 of 20 | 96.7% at both levels | 96.7% | met | slice 96.7% |
+| Slew, every pin | Liberty's 320 ps | within | sign-off `electrical` passes | met | slice and top `electrical` pass (the top after the slew ECO split eight nets) |
+| Clock-pin slew at TT | 60 ps | slice 30.8 ps; top within 60 ps | top 41.1 ps, 0 of 4,938 pins over | met | slice 33.1 ps; gates 57.2 ps, SRAM pins 42.6 ps (flat) |
+| Coverage (lines, branches) | 90% | 99.6%, 98.8% top | 99.6%, 98.8% top | met | slice 99.4%, 97.7%; top 99.6%, 98.8% |
+| Mutants caught | 26 of 30, 14 of 20 | 96.7% at both levels | 96.7% | met | 96.7% at both levels |
 
 The targets of release 1.1 itself, measured by the project's own scripts
 (none is in the locked limits):
@@ -111,12 +109,12 @@ die area is in the locked limits):
 | Slice hold-cell area, share of its own cell area | 5.72% | at most 2% | 0.56% (22.35 of 3,977.9 um2) | met on the slice |
 | Slice hold cells on scan hops | 2,766 | at most 300 | 24 | met on the slice |
 | Slice routed utilization, die | 53.07% at 106 x 126 um | 52.5% to 53.5% in the derived outline, aspect 1:1 to 1.5:1 | 52.94% at 104.382 x 123.93 um, 1.19:1 | met on the slice |
-| Subsystem outline | 484 x 302.5 um | 1.6:1 on the new slice, channels at most 12 um, strip at least 32.5 um | 477.528 x 298.455 um, channels 11.922 to 12.000 um, strip 32.595 um | met on the first complete top (floorplan check) |
-| Flat hold-buffer share | 5.31% | at most 2.5% | 0.67% | met on the first complete top |
-| Top hold-cell area, share of its own cell area | 1.75% | at most 5% | 1.55% (59.85 of 3,854.97 um2) | met on the first complete top |
-| Clock-gate clock-pin slew at TT, every gate | 75.9 ps | at most 60 ps | 57.1 ps, after the slew ECO resized one leaf buffer (64.8 ps before) | met on the first complete top |
+| Subsystem outline | 484 x 302.5 um | 1.6:1 on the new slice, channels at most 12 um, strip at least 32.5 um | 477.528 x 298.455 um, channels 11.922 to 12.000 um, strip 32.595 um | met on the second complete top (floorplan check) |
+| Flat hold-buffer share | 5.31% | at most 2.5% | 0.67% | met on the second complete top |
+| Top hold-cell area, share of its own cell area | 1.75% | at most 5% | 1.56% (60.08 of 3,857.30 um2) | met on the second complete top |
+| Clock-gate clock-pin slew at TT, every gate | 75.9 ps | at most 60 ps | 57.2 ps, after the slew ECO resized one leaf buffer (64.8 ps before) | met on the second complete top |
 | Post-route clock cell swaps | 9 | none, or the trim kept with its reason | the trim is gone; the slew ECO resizes one clock buffer, `clkbuf_near_16` (`BUFx8` to `BUFx12f`), for the gates' slew at TT | met, with that reason |
-| Flat setup at SS, hold at SS and FF, both modes | +8.9, +11.6, +5.2 ps | at least 0 | +2.0, +17.7, +5.4 ps | met on the first complete top |
+| Flat setup at SS, hold at SS and FF, both modes | +8.9, +11.6, +5.2 ps | at least 0 | +2.3, +17.7, +5.4 ps | met on the second complete top |
 
 ## RTL freeze
 
@@ -187,17 +185,21 @@ in the top. The slice RTL is unchanged.
   checkout of 0a02d93 passes `signoff lock` against a lock folder filled from
   its own copies and fails against the current lock
   ([runs/lock_release_1_1.rst](runs/lock_release_1_1.rst)).
-- Release 1.2, first complete top: built to GDS on the signed-off slice,
-  with no router marker; every own check passes on its sign-off run (flat
-  setup +2.0 ps, hold +17.7 ps SS and +5.4 ps FF in both modes, flat skew
-  84.3 ps SS, clock-gate pins 57.1 ps and SRAM clock pins 42.6 ps at TT,
-  hold buffers 0.67% flat, the scan shift through all chains with chain 2's
-  lockup), and every sign-off check that ran passes except `electrical`
-  ([runs/top_1_2.rst](runs/top_1_2.rst)).
-- Release 1.2, slew ECO, clock part: a scripted stage after detailed routing
-  resizes the driver of a clock net with a pin over 57 ps at TT (one leaf
-  buffer on the first complete top, from 64.8 to 54.6 ps), and the hold
-  ECO's router routes its nets. Its signal part is open (below).
+- Release 1.2, second complete top: SIGNOFF PASS nsrm_top (29 passed;
+  setup +2.3 ps, hold +6.4 ps, IR 1.20% VDD and 1.14% VSS), built to GDS on
+  the signed-off slice with no router marker; every own check passes on its
+  sign-off run (flat setup +2.3 ps, hold +17.7 ps SS and +5.4 ps FF in both
+  modes, flat skew 84.3 ps SS and 45.3 ps FF, clock-gate pins 57.2 ps and
+  SRAM clock pins 42.6 ps at TT, hold buffers 0.67% flat, the scan shift
+  through all chains with chain 2's lockup)
+  ([runs/top_1_2.rst](runs/top_1_2.rst)). The first complete top failed
+  `electrical` alone.
+- Release 1.2, slew ECO: a scripted stage after detailed routing resizes the
+  driver of a clock net with a pin over 57 ps at TT (one leaf buffer, 64.8
+  to 54.6 ps), and splits each net whose wire takes a load over 288 ps at SS
+  with a `BUFx12f` at the point in the rows that halves its longer span
+  (eight nets on the second complete top); the hold ECO's router routes
+  their nets with no marker.
 - CI: `bash .ci/run` passes 12 of 12 steps at commit db5284c, in a fresh
   clone with an empty HOME (13 minutes, beside a top build and a sign-off
   run).
@@ -209,9 +211,8 @@ in the top. The slice RTL is unchanged.
   complete top is signed off (SIGNOFF PASS nsrm_top, 29 passed; the first
   failed `electrical` on five repeater inputs at 327 to 365 ps, which the slew
   ECO now answers by splitting such nets with a `BUFx12f` in the column
-  beside the slice; [runs/top_1_2.rst](runs/top_1_2.rst)). The 1.2 column's
-  top and flat figures are still those of the first complete top, except
-  that `runs/signoff.csv` holds the second's.
+  beside the slice; [runs/top_1_2.rst](runs/top_1_2.rst)). The 1.2 column is
+  of that second top.
 - The sign-off run of that top was killed by the kernel for memory after
   its `macros` check, while the rebuilt top's router and the own checks ran
   beside it; `routing`, `ir`, `drc`, `levels` and `goals` ran again on the
@@ -239,7 +240,7 @@ in the top. The slice RTL is unchanged.
 |---|---|---|---|
 | 1.0 | e5fd090 | previous release, `make release` from a clean checkout ended `signoff: PASS` ([runs/release_1_0.rst](runs/release_1_0.rst)) | a clean checkout of e5fd090, with a lock folder beside it filled from that checkout's own copies of the locked files (the current lock holds release 1.2's slice goal), then `make release` (about 5 h 40 min) |
 | 1.1 | 0a02d93 | the release, `make release` from a clean checkout ended `signoff: PASS` ([runs/release_1_1.rst](runs/release_1_1.rst)) | a clean checkout of 0a02d93, with a lock folder beside it filled from that checkout's own copies of the locked files ([runs/lock_release_1_1.rst](runs/lock_release_1_1.rst)), then `make release` (about 3 h 20 min) |
-| 1.2 | not yet | in progress: slice signed off; first complete top failed sign-off `electrical` alone; the top with the widened nets not yet built to the end | not yet released |
+| 1.2 | not yet | in progress: slice and second complete top signed off (SIGNOFF PASS at both levels); `make release` from a clean checkout not yet run | not yet released |
 
 ## Using it
 
