@@ -11,6 +11,45 @@ These notes give what the chip needs to place, connect and time it. What
 the ports and registers do is given in the Eureka-NSRM interface
 specification, and how the block is built in the Eureka-NSRM plan.
 
+Changes from release 1.1
+------------------------
+
+Release 1.2 changes no function, no port, no pin order, no port budget and
+no scan chain count. What a chip that placed release 1.1 must change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Release 1.2
+   * - Block outline
+     - 484 x 302.5 um
+     - 477.528 x 298.455 um (1.6:1, long edge north)
+   * - Slice outline
+     - 106 x 126 um
+     - 104.382 x 123.93 um
+   * - Slice positions
+     - two rows of four, 12 um channels
+     - two rows of four, channels of 11.922 to 12 um, the strip of top logic
+       32.595 um high
+   * - North-edge pins
+     - the table of release 1.1
+     - the same order at new positions: the table below
+   * - Slice scan chains
+     - four chains stitched by location
+     - four chains stitched along the slice's clock tree, the same ports and
+       at most 1,500 registers each; ``nsrm_slice/scan_chains.txt`` gives
+       the new order
+   * - Top scan chains
+     - stitched along the top's tree
+     - the same method on the new tree; chain 2 holds one ``DLLx1`` lockup
+
+The slice's port budgets are unchanged, and the timing models of the new
+slice are the ones that the top's sign-off read. The east-edge register
+port and the west-edge resets and scan ports keep their order; their
+positions follow the new outline and are given in ``nsrm_top/nsrm_top.pins``.
+
 Hand-off views
 --------------
 
@@ -93,7 +132,7 @@ written again from the final database before release.
 
 .. north-edge pin table begin
 
-.. Written by scripts/pin_table.py from the nsrm_top database of run nsrm_top at commit 0a02d93. Do not edit.
+.. Written by scripts/pin_table.py from the nsrm_top database of run nsrm_top at commit 6dd4310. Do not edit.
 
 .. list-table::
    :header-rows: 1
@@ -106,98 +145,98 @@ written again from the final database before release.
    * - ``cmd_in``
      - ``cmd_in_valid``
      - M5
-     - 2.412
-     - 2.412
+     - 2.364
+     - 2.364
    * - ``cmd_in``
      - ``cmd_in_ready``
      - M5
-     - 3.180
-     - 3.180
+     - 3.132
+     - 3.132
    * - ``cmd_in``
      - ``cmd_in_data[0:159]``
      - M5
-     - 3.948
-     - 127.308
+     - 3.900
+     - 125.628
    * - ``cmd_out``
      - ``cmd_out_valid``
      - M5
-     - 128.076
-     - 128.076
+     - 126.396
+     - 126.396
    * - ``cmd_out``
      - ``cmd_out_ready``
      - M5
-     - 128.892
-     - 128.892
+     - 127.164
+     - 127.164
    * - ``cmd_out``
      - ``cmd_out_data[0:143]``
      - M5
-     - 129.660
-     - 240.636
+     - 127.932
+     - 237.372
    * - ``core_clk``
      - ``core_clk``
      - M5
-     - 241.980
-     - 241.980
+     - 238.764
+     - 238.764
    * - ``q_req``
      - ``q_req_valid``
      - M5
-     - 243.948
-     - 243.948
+     - 240.684
+     - 240.684
    * - ``q_req``
      - ``q_req_ready``
      - M5
-     - 245.820
-     - 245.820
+     - 242.508
+     - 242.508
    * - ``q_req``
      - ``q_req_data[0:47]``
      - M5
-     - 247.692
-     - 335.436
+     - 244.380
+     - 330.924
    * - ``q_resp``
      - ``q_resp_valid``
      - M5
-     - 337.308
-     - 337.308
+     - 332.796
+     - 332.796
    * - ``q_resp``
      - ``q_resp_ready``
      - M5
-     - 339.180
-     - 339.180
+     - 334.620
+     - 334.620
    * - ``q_resp``
      - ``q_resp_data[0:15]``
      - M5
-     - 341.004
-     - 369.036
+     - 336.444
+     - 364.092
    * - ``evt``
      - ``evt_valid``
      - M5
-     - 370.908
-     - 370.908
+     - 365.916
+     - 365.916
    * - ``evt``
      - ``evt_ready``
      - M5
-     - 372.780
-     - 372.780
+     - 367.788
+     - 367.788
    * - ``evt``
      - ``evt_data[0:31]``
      - M5
-     - 374.652
-     - 432.540
+     - 369.612
+     - 426.732
    * - ``vec``
      - ``vec_valid``
      - M5
-     - 434.364
-     - 434.364
+     - 428.556
+     - 428.556
    * - ``vec``
      - ``vec_ready``
      - M5
-     - 436.236
-     - 436.236
+     - 430.380
+     - 430.380
    * - ``vec``
      - ``vec_data[0:23]``
      - M5
-     - 438.108
-     - 481.068
+     - 432.252
+     - 474.588
 
 .. north-edge pin table end
 
