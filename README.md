@@ -206,8 +206,9 @@ in the top. The slice RTL is unchanged.
 
 ## What is open
 
-- Release 1.2 is not released: `make release` from a clean checkout, the
-  hand-off views and `doc/integration.rst` for 1.2 have not run. Its second
+- Release 1.2 is not released: `make release` from a clean checkout has
+  not run. `make handoff` has run on the signed-off builds and passes, and
+  `doc/integration.rst` gives the changes from 1.1 and the new pin table. Its second
   complete top is signed off (SIGNOFF PASS nsrm_top, 29 passed; the first
   failed `electrical` on five repeater inputs at 327 to 365 ps, which the slew
   ECO now answers by splitting such nets with a `BUFx12f` in the column
@@ -216,13 +217,20 @@ in the top. The slice RTL is unchanged.
 - The sign-off run of that top was killed by the kernel for memory after
   its `macros` check, while the rebuilt top's router and the own checks ran
   beside it; `routing`, `ir`, `drc`, `levels` and `goals` ran again on the
-  same build with `--only`: `routing` and `ir` pass (IR 1.20% VDD, 1.14% VSS); `drc`, `levels` and `goals` had not ended when this was written.
+  same build with `--only`: `routing` and `ir` pass (IR 1.20% VDD, 1.14% VSS); `drc`, `levels` and `goals` of that rerun never ended, since the session stopped. That
+  top is superseded; the second top's sign-off ran every check alone.
+- The nets from the strip to the channel between the slice rows are split
+  after detailed routing, by the slew ECO, and not at placement, where the
+  repair after the tree puts their repeater at the far end of the slice.
+  Splitting them in the column at placement would spare the ECO its route
+  (its stage took 2,659 s on the second top); that is not done.
 - The tree sizes a moved group's buffer on its clock pins' load and not its
   wire, which is why the slew ECO resizes a clock buffer at all; folding the
   wire into that sizing is left for a later release. Each ECO route at the
-  top runs the router's passes over the whole die (50 to 60 minutes), so a
-  full build now takes about two hours after detailed routing, and a
-  release run from a clean checkout more than the 3 h 22 min of 1.1.
+  top runs the router's passes over the whole die (44 and 49 minutes for the
+  slew and hold ECO stages of the second top), so a full build takes about
+  an hour and a half after detailed routing, and a release run from a clean
+  checkout more than the 3 h 22 min of 1.1.
 - The M5 straps of the slice stand on the core's 5.4 um grid, so the east
   banks, flush with the narrower core's east edge, lie under one strap of
   each rail where they lay under two: 55 supply vias a rail against 110.
