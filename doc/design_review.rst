@@ -563,6 +563,6 @@ the builds of the change found.
        halves the longer span, in the column beside the slice, and routes
        the split nets again. A first form, a rule of twice the width and
        spacing on M4 to M7, did not route (``Rect Only`` markers on M4 to
-       M6). On the second complete top sign-off ``electrical`` passes; the
-       finding stays open until that top's sign-off run passes as a whole.
+       M6). On the second complete top sign-off ``electrical`` passes 13 of 13,
+       and that top is at SIGNOFF PASS.
      - sign-off ``electrical`` on the top, ``runs/top_1_2.rst``
