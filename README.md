@@ -200,9 +200,8 @@ in the top. The slice RTL is unchanged.
   with a `BUFx12f` at the point in the rows that halves its longer span
   (eight nets on the second complete top); the hold ECO's router routes
   their nets with no marker.
-- CI: `bash .ci/run` passes 12 of 12 steps at commit db5284c, in a fresh
-  clone with an empty HOME (13 minutes, beside a top build and a sign-off
-  run).
+- CI: `bash .ci/run` passes 12 of 12 steps at commit 5798923, in a fresh
+  clone with an empty HOME (12 minutes, with nothing else running).
 
 ## What is open
 
