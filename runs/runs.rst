@@ -296,3 +296,14 @@ before the clock tree. Area is standard-cell area without macros.
      - 0 (router)
      - 3,855
      - top_1_2.rst
+   * - release 1.2 top with the slew ECO's split nets (second complete 1.2 top)
+     - e3ad263
+     - top
+     - GDS; SIGNOFF PASS nsrm_top (29 passed)
+     - +2.3 (sign-off); flat +2.3
+     - 0
+     - +6.4 (sign-off); flat +17.7 SS, +5.4 FF
+     - 0
+     - 0 (sign-off drc passes)
+     - 3,858
+     - top_1_2.rst

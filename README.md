@@ -47,7 +47,7 @@ splits such nets with a buffer in the column beside the slice (commit
 e3ad263); the second complete top, built with it, is at SIGNOFF PASS
 nsrm_top (29 passed; setup +2.3 ps, hold +6.4 ps, IR 1.20%), with its
 figures in `runs/signoff.csv`. Release 1.2 is still not released: the run
-from a clean checkout has not run. Its state is given below and in "What is
+from a clean checkout has not yet ended. Its state is given below and in "What is
 open".
 
 ## Targets and results
@@ -205,8 +205,10 @@ in the top. The slice RTL is unchanged.
 
 ## What is open
 
-- Release 1.2 is not released: `make release` from a clean checkout has
-  not run. `make handoff` has run on the signed-off builds and passes, and
+- Release 1.2 is not released: `make release` from a clean checkout of
+  commit 7c4a650 started at 21:14 UTC on 2026-12-28 and has not yet ended.
+  An earlier run of it, started at 16:15 UTC, ended with its machine while
+  the top was in its slew ECO, and its build was lost with it. `make handoff` has run on the signed-off builds and passes, and
   `doc/integration.rst` gives the changes from 1.1 and the new pin table. Its second
   complete top is signed off (SIGNOFF PASS nsrm_top, 29 passed; the first
   failed `electrical` on five repeater inputs at 327 to 365 ps, which the slew
