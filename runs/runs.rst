@@ -307,3 +307,14 @@ before the clock tree. Area is standard-cell area without macros.
      - 0 (sign-off drc passes)
      - 3,858
      - top_1_2.rst
+   * - release 1.2: make release from a clean checkout
+     - 7c4a650
+     - both
+     - GDS; signoff: PASS under the release bars (slice 29, top 30)
+     - +2.3 top, +2.2 slice (sign-off)
+     - 0
+     - +6.4 top, +5.4 slice (sign-off)
+     - 0
+     - 0 (sign-off drc passes)
+     - 3,858 top, 3,980 slice
+     - release_1_2.rst

@@ -9,12 +9,32 @@ built in ASAP7 at 1.0 GHz as eight identical hardened slices (`nsrm_slice`, 16
 functions and six SRAMs each) under a top (`nsrm_top`) that holds the shared
 logic.
 
-![Routed subsystem, release 1.1](runs/pictures/top_1_1b.png)
+![Routed subsystem, release 1.2](runs/pictures/top_1_2.png)
 
 Both levels are built by make from RTL to GDS: the slice is routed with its
 LEF and three timing views, and the top is routed on them.
 
-Release 1.1 is commit 0a02d93, and it is the release: `make release` from a
+Release 1.2 is commit 7c4a650, and it is the release: `make release` from a
+clean checkout of it, with the locked files beside it, ended `signoff: PASS`
+at 02:33 UTC on 2026-12-29 after 5 h 19 min, with `SIGNOFF PASS` at both
+levels under the sign-off command's release bars (slice 29 checks, top 30,
+the lock and the recorded figures compared) and every own check passing
+([runs/release_1_2.rst](runs/release_1_2.rst)). It stitches the slice's scan
+chains on the slice's clock tree and repairs the slice's hold with delay
+cells, as the top has since 1.1, and gives the slice and the subsystem the
+outlines that the utilization and channel rules give for the smaller cell
+area: the slice die is 104.382 um by 123.93 um (12,936 um2, derived in
+`doc/plan.rst`, section "Floorplan") and the subsystem 477.528 um by
+298.455 um. It changes no function, no port, no port budget and no chain
+count. The builds are described in [runs/slice_1_2.rst](runs/slice_1_2.rst)
+and [runs/top_1_2.rst](runs/top_1_2.rst); the release run's figures equal
+those to the last digit printed. The first complete top on the new slice
+failed `electrical` alone, on five repeater inputs at 327 to 365 ps of
+slew; the flow's slew ECO now splits such nets with a buffer in the column
+beside the slice, and the second complete top, built with it, is the one
+released.
+
+Release 1.1 is commit 0a02d93, the previous release: `make release` from a
 clean checkout of it, with the locked files beside it, ended `signoff: PASS`
 at 20:10 UTC on 2026-12-27 after 3 h 22 min, with `SIGNOFF PASS` at both
 levels under the sign-off command's release bars (slice 29 checks, top 30,
@@ -33,23 +53,6 @@ first 1.1 build of [runs/top_1_1.rst](runs/top_1_1.rst), which failed the
 Release 1.0 is commit e5fd090, whose `make release` from a clean checkout
 also ended `signoff: PASS` ([runs/release_1_0.rst](runs/release_1_0.rst)).
 
-Release 1.2, a slice area recovery on a smaller outline, is in progress and
-is not released; release 1.1 stays the release until it is. It stitches the
-slice's scan chains on the slice's clock tree and repairs the slice's hold
-with delay cells, as the top has since 1.1, and gives the slice and the
-subsystem the outlines that the utilization and channel rules give for the
-smaller cell area: the slice die is 104.382 um by 123.93 um (12,936 um2,
-derived in `doc/plan.rst`, section "Floorplan") and the subsystem 477.528 um
-by 298.455 um. The slice is signed off. The first complete top on it passed
-every own check and every sign-off check that ran except `electrical`, on
-five repeater inputs at 327 to 365 ps of slew against 320 ps. The flow now
-splits such nets with a buffer in the column beside the slice (commit
-e3ad263); the second complete top, built with it, is at SIGNOFF PASS
-nsrm_top (29 passed; setup +2.3 ps, hold +6.4 ps, IR 1.20%), with its
-figures in `runs/signoff.csv`. Release 1.2 is still not released: the run
-from a clean checkout has not yet ended. Its state is given below and in "What is
-open".
-
 ## Targets and results
 
 The 1.0 column comes from the release run of commit e5fd090 (record
@@ -62,14 +65,13 @@ the same way; its figures equal those of the build of
 specification's uncertainties. The SRAMs have a typical view only, so every
 figure through an SRAM is an estimate.
 
-The 1.2 column is the slice of [runs/slice_1_2.rst](runs/slice_1_2.rst),
-signed off at commit c94b4a8, and the second complete top built on it
-([runs/top_1_2.rst](runs/top_1_2.rst)), with the flow files of commit
-e3ad263: its sign-off run (SIGNOFF PASS nsrm_top, figures in
-`runs/signoff.csv`) and the own checks on that run (all pass). Neither is
-yet the run of `make release` from a clean checkout.
+The 1.2 column comes from the release run of commit 7c4a650 (record
+[runs/release_1_2.rst](runs/release_1_2.rst)) in the same way; its figures
+equal those of the slice of [runs/slice_1_2.rst](runs/slice_1_2.rst) and the
+second complete top of [runs/top_1_2.rst](runs/top_1_2.rst) to the last digit
+printed.
 
-| Target | Required | 1.0 (e5fd090) | 1.1 (0a02d93) | State at 1.1 | 1.2 build (not released) |
+| Target | Required | 1.0 (e5fd090) | 1.1 (0a02d93) | State at 1.1 | 1.2 (7c4a650), release run |
 |---|---|---|---|---|---|
 | Throughput (bench workload) | 100% | 100% | 100% (RTL unchanged) | met | 100% (RTL unchanged, slice sign-off bench) |
 | Latency, input to output | 14 cycles or less | 11 cycles | 11 cycles | met | 11 cycles (slice sign-off bench) |
@@ -104,17 +106,17 @@ The targets of release 1.1 itself, measured by the project's own scripts
 The targets of release 1.2, measured by the project's own scripts (only the
 die area is in the locked limits):
 
-| Figure | 1.1 | 1.2 target | 1.2 build | State |
+| Figure | 1.1 | 1.2 target | 1.2 (7c4a650), release run | State |
 |---|---|---|---|---|
-| Slice hold-cell area, share of its own cell area | 5.72% | at most 2% | 0.56% (22.35 of 3,977.9 um2) | met on the slice |
-| Slice hold cells on scan hops | 2,766 | at most 300 | 24 | met on the slice |
-| Slice routed utilization, die | 53.07% at 106 x 126 um | 52.5% to 53.5% in the derived outline, aspect 1:1 to 1.5:1 | 52.94% at 104.382 x 123.93 um, 1.19:1 | met on the slice |
-| Subsystem outline | 484 x 302.5 um | 1.6:1 on the new slice, channels at most 12 um, strip at least 32.5 um | 477.528 x 298.455 um, channels 11.922 to 12.000 um, strip 32.595 um | met on the second complete top (floorplan check) |
-| Flat hold-buffer share | 5.31% | at most 2.5% | 0.67% | met on the second complete top |
-| Top hold-cell area, share of its own cell area | 1.75% | at most 5% | 1.56% (60.08 of 3,857.30 um2) | met on the second complete top |
-| Clock-gate clock-pin slew at TT, every gate | 75.9 ps | at most 60 ps | 57.2 ps, after the slew ECO resized one leaf buffer (64.8 ps before) | met on the second complete top |
+| Slice hold-cell area, share of its own cell area | 5.72% | at most 2% | 0.56% (22.35 of 3,977.9 um2) | met |
+| Slice hold cells on scan hops | 2,766 | at most 300 | 24 | met |
+| Slice routed utilization, die | 53.07% at 106 x 126 um | 52.5% to 53.5% in the derived outline, aspect 1:1 to 1.5:1 | 52.94% at 104.382 x 123.93 um, 1.19:1 | met |
+| Subsystem outline | 484 x 302.5 um | 1.6:1 on the new slice, channels at most 12 um, strip at least 32.5 um | 477.528 x 298.455 um, channels 11.922 to 12.000 um, strip 32.595 um | met (floorplan check) |
+| Flat hold-buffer share | 5.31% | at most 2.5% | 0.67% | met |
+| Top hold-cell area, share of its own cell area | 1.75% | at most 5% | 1.56% (60.08 of 3,857.30 um2) | met |
+| Clock-gate clock-pin slew at TT, every gate | 75.9 ps | at most 60 ps | 57.2 ps, after the slew ECO resized one leaf buffer (64.8 ps before) | met |
 | Post-route clock cell swaps | 9 | none, or the trim kept with its reason | the trim is gone; the slew ECO resizes one clock buffer, `clkbuf_near_16` (`BUFx8` to `BUFx12f`), for the gates' slew at TT | met, with that reason |
-| Flat setup at SS, hold at SS and FF, both modes | +8.9, +11.6, +5.2 ps | at least 0 | +2.3, +17.7, +5.4 ps | met on the second complete top |
+| Flat setup at SS, hold at SS and FF, both modes | +8.9, +11.6, +5.2 ps | at least 0 | +2.3, +17.7, +5.4 ps | met |
 
 ## RTL freeze
 
@@ -200,26 +202,17 @@ in the top. The slice RTL is unchanged.
   with a `BUFx12f` at the point in the rows that halves its longer span
   (eight nets on the second complete top); the hold ECO's router routes
   their nets with no marker.
+- Release 1.2 (commit 7c4a650): `make release` from a clean checkout ended
+  `signoff: PASS`, with `SIGNOFF PASS nsrm_slice: 29 passed` and `SIGNOFF
+  PASS nsrm_top: 30 passed` under the release bars and every own check
+  passing ([runs/release_1_2.rst](runs/release_1_2.rst)). The first complete
+  1.2 top, which failed `electrical` alone, and the stopped sign-off reruns
+  around it are superseded ([runs/top_1_2.rst](runs/top_1_2.rst)).
 - CI: `bash .ci/run` passes 12 of 12 steps at commit 5798923, in a fresh
   clone with an empty HOME (12 minutes, with nothing else running).
 
 ## What is open
 
-- Release 1.2 is not released: `make release` from a clean checkout of
-  commit 7c4a650 started at 21:14 UTC on 2026-12-28 and has not yet ended.
-  An earlier run of it, started at 16:15 UTC, ended with its machine while
-  the top was in its slew ECO, and its build was lost with it. `make handoff` has run on the signed-off builds and passes, and
-  `doc/integration.rst` gives the changes from 1.1 and the new pin table. Its second
-  complete top is signed off (SIGNOFF PASS nsrm_top, 29 passed; the first
-  failed `electrical` on five repeater inputs at 327 to 365 ps, which the slew
-  ECO now answers by splitting such nets with a `BUFx12f` in the column
-  beside the slice; [runs/top_1_2.rst](runs/top_1_2.rst)). The 1.2 column is
-  of that second top.
-- The sign-off run of that top was killed by the kernel for memory after
-  its `macros` check, while the rebuilt top's router and the own checks ran
-  beside it; `routing`, `ir`, `drc`, `levels` and `goals` ran again on the
-  same build with `--only`: `routing` and `ir` pass (IR 1.20% VDD, 1.14% VSS); `drc`, `levels` and `goals` of that rerun never ended, since the session stopped. That
-  top is superseded; the second top's sign-off ran every check alone.
 - The nets from the strip to the channel between the slice rows are split
   after detailed routing, by the slew ECO, and not at placement, where the
   repair after the tree puts their repeater at the far end of the slice.
@@ -248,8 +241,8 @@ in the top. The slice RTL is unchanged.
 | Release | Commit | State | How to rebuild |
 |---|---|---|---|
 | 1.0 | e5fd090 | previous release, `make release` from a clean checkout ended `signoff: PASS` ([runs/release_1_0.rst](runs/release_1_0.rst)) | a clean checkout of e5fd090, with a lock folder beside it filled from that checkout's own copies of the locked files (the current lock holds release 1.2's slice goal), then `make release` (about 5 h 40 min) |
-| 1.1 | 0a02d93 | the release, `make release` from a clean checkout ended `signoff: PASS` ([runs/release_1_1.rst](runs/release_1_1.rst)) | a clean checkout of 0a02d93, with a lock folder beside it filled from that checkout's own copies of the locked files ([runs/lock_release_1_1.rst](runs/lock_release_1_1.rst)), then `make release` (about 3 h 20 min) |
-| 1.2 | not yet | in progress: slice and second complete top signed off (SIGNOFF PASS at both levels); `make release` from a clean checkout not yet run | not yet released |
+| 1.1 | 0a02d93 | previous release, `make release` from a clean checkout ended `signoff: PASS` ([runs/release_1_1.rst](runs/release_1_1.rst)) | a clean checkout of 0a02d93, with a lock folder beside it filled from that checkout's own copies of the locked files ([runs/lock_release_1_1.rst](runs/lock_release_1_1.rst)), then `make release` (about 3 h 20 min) |
+| 1.2 | 7c4a650 | the release, `make release` from a clean checkout ended `signoff: PASS` ([runs/release_1_2.rst](runs/release_1_2.rst)) | a clean checkout of 7c4a650 with the current lock beside it, then `make release` (about 5 h 20 min) |
 
 ## Using it
 
@@ -267,7 +260,7 @@ in place from `$FLOW_HOME/platforms/asap7`.
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF, plain SDC by mode and pin files of both levels, the north-edge pin table and the clock and hold report, in `build/handoff` |
 | `make clock-report` | insertion per instance, skew, the slew at every clock-gate and SRAM clock pin at TT (from the sign-off runs' TT parasitics) and hold-buffer area, flat on both routed levels |
 | `make top-hold-report` | the top's hold cells by path class, from the flow's records |
-| `make signoff` | make builds both levels (all of it from a clean checkout: 3 h 22 min for release 1.1), the sign-off command judges the slice while the top is built and then the top, and the own checks run four at a time beside the top's run once its routing check has ended |
+| `make signoff` | make builds both levels (all of it from a clean checkout: 5 h 19 min for release 1.2), the sign-off command judges the slice while the top is built and then the top, and the own checks run four at a time beside the top's run once its routing check has ended |
 | `make release` | the same run with the sign-off command's release bars (`--release`), under which nothing may be open |
 | `make signoff-own` | the own checks alone, on the last sign-off runs |
 | `make cases` | regenerates the bench cases from the reference model |
