@@ -132,7 +132,7 @@ written again from the final database before release.
 
 .. north-edge pin table begin
 
-.. Written by scripts/pin_table.py from the nsrm_top database of run nsrm_top at commit 6dd4310. Do not edit.
+.. Written by scripts/pin_table.py from the nsrm_top database of run nsrm_top at commit 7c4a650. Do not edit.
 
 .. list-table::
    :header-rows: 1

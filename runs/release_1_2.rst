@@ -111,3 +111,19 @@ stage 2,389 s and the hold ECO stage 2,588 s, each ECO route running the
 router's passes over the whole die. The top's sign-off run took 1,828 s at
 -j 12, ``scan_shift_top`` being the longest own check (927 s). The run as a
 whole took 5 h 19 min, against 3 h 22 min for release 1.1.
+
+Hand-off views
+--------------
+
+``make handoff`` and ``make top-hold-report`` were then run in the same
+clone on the builds of the release run (stages up to date). ``make
+handoff`` wrote its 34 files with their SHA-256 sums in ``MANIFEST``; its 17
+checks passed and none failed (the GDS merge 4 of 4, the SDC files by mode
+read by plain sta with no error or warning 4 of 4, the pin table, and
+``clock_report: 8 passed, 0 failed``). ``runs/clock_hold_report.txt`` is that
+clock report with the hold-class tables of ``make top-hold-report`` below
+it, both copied unchanged from this clone, and the north-edge pin table in
+``doc/integration.rst`` is the one that ``make handoff`` wrote there; it
+differs from the one written from the signed-off second top only in the
+commit that its header names. The hand-off files were not compared one by
+one with those of another build.

@@ -207,7 +207,10 @@ in the top. The slice RTL is unchanged.
   PASS nsrm_top: 30 passed` under the release bars and every own check
   passing ([runs/release_1_2.rst](runs/release_1_2.rst)). The first complete
   1.2 top, which failed `electrical` alone, and the stopped sign-off reruns
-  around it are superseded ([runs/top_1_2.rst](runs/top_1_2.rst)).
+  around it are superseded ([runs/top_1_2.rst](runs/top_1_2.rst)). `make
+  handoff` and `make top-hold-report` then ran in the release run's clone:
+  17 checks passed, none failed, and `runs/clock_hold_report.txt` and the
+  north-edge pin table in `doc/integration.rst` come from that run.
 - CI: `bash .ci/run` passes 12 of 12 steps at commit 5798923, in a fresh
   clone with an empty HOME (12 minutes, with nothing else running).
 
