@@ -466,7 +466,8 @@ the builds of the change found.
      - The locked goal is 12,700 to 13,500 um2. The derived outline is
        104.382 by 123.93 um (12,936 um2).
      - sign-off ``goals`` of the 1.2 slice and ``check_floorplan_slice``
-       (``utilization`` of the routed slice), ``runs/slice_1_2.rst``
+       (``utilization`` of the routed slice), ``runs/slice_1_2.rst``, and
+       again under the release bars in ``runs/release_1_2.rst``
    * - X2
      - medium
      - A checkout of an earlier release holds that release's copy of the

@@ -173,6 +173,9 @@ run, and it has not run on this slice. A session of the slice alone at TT,
 on its sign-off TT parasitics with the clock pin driven as its constraints
 drive it, read at most 22.9 ps at the 32 gates and 42.6 ps at the 6 SRAM
 clock pins (77.6 to 79.0 ps flat in release 1.1, with a ``BUFx2`` at the
-pin). Flat timing of the slice in the subsystem has not run either.
+pin). Flat timing of the slice in the subsystem has not run either. Both
+have run since, on the signed-off second top and again in the release run
+(``top_1_2.rst``, ``release_1_2.rst``): SRAM clock pins at most 42.6 ps at
+TT, flat setup +2.3 ps and hold +17.7 ps (SS) and +5.4 ps (FF).
 
 .. image:: pictures/slice_1_2.png

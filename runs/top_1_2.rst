@@ -378,11 +378,12 @@ The own checks on that sign-off run (``make signoff-own``) all pass::
     PASS slvt_share: 0.60% of cells (8 x 124 + 423 of 236579), target at most 35.0%
     PASS check_floorplan_slice, check_floorplan_top, cell_mix, reset_x_rtl, reset_x_netlist, scan_shift_slice, scan_shift_top
 
-Not run
+Release
 -------
 
-``make release`` from a clean checkout has not run on release 1.2, so the
-release's own record does not exist yet.
+When this record was written, ``make release`` from a clean checkout had not
+run on release 1.2. It has run since, on commit 7c4a650, and rebuilt this
+second complete top with the same figures: see ``release_1_2.rst``.
 
 .. image:: pictures/top_1_2.png
 
