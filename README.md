@@ -136,15 +136,15 @@ in the top. The slice RTL is unchanged.
   ([runs/release_1_1.rst](runs/release_1_1.rst)).
 - The slice of release 1.1 is the slice of release 1.0: the release run
   rebuilt it from the RTL to the same netlist, LEF and timing views.
-- Hand-off views: `make handoff` in the release run's clone wrote GDS, LEF,
+- Release 1.1, hand-off views: `make handoff` in the release run's clone wrote GDS, LEF,
   Liberty, netlists, SPEF, SDC by mode and pin files of both levels, and the
   clock and hold report; `runs/clock_hold_report.txt` and the north-edge pin
   table in `doc/integration.rst` come from it.
-- Hold cells at the top: 966 cells, 67.26 um2, 1.75% of the top's cell area
+- Release 1.1, hold cells at the top: 966 cells, 67.26 um2, 1.75% of the top's cell area
   (7,608 and 12.68% in 1.0), 246 of them on scan hops (5,655), 28 on the
   merge (276). Repairs and the hold ECO take the RVT delay cells `HB1xp67` to
   `HB4xp67`, largest first, in one call each (`flow/hold_cells.tcl`).
-- Scan: the top's chains are stitched again on the built tree, leaf by leaf
+- Release 1.1, scan: the top's chains are stitched again on the built tree, leaf by leaf
   in falling order of clock arrival at FF, and a hop whose hold slack stays
   below -30 ps gets a `DLLx1` lockup latch. On release 1.1 no hop needed
   one (the worst read -20 to -30 ps before hold repair); the first 1.1 build
@@ -153,14 +153,14 @@ in the top. The slice RTL is unchanged.
   1,500 registers, the four `core_clk` chains within one register), and the
   scan shift simulation takes the register count as the depth. Both are seen
   to fail on kept bad inputs.
-- Clock: the tree balances at SS and FF against the slices' insertion as flat
+- Release 1.1, clock: the tree balances at SS and FF against the slices' insertion as flat
   timing reads it, and builds release 1.0's clock ECO stage; the post-route
   clock ECO is gone. The slice pins spread 15.2 ps at SS and 12.5 ps at FF
   (20.8 and 31.7 ps in 1.0). Flat insertion is at most 558.0 ps (SS) and
   339.1 ps (FF), flat skew 90.1 and 55.0 ps. The station gates that drive
   their registers directly are `ICGx4`, and the worst register clock pin
   reads 41.1 ps at TT in sign-off (68.98 ps with `ICGx2`).
-- Flat setup +8.9 ps at SS, hold +11.6 ps SS and +5.2 ps FF in both modes.
+- Release 1.1, flat setup +8.9 ps at SS, hold +11.6 ps SS and +5.2 ps FF in both modes.
   The clock gate whose enable held flat setup to +1.0 ps in 1.0 now drives
   its registers directly, as do the other station gates.
 - The hold ECO lists its misses one corner a session, as sign-off times them,
