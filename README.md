@@ -211,8 +211,8 @@ in the top. The slice RTL is unchanged.
   handoff` and `make top-hold-report` then ran in the release run's clone:
   17 checks passed, none failed, and `runs/clock_hold_report.txt` and the
   north-edge pin table in `doc/integration.rst` come from that run.
-- CI: `bash .ci/run` passes 12 of 12 steps at commit 5798923, in a fresh
-  clone with an empty HOME (12 minutes, with nothing else running).
+- CI: `bash .ci/run` passes 12 of 12 steps at commit 3634157 (the release
+  record), in a fresh clone with an empty HOME.
 
 ## What is open
 
