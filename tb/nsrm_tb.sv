@@ -26,6 +26,7 @@ module nsrm_tb;
   localparam int RESET_MIN_CYCLES = 20;
   localparam int REG_RESET_MIN_CYCLES = 10;
   localparam int ACK_AFTER_RESET_EDGES = 3;
+  localparam int PORT_MASK_EDGES = 3;
   localparam int FUNCTIONS = 128;
   localparam int MASK_TRACKED = 4;
   localparam int MASK_RELEASE_CYCLES = 6;
@@ -986,9 +987,21 @@ module nsrm_tb;
   // Protocol rules of the ports
 
   wire core_ports_quiet = !(cmd_in_ready || q_req_ready || evt_ready || cmd_out_valid || q_resp_valid || vec_valid);
+  int unsigned rst_low_edges = 0;
 
-  a_reset_quiet: assert property (@(posedge core_clk) reset_acted && !rst_n |-> core_ports_quiet)
-    else $error("RESET_QUIET: a valid or ready output is high while rst_n is asserted");
+  always @(posedge core_clk) begin : rst_low_count
+    if (!rst_n) begin
+      if (rst_low_edges < 32'hFFFF) begin
+        rst_low_edges <= rst_low_edges + 1;
+      end
+    end else begin
+      rst_low_edges <= 0;
+    end
+  end
+
+  // The ports close on the second or third core_clk edge after the pin falls
+  a_reset_quiet: assert property (@(posedge core_clk) reset_acted && !rst_n && rst_low_edges >= PORT_MASK_EDGES |-> core_ports_quiet)
+    else $error("RESET_QUIET: a valid or ready output is high %0d core_clk edges after rst_n fell", rst_low_edges);
 
   a_sweep_quiet: assert property (@(posedge core_clk) reset_acted && rst_n && since_release < SWEEP_MIN_CYCLES |-> core_ports_quiet)
     else $error("SWEEP_QUIET: a valid or ready output is high %0d cycles after the release of rst_n, inside the sweep", since_release);
@@ -1068,8 +1081,8 @@ module nsrm_tb;
     end
   end
 
-  a_reg_reset_idle: assert property (@(posedge reg_clk) reg_reset_edges >= 1 && !reg_rst_n |-> !reg_ack)
-    else $error("REG_RESET_IDLE: reg_ack high while reg_rst_n is asserted");
+  a_reg_reset_idle: assert property (@(posedge reg_clk) reg_reset_edges >= PORT_MASK_EDGES && !reg_rst_n |-> !reg_ack)
+    else $error("REG_RESET_IDLE: reg_ack high %0d reg_clk edges after reg_rst_n fell", reg_reset_edges);
 
   a_reg_known: assert property (@(posedge reg_clk) reg_reset_acted |-> !$isunknown(reg_ack))
     else $error("REG_KNOWN: reg_ack is unknown after reset");

@@ -6,8 +6,7 @@ module nsrm_reset_sync (
   input  logic clk,
   input  logic rst_n_in,
   input  logic scan_mode,
-  output logic rst_n_out,
-  output logic rst_n_async
+  output logic rst_n_out
 );
 
   logic stage1;
@@ -32,9 +31,7 @@ module nsrm_reset_sync (
     timed_second <= timed_first;
   end
 
-  // scan_mode passes the pin straight through on both outputs. The
-  // asynchronous one may only gate port outputs, never a register.
+  // scan_mode passes the pin straight through
   assign rst_n_out = scan_mode ? rst_n_in : timed_second;
-  assign rst_n_async = scan_mode ? rst_n_in : stage2;
 
 endmodule

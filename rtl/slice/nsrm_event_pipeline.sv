@@ -2,8 +2,10 @@
 // reads its row in the cycle after the event is taken. A map write merges its
 // byte into that row and writes it back in the following slot, which the top
 // keeps free, so the next access to the row already sees the new byte.
-// Mask events leave from the input register and completions from the byte
-// stage, toward the interrupt unit.
+// Mask-set events leave from the input register, so that they stop messages at
+// once. Mask-clear events leave from the byte stage together with completions,
+// so that a clear never reaches the bits ahead of a completion accepted before
+// it, and a later mask-set of the same vector drops a clear still on its way.
 module nsrm_event_pipeline
   import nsrm_pkg::*;
 (
@@ -17,10 +19,12 @@ module nsrm_event_pipeline
   output logic ev_rsp_valid,
   output logic [7:0] ev_rsp_data,
 
-  output logic mask_event_valid,
-  output logic mask_event_set,
-  output logic [3:0] mask_event_function,
-  output logic [VEC_W-1:0] mask_event_vector,
+  output logic mask_set_valid,
+  output logic [3:0] mask_set_function,
+  output logic [VEC_W-1:0] mask_set_vector,
+  output logic mask_clear_valid,
+  output logic [3:0] mask_clear_function,
+  output logic [VEC_W-1:0] mask_clear_vector,
   output logic completion_valid,
   output logic [3:0] completion_function,
   output logic [VEC_W-1:0] completion_vector
@@ -46,10 +50,9 @@ module nsrm_event_pipeline
 
   assign in_map_access = (in_event.kind == SEV_COMPLETION) || (in_event.kind == SEV_MAP_WRITE) || (in_event.kind == SEV_MAP_READ);
 
-  assign mask_event_valid = in_valid && ((in_event.kind == SEV_MASK_SET) || (in_event.kind == SEV_MASK_CLEAR));
-  assign mask_event_set = in_event.kind == SEV_MASK_SET;
-  assign mask_event_function = in_event.local_function;
-  assign mask_event_vector = in_event.id;
+  assign mask_set_valid = in_valid && in_event.kind == SEV_MASK_SET;
+  assign mask_set_function = in_event.local_function;
+  assign mask_set_vector = in_event.id;
 
   // Read stage
   logic read_valid;
@@ -57,12 +60,15 @@ module nsrm_event_pipeline
   logic [3:0] read_function;
   logic [5:0] read_queue;
   logic [7:0] read_write_byte;
+  logic read_clear;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
+      read_clear <= 1'b0;
     end else begin
       read_valid <= in_valid && in_map_access;
+      read_clear <= in_valid && in_event.kind == SEV_MASK_CLEAR;
     end
   end
 
@@ -130,23 +136,37 @@ module nsrm_event_pipeline
   // Byte stage
   logic byte_completion;
   logic byte_map_read;
+  logic byte_clear;
   logic [3:0] byte_function;
+  logic [VEC_W-1:0] byte_vector;
   logic [7:0] byte_value;
+  logic set_hits_read;
+  logic set_hits_byte;
+
+  assign set_hits_read = mask_set_valid && mask_set_function == read_function && mask_set_vector == read_queue;
+  assign set_hits_byte = mask_set_valid && mask_set_function == byte_function && mask_set_vector == byte_vector;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       byte_completion <= 1'b0;
       byte_map_read <= 1'b0;
+      byte_clear <= 1'b0;
     end else begin
       byte_completion <= read_valid && read_kind == SEV_COMPLETION;
       byte_map_read <= read_valid && read_kind == SEV_MAP_READ;
+      byte_clear <= read_clear && !set_hits_read;
     end
   end
 
   always_ff @(posedge clk) begin
     byte_function <= read_function;
+    byte_vector <= read_queue;
     byte_value <= read_byte;
   end
+
+  assign mask_clear_valid = byte_clear && !set_hits_byte;
+  assign mask_clear_function = byte_function;
+  assign mask_clear_vector = byte_vector;
 
   assign completion_valid = byte_completion && byte_value[7];
   assign completion_function = byte_function;

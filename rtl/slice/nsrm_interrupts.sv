@@ -10,10 +10,12 @@ module nsrm_interrupts
   input  logic rst_n,
   input  logic scan_en,
 
-  input  logic mask_event_valid,
-  input  logic mask_event_set,
-  input  logic [3:0] mask_event_function,
-  input  logic [VEC_W-1:0] mask_event_vector,
+  input  logic mask_set_valid,
+  input  logic [3:0] mask_set_function,
+  input  logic [VEC_W-1:0] mask_set_vector,
+  input  logic mask_clear_valid,
+  input  logic [3:0] mask_clear_function,
+  input  logic [VEC_W-1:0] mask_clear_vector,
   input  logic completion_valid,
   input  logic [3:0] completion_function,
   input  logic [VEC_W-1:0] completion_vector,
@@ -207,7 +209,7 @@ module nsrm_interrupts
       irq_confirm <= 1'b0;
     end else begin
       irq_valid <= send;
-      confirm_delay <= mask_event_valid && mask_event_set;
+      confirm_delay <= mask_set_valid;
       irq_confirm <= confirm_delay;
     end
   end
@@ -217,28 +219,27 @@ module nsrm_interrupts
   end
 
   // Per-function bits
-  logic [NSRM_VECTORS-1:0] mask_select;
+  logic [NSRM_VECTORS-1:0] mask_set_select;
+  logic [NSRM_VECTORS-1:0] mask_clear_select;
   logic [NSRM_VECTORS-1:0] completion_select;
   logic [NSRM_VECTORS-1:0] cancel_select;
   logic [NSRM_VECTORS-1:0] put_back_select;
 
-  assign mask_select = vector_select(mask_event_vector);
+  assign mask_set_select = vector_select(mask_set_vector);
+  assign mask_clear_select = vector_select(mask_clear_vector);
   assign completion_select = vector_select(completion_vector);
   assign cancel_select = vector_select(cancel_message.vector);
   assign put_back_select = vector_select(VEC_W'(held_vector));
 
   for (genvar f = 0; f < SLICE_FUNCTIONS; f++) begin : g_function
-    logic mask_here;
-
-    assign mask_here = mask_event_valid && mask_event_function == 4'(f);
-
     nsrm_vector_bits u_bits (
       .clk(clk),
       .rst_n(rst_n),
       .scan_en(scan_en),
-      .mask_set(mask_here && mask_event_set),
-      .mask_clear(mask_here && !mask_event_set),
-      .mask_select(mask_select),
+      .mask_set(mask_set_valid && mask_set_function == 4'(f)),
+      .mask_set_select(mask_set_select),
+      .mask_clear(mask_clear_valid && mask_clear_function == 4'(f)),
+      .mask_clear_select(mask_clear_select),
       .completion_here(completion_set && completion_function == 4'(f)),
       .completion_select(completion_select),
       .cancel_here(cancel_set && cancel_message.local_function == 4'(f)),

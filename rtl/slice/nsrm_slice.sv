@@ -105,10 +105,12 @@ module nsrm_slice
   );
 
   // Events and the CQ map
-  logic mask_event_valid;
-  logic mask_event_set;
-  logic [3:0] mask_event_function;
-  logic [VEC_W-1:0] mask_event_vector;
+  logic mask_set_valid;
+  logic [3:0] mask_set_function;
+  logic [VEC_W-1:0] mask_set_vector;
+  logic mask_clear_valid;
+  logic [3:0] mask_clear_function;
+  logic [VEC_W-1:0] mask_clear_vector;
   logic completion_valid;
   logic [3:0] completion_function;
   logic [VEC_W-1:0] completion_vector;
@@ -122,10 +124,12 @@ module nsrm_slice
     .ev_data(ev_data),
     .ev_rsp_valid(ev_rsp_valid),
     .ev_rsp_data(ev_rsp_data),
-    .mask_event_valid(mask_event_valid),
-    .mask_event_set(mask_event_set),
-    .mask_event_function(mask_event_function),
-    .mask_event_vector(mask_event_vector),
+    .mask_set_valid(mask_set_valid),
+    .mask_set_function(mask_set_function),
+    .mask_set_vector(mask_set_vector),
+    .mask_clear_valid(mask_clear_valid),
+    .mask_clear_function(mask_clear_function),
+    .mask_clear_vector(mask_clear_vector),
     .completion_valid(completion_valid),
     .completion_function(completion_function),
     .completion_vector(completion_vector)
@@ -136,10 +140,12 @@ module nsrm_slice
     .clk(core_clk),
     .rst_n(reset_n),
     .scan_en(scan_en),
-    .mask_event_valid(mask_event_valid),
-    .mask_event_set(mask_event_set),
-    .mask_event_function(mask_event_function),
-    .mask_event_vector(mask_event_vector),
+    .mask_set_valid(mask_set_valid),
+    .mask_set_function(mask_set_function),
+    .mask_set_vector(mask_set_vector),
+    .mask_clear_valid(mask_clear_valid),
+    .mask_clear_function(mask_clear_function),
+    .mask_clear_vector(mask_clear_vector),
     .completion_valid(completion_valid),
     .completion_function(completion_function),
     .completion_vector(completion_vector),

@@ -7,8 +7,9 @@ module nsrm_vector_bits
   input  logic scan_en,
 
   input  logic mask_set,
+  input  logic [NSRM_VECTORS-1:0] mask_set_select,
   input  logic mask_clear,
-  input  logic [NSRM_VECTORS-1:0] mask_select,
+  input  logic [NSRM_VECTORS-1:0] mask_clear_select,
   input  logic completion_here,
   input  logic [NSRM_VECTORS-1:0] completion_select,
   input  logic cancel_here,
@@ -44,7 +45,7 @@ module nsrm_vector_bits
       mask <= '1;
       pending <= '0;
     end else begin
-      mask <= ((mask | ({NSRM_VECTORS{mask_set}} & mask_select)) & ~({NSRM_VECTORS{mask_clear}} & mask_select))
+      mask <= ((mask | ({NSRM_VECTORS{mask_set}} & mask_set_select)) & ~({NSRM_VECTORS{mask_clear}} & mask_clear_select))
               | ({NSRM_VECTORS{free_here}} & free_select);
       pending <= ((pending & ~({NSRM_VECTORS{pick_here}} & pick_select))
                   | ({NSRM_VECTORS{completion_here}} & completion_select)

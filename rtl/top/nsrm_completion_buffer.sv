@@ -2,7 +2,8 @@
 // dispatch with the fields that the slice does not carry. Because the slice
 // latency is fixed, each result belongs to the oldest entry still waiting for
 // one. The head entry leaves through the cmd_out register, and a table token
-// at the head answers the register port once that register is empty.
+// at the head answers the register port in the cycle in which that register
+// frees, after the transfer of the command ahead of it.
 module nsrm_completion_buffer
   import nsrm_pkg::*;
 (
@@ -188,7 +189,7 @@ module nsrm_completion_buffer
   assign head_done = done_count != '0;
   assign out_free = !cmd_out_valid || cmd_out_ready;
   assign out_load = head_done && !head_request.token && out_free;
-  assign token_retire = head_done && head_request.token && !cmd_out_valid;
+  assign token_retire = head_done && head_request.token && out_free;
   assign retire = out_load || token_retire;
   assign credit_ok = !used_count[4];
 

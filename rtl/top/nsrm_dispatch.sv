@@ -1,7 +1,9 @@
 // Turns the command at the skid buffer output into the slice command word, or
 // takes a pending table token in its place, and loads the dispatch station of
-// the target slice. Nothing is dispatched without a free completion entry, and
-// a token goes ahead of the waiting command.
+// the target slice. Nothing is dispatched without a free completion entry. A
+// token waits for the commands that the skid buffer held when it arrived, since
+// they were accepted before its register request, and then goes ahead of the
+// commands that came after it.
 module nsrm_dispatch
   import nsrm_pkg::*;
 (
@@ -11,6 +13,7 @@ module nsrm_dispatch
 
   // Command at the skid buffer output
   input  logic command_valid,
+  input  logic command_behind,
   input  logic [CMD_IN_W-1:0] command,
   output logic command_take,
 
@@ -78,17 +81,36 @@ module nsrm_dispatch
     command_word.sq_bad = sq_id[15:6] != '0;
   end
 
+  // Commands ahead of a token
+  logic token_seen;
+  logic [1:0] token_ahead;
+  logic [1:0] ahead_count;
+  logic token_first;
+
+  assign ahead_count = token_seen ? token_ahead : {1'b0, command_valid} + {1'b0, command_behind};
+  assign token_first = token_valid && ahead_count == 2'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      token_seen <= 1'b0;
+      token_ahead <= '0;
+    end else begin
+      token_seen <= token_valid && !token_take;
+      token_ahead <= ahead_count - {1'b0, command_take};
+    end
+  end
+
   // Dispatch choice
   logic [2:0] target_slice;
   logic [DSP_W-1:0] dispatch_word;
   logic [SLICES-1:0] station_load;
 
-  assign token_take = token_valid && credit_ok;
-  assign command_take = command_valid && credit_ok && !token_valid;
+  assign token_take = token_first && credit_ok;
+  assign command_take = command_valid && credit_ok && !token_first;
   assign alloc_valid = token_take || command_take;
-  assign alloc_token = token_valid;
-  assign target_slice = token_valid ? token_slice : function_number[6:4];
-  assign dispatch_word = token_valid ? token_word : {{COMMAND_PAD{1'b0}}, command_word, DSP_COMMAND};
+  assign alloc_token = token_first;
+  assign target_slice = token_first ? token_slice : function_number[6:4];
+  assign dispatch_word = token_first ? token_word : {{COMMAND_PAD{1'b0}}, command_word, DSP_COMMAND};
   assign station_load = {SLICES{alloc_valid}} & (SLICES'(1) << target_slice);
 
   // Completion entry fields

@@ -13,14 +13,14 @@ module nsrm_skid_buffer #(
 
   output logic out_valid,
   input  logic out_take,
-  output logic [WIDTH-1:0] out_data
+  output logic [WIDTH-1:0] out_data,
+  output logic skid_valid
 );
 
   logic in_transfer;
   logic out_free;
   logic out_load;
   logic skid_load;
-  logic skid_valid;
   logic skid_valid_next;
   logic [WIDTH-1:0] skid_data;
   logic out_clk;

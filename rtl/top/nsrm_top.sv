@@ -54,12 +54,8 @@ module nsrm_top
 );
 
   // Resets
-  // Each synchronizer gives a timed copy for the registers and clock gates,
-  // and an asynchronous one that only masks the handshake outputs.
   logic core_reset_n;
-  logic core_reset_async;
   logic reg_reset_n;
-  logic reg_reset_async;
   logic top_rst_n;
   logic [SLICES-1:0] slice_rst_n;
 
@@ -67,32 +63,26 @@ module nsrm_top
     .clk(core_clk),
     .rst_n_in(rst_n),
     .scan_mode(scan_mode),
-    .rst_n_out(core_reset_n),
-    .rst_n_async(core_reset_async)
+    .rst_n_out(core_reset_n)
   );
 
   nsrm_reset_sync u_reg_reset_sync (
     .clk(reg_clk),
     .rst_n_in(reg_rst_n),
     .scan_mode(scan_mode),
-    .rst_n_out(reg_reset_n),
-    .rst_n_async(reg_reset_async)
+    .rst_n_out(reg_reset_n)
   );
 
   // rst_n seen from reg_clk, so that the register port holds back an answer
   // that was on its way when the core side was reset. Its timed copy falls
   // at the third reg_clk edge after the assertion at the latest.
   logic core_alive;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic core_alive_async;
-  /* verilator lint_on UNUSEDSIGNAL */
 
   nsrm_reset_sync u_core_alive_sync (
     .clk(reg_clk),
     .rst_n_in(rst_n),
     .scan_mode(scan_mode),
-    .rst_n_out(core_alive),
-    .rst_n_async(core_alive_async)
+    .rst_n_out(core_alive)
   );
 
   // One registered copy drives the top's own registers and one the reset pin
@@ -151,6 +141,7 @@ module nsrm_top
   logic cmd_in_ready_q;
   logic cmd_out_valid_q;
   logic command_valid;
+  logic command_behind;
   logic [CMD_IN_W-1:0] command;
   logic command_take;
   logic token_valid;
@@ -186,7 +177,8 @@ module nsrm_top
     .in_data(cmd_in_data),
     .out_valid(command_valid),
     .out_take(command_take),
-    .out_data(command)
+    .out_data(command),
+    .skid_valid(command_behind)
   );
 
   nsrm_dispatch u_dispatch (
@@ -194,6 +186,7 @@ module nsrm_top
     .rst_n(top_rst_n),
     .scan_en(scan_en),
     .command_valid(command_valid),
+    .command_behind(command_behind),
     .command(command),
     .command_take(command_take),
     .token_valid(token_valid),
@@ -427,17 +420,17 @@ module nsrm_top
   );
 
   // Port handshakes
-  // The asynchronous copies fall with the reset pins, so every ready and valid
-  // falls at once, several edges ahead of the synchronous reset of its
-  // register. A transfer that the core_clk logic still takes in those cycles
-  // is cleared by that reset.
-  assign cmd_in_ready = cmd_in_ready_q && core_reset_async;
-  assign cmd_out_valid = cmd_out_valid_q && core_reset_async;
-  assign q_req_ready = q_req_ready_q && core_reset_async;
-  assign q_resp_valid = q_resp_valid_q && core_reset_async;
-  assign evt_ready = evt_ready_q && core_reset_async;
-  assign vec_valid = vec_valid_q && core_reset_async;
-  assign reg_ack = reg_ack_q && reg_reset_async;
+  // The timed synchronizer output closes every ready and valid on an edge of
+  // the port's own clock, one edge before the registers behind the port are
+  // reset, so the ports change only on clock edges and take no transfer that
+  // the reset would then cut off.
+  assign cmd_in_ready = cmd_in_ready_q && core_reset_n;
+  assign cmd_out_valid = cmd_out_valid_q && core_reset_n;
+  assign q_req_ready = q_req_ready_q && core_reset_n;
+  assign q_resp_valid = q_resp_valid_q && core_reset_n;
+  assign evt_ready = evt_ready_q && core_reset_n;
+  assign vec_valid = vec_valid_q && core_reset_n;
+  assign reg_ack = reg_ack_q && reg_reset_n;
 
   // Scan
   // The top's own chains are stitched by the flow, so their ports are only
