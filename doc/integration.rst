@@ -292,16 +292,20 @@ in its own clock domain. The slices take their reset from a top flop.
 
 Both clocks must run during a reset, and the two resets may come in any
 order. After ``rst_n`` is released, the slices clear their memories, and
-STATUS[0] is set at most 300 ``core_clk`` cycles later. No port takes a
-transfer until then. The interface specification (section "Reset and
+STATUS[0] is set at most 300 ``core_clk`` cycles later. The valid and ready
+outputs close at the second or third edge of their own clock after the pin
+falls, and no port takes a transfer from the fourth ``core_clk`` edge until
+STATUS[0] is set. The interface specification (section "Reset and
 initialization") derives the minimum lengths and gives what each reset
 clears.
 
 In ``func`` each reset reaches only the asynchronous pins of its
-synchronizer, under a 1,000 ps bound inside the block with no hold check.
-The chip's reset therefore needs no timing, only its minimum length. In ``shift`` the synchronizers are
-bypassed by ``scan_mode``, and the tester drives both resets on the shift
-clock with 40% of its period as their budget.
+synchronizer, under a 1,000 ps bound inside the block with no hold check,
+and every port output changes only on an edge of its own clock. The chip's
+reset therefore needs no timing, only its minimum length, and a receiver
+that is not reset with the pin sees no change between edges. In ``shift``
+the synchronizers are bypassed by ``scan_mode``, and the tester drives both
+resets on the shift clock with 40% of its period as their budget.
 
 Scan
 ----

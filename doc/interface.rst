@@ -329,8 +329,11 @@ Queue and vector requests
    * - [47:44]
      - tag, returned in the response
 
-One request is served at a time. ``q_req_ready`` is low from the transfer of a
-request until the transfer of its response. The response is:
+One request is served at a time. ``q_req_ready`` is low only from the transfer
+of a request until the transfer of its response, while a register access to
+the per-function registers or the CQ map is served, and during reset and the
+initialization sweep. Such an access is served between requests, so it waits
+while a response is held by ``q_resp_ready``. The response is:
 
 .. list-table::
    :header-rows: 1
@@ -389,8 +392,8 @@ The checks are made in this order:
        ``NSRM_VECTORS``
    * - 0x8
      - pool empty
-     - create with the pool count at the pool size, or allocate that would take
-       the vector pool count above its size
+     - create with the pool count at or above the pool size, or allocate that
+       would take the vector pool count above its size
 
 On success a create sets the valid bit and adds one to the function's count and
 to the pool count, a delete does the opposite, an allocate of ``n`` vectors adds
@@ -441,11 +444,12 @@ output register is free, and clears the pending bit at the pick, before the
 message reaches ``vec_valid``. From the pick on the bit reads 0 until an event
 sets it again. A completion after the pick sets it and is answered by a
 message of its own, also while the first message still waits for
-``vec_ready``. With no other message of the slice waiting, a second completion
-accepted in the cycle after the first may be merged or get its own message
-(order free), and one accepted two or more cycles later always gets its own.
-While other messages of the slice wait for ``vec_ready``, the pick can come
-later, and whether a later completion is merged is order free.
+``vec_ready``. With no other vector of the slice pending and no other message
+of the slice waiting, a second completion accepted in the cycle after the
+first may be merged or get its own message (order free), and one accepted two
+or more cycles later always gets its own. While another vector of the slice is
+pending or another message of the slice waits for ``vec_ready``, the pick can
+come later, and whether a later completion is merged is order free.
 
 For example, with ``vec_ready`` held low, a completion in cycle 0 raises a
 message that waits on ``vec_valid``. A second completion on the same vector in
@@ -458,7 +462,9 @@ meantime. The bit then also holds any completion that came after the pick, so
 after the mask-clear event exactly one message is sent for all of them.
 
 ``evt_ready`` is low only during reset and the initialization sweep, in the
-cycles that the subsystem itself uses for CQ map accesses, and while four
+cycles that the subsystem itself uses for CQ map accesses (at most two cycles
+for each access, before the response of its CQ create or delete or the
+acknowledge of its register access), and while four
 mask-set events are still being tracked (see below). A malformed mask-set event
 counts as tracked in the cycle after its transfer. A well-formed one counts as
 tracked for at most the six cycles after its transfer, so one accepted in cycle
@@ -547,7 +553,7 @@ define read 0 and are ignored when written.
    * - 0x0024
      - refused queue requests
      - RW
-     - [15:0] responses with a nonzero status
+     - [15:0] responses with a nonzero status, counted at their transfer
    * - 0x0025
      - refused attach writes
      - RW
@@ -576,7 +582,10 @@ define read 0 and are ignored when written.
      - write: stores ``{RAW_HIGH[1:0], reg_wdata}`` as the codeword, with no
        encoding. Read: codeword bits [31:0]
 
-Error counters stop at 0xFFFF, and any write clears them. A write to an attach
+Error counters stop at 0xFFFF, and any write clears them. A read includes
+every event whose transfer (for a refused attach write, whose acknowledge)
+came before its request. A clear removes every such event that came before its
+request and none that comes after its acknowledge. A write to an attach
 entry whose base plus size is above 1,024 is refused, whatever its valid bit: the entry keeps its old
 value and the refused attach writes counter adds one.
 
@@ -616,7 +625,8 @@ The per-function registers (``r`` from 0 to 15) are:
      - RO
      - read 0
 
-Limits below the current count are accepted and only stop further creates.
+Limits and pool sizes below the current count are accepted and only stop
+further creates and allocates.
 
 Where requests meet
 -------------------
@@ -653,6 +663,11 @@ Completions and CQ map register writes
    and a later access to the same row always sees it, so writes to two CQs of
    one row never undo each other.
 
+CQ create or delete and CQ map register writes
+   A CQ create or delete and a register write to the same map entry are
+   served one after the other in either order (order free), and the entry
+   keeps the value of the later one.
+
 Mask events and messages
    A mask-set event accepted in cycle ``t`` stops every message for its vector
    that is not on ``vec_valid`` by cycle ``t + 1``: such a message is withdrawn,
@@ -660,7 +675,10 @@ Mask events and messages
    holds for messages still on their way from a slice as well. At most one
    message, the one already on ``vec_valid``, can leave after the mask event.
    A mask-clear event needs no such rule, because a message is only raised from
-   an unmasked vector.
+   an unmasked vector. A completion accepted before a mask-clear event reaches
+   the pending bits before the clear reaches the mask bit, so a completion on
+   a masked vector whose pending bit is set is merged, also when the
+   mask-clear follows it in the next cycle.
 
 Vector allocate and free against pending bits
    A free clears the pending bits of the freed vectors before the response. A
@@ -685,10 +703,14 @@ each one passes a reset synchronizer of its own clock, whose two stages are
 cleared as soon as the pin falls and released after two edges, and then two
 plain flops. Every register and clock gate therefore sees the reset asserted
 and released on an edge of its clock, a few edges after the pin. The valid and
-ready outputs of the ports are masked by the synchronizer stages themselves,
-so they fall as soon as the pin falls. ``rst_n`` also has a synchronizer in
-``reg_clk``, through which the register port learns that the ``core_clk`` side
-is in reset.
+ready outputs of the ports are masked by the second of those flops, so they
+change only on an edge of their own clock. Each falls at the second edge of
+its clock after the pin falls, or at the third when the pin falls close to an
+edge, and that is before any register behind its port is in reset. Up to then
+a port can still take a transfer. A command, request or event taken then is
+dropped by the reset like any other in progress, and a transfer on an output
+port is complete. ``rst_n`` also has a synchronizer in ``reg_clk``, through
+which the register port learns that the ``core_clk`` side is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -696,16 +718,19 @@ is in reset.
    * - Reset
      - Clock
      - Minimum length
+     - Port outputs masked
      - Registers in reset
      - Registers running again
    * - ``rst_n``
      - ``core_clk``
      - 20 cycles
+     - from the 2nd or 3rd edge after the pin falls
      - by the 6th edge after the pin falls
      - at the 8th edge after the pin rises at the latest
    * - ``reg_rst_n``
      - ``reg_clk``
      - 10 cycles
+     - from the 2nd or 3rd edge after the pin falls
      - by the 4th edge after the pin falls
      - at the 6th edge after the pin rises at the latest
 
@@ -716,16 +741,18 @@ edge, and the register port then needs up to three ``reg_clk`` cycles (12
 fall, which makes 18 cycles. For ``reg_rst_n``, the register port is in reset
 by the fourth edge, the ``core_clk`` side can still capture a request in the
 next cycle, and its busy level needs three more cycles to come back, which
-makes 8. Each minimum keeps two cycles in hand. Both clocks must run during a
-reset. The two resets may be asserted in any order and at any time, together
+makes 8. The port outputs are masked by the third edge, inside those counts.
+Each minimum keeps two cycles in hand. Both clocks must run during a
+reset. Outside a reset, ``reg_clk`` may stop while the register port is idle
+(``reg_req`` and ``reg_ack`` low). The two resets may be asserted in any order and at any time, together
 or alone.
 
 After ``rst_n`` is released, every slice writes the all-zero codeword to every
 row of its memories, which takes 256 cycles. The sweep ends at most 300
 ``core_clk`` cycles after the release, and then STATUS[0] is set. No port takes a
-transfer while ``rst_n`` is asserted or the sweep runs: ``cmd_in_ready``,
-``q_req_ready`` and ``evt_ready`` are low, and ``cmd_out_valid``,
-``q_resp_valid`` and ``vec_valid`` are low. ``reg_ack`` does not rise from the
+transfer from the fourth ``core_clk`` edge after ``rst_n`` falls until the
+sweep has ended: ``cmd_in_ready``, ``q_req_ready`` and ``evt_ready`` are low, and
+``cmd_out_valid``, ``q_resp_valid`` and ``vec_valid`` are low. ``reg_ack`` does not rise from the
 fourth ``reg_clk`` edge after ``rst_n`` falls until the sweep has ended. At the
 first three edges it can still rise for an answer that the ``core_clk`` side
 gave before the reset reached its registers. Such an answer is complete (its
@@ -740,19 +767,23 @@ register).
    * - ``rst_n`` alone
      - Every ``core_clk`` register returns to its reset value and every memory
        is cleared by the sweep: attach entries, extent entries, CQ map, valid
-       bits, counts, pools and error counters are cleared, limits and pool
-       sizes return to their reset values, every mask bit is set and every
-       pending bit cleared. Commands, requests and events in progress are
-       dropped and produce no output. A register request that has not been
+       bits, counts, pools and error counters are cleared, limits, pool
+       sizes and RAW_HIGH return to their reset values, every mask bit is set
+       and every pending bit cleared. Commands, requests and events in
+       progress are dropped and produce no output once the port outputs are
+       masked. A register request that has not been
        acknowledged is served after the sweep. A request whose acknowledge was
        already on its way can be served a second time, which changes nothing
        because every register write sets a value.
    * - ``reg_rst_n`` alone
-     - ``reg_ack`` falls as soon as the pin falls, and the register port
-       returns to idle. A request that is up when the pin falls can still be
+     - ``reg_ack`` is low from the second or third ``reg_clk`` edge after
+       the pin falls, and the register port returns to idle. Up to then it
+       can still rise for an access that the register port has completed. A request that is up when the pin falls can still be
        taken at the first three ``reg_clk`` edges and then begun by the
        ``core_clk`` side. An access that the ``core_clk`` side has begun is completed there (a write
-       takes effect) and its answer is dropped. After the release, a new
+       takes effect) and its answer is dropped. It changes no register of the
+       map, apart from completing an access that the ``core_clk`` side has
+       begun. After the release, a new
        request is taken once ``reg_req`` has been seen low and the
        ``core_clk`` side has finished the access that it had begun. The
        ``core_clk`` side and every other port carry on undisturbed.

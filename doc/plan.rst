@@ -97,12 +97,18 @@ it, which is always the oldest entry still waiting for a result, because the
 latency is fixed.
 
 Register accesses to the attach table and the extent banks ride the same
-pipeline as tokens. A token takes a completion buffer entry like a command,
-and its answer (the read data) is returned to the register port when the entry
-reaches the head of the buffer and the ``cmd_out`` register is empty. That
-gives the rule of the interface specification that a table access is
-acknowledged only after every earlier command has left. The ECC encoder for
-extent writes sits at the top, so a token carries a whole codeword.
+pipeline as tokens. A token takes a completion buffer entry like a command.
+At dispatch it waits for the commands that the skid buffer holds when it
+arrives, at most two, because they were accepted before its register request,
+and then goes ahead of the commands behind them. In a full-rate stream it
+therefore takes the place of one command. Its answer (the read data) is
+returned to the register port when the entry reaches the head of the buffer,
+in the cycle in which the ``cmd_out`` register frees after the transfer ahead
+of it. The output register then stays empty for that one cycle, so a table
+access costs one slot at the input and one at the output. That gives the rule
+of the interface specification that a table access is acknowledged only after
+every earlier command has left. The ECC encoder for extent writes sits at the
+top, so a token carries a whole codeword.
 
 Partition interface
 -------------------
@@ -220,6 +226,13 @@ writes and register accesses to the map into the event stream, holding
 uses the write's own slot and its write uses the empty slot after it, so a
 later access to the same row sees the new byte.
 
+A completion reaches the pending bits from the byte stage, two cycles after
+the pipeline's input register. Mask-clear events travel the same two stages,
+so a clear never reaches the mask bits ahead of a completion accepted before
+it. Mask-set events act from the input register, because a mask-set must stop
+messages from the next cycle on, and a mask-set of the same function and
+vector drops a clear that is still in one of the two stages.
+
 Interrupts
 ~~~~~~~~~~
 
@@ -278,13 +291,15 @@ request. ``timed_first`` may go metastable on such an assertion, and
 timed flops are ordinary scan flops. In ``scan_mode`` the wrapper passes the
 pin straight to its outputs, so the tester drives every reset directly.
 
-The stage output itself, before the timed flops, only masks the valid and
-ready outputs of the ports, so that they still fall as soon as ``rst_n`` falls.
-A transfer that the ``core_clk`` logic takes in the cycles before its reset
-arrives is cleared by that reset. In ``core_clk`` the timed copy is registered
-once more, in one register for the top's registers and all eight slices, and
-the slice registers its ``rst_n`` again, so an assertion is in every register
-by the fifth edge after the pin falls (the sixth if ``timed_first`` settles
+The timed copy also masks the valid and ready outputs of the ports, so they
+change only on an edge of their own clock. They close at the second edge after
+the pin falls (the third if ``timed_first`` settles late), at least one edge
+before the registers behind the ports are reset. A command, request or event
+that a port takes before that is dropped by the reset, and an output transfer
+in those cycles is complete. In ``core_clk`` the timed copy is registered once
+more, in one register for the top's registers and all eight slices, and the
+slice registers its ``rst_n`` again, so an assertion is in every register by
+the fifth edge after the pin falls (the sixth if ``timed_first`` settles
 late), and a release by the seventh (the eighth) after the pin rises. In
 ``reg_clk`` the register port takes the timed copy directly, so its registers
 are in reset by the third edge (the fourth).
