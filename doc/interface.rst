@@ -333,7 +333,15 @@ One request is served at a time. ``q_req_ready`` is low only from the transfer
 of a request until the transfer of its response, while a register access to
 the per-function registers or the CQ map is served, and during reset and the
 initialization sweep. Such an access is served between requests, so it waits
-while a response is held by ``q_resp_ready``. The response is:
+while a response is held by ``q_resp_ready``. With ``q_resp_ready`` high,
+``q_resp_valid`` rises at most 10 cycles after the transfer of its request,
+counting the transfer cycle as cycle 0, whatever the traffic on the event
+port, because the map write of a CQ create or delete takes its event slot no
+later than the third cycle after the slice's answer. Outside reset and the
+initialization sweep, a request offered after the previous response has been
+transferred is taken no later than cycle 11, counting the cycle in which
+``q_req_valid`` rises as cycle 0, one register access served ahead of it
+included. The response is:
 
 .. list-table::
    :header-rows: 1
@@ -502,8 +510,14 @@ master raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable
 the subsystem raises ``reg_ack`` with ``reg_rdata`` valid (for reads), the master
 lowers ``reg_req``, and the subsystem lowers ``reg_ack``. The request fields
 must stay stable while ``reg_req`` is high, and a new request may start only
-after ``reg_ack`` has fallen. ``reg_addr`` is a word address, each address
-holding one 32-bit register. A read of an address outside the map returns 0, a
+after ``reg_ack`` has fallen. With ``cmd_out_ready`` and ``q_resp_ready``
+high, ``reg_ack`` rises at most 11 ``reg_clk`` cycles after ``reg_req`` rises,
+counting the cycle in which ``reg_req`` rises as cycle 0. The bound holds at
+the two clocks' rates (250 MHz and 1.0 GHz) and any phase between them, with
+one edge of uncertainty at each synchronizer, and it includes an access to
+the per-function registers or the CQ map that waits for one queue request in
+progress. ``reg_addr`` is a word address, each address holding one 32-bit
+register. A read of an address outside the map returns 0, a
 write there is acknowledged and changes nothing. Bits that a register does not
 define read 0 and are ignored when written.
 
