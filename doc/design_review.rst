@@ -567,3 +567,55 @@ the builds of the change found.
        M6). On the second complete top sign-off ``electrical`` passes 13 of 13,
        and that top is at SIGNOFF PASS.
      - sign-off ``electrical`` on the top, ``runs/top_1_2.rst``
+   * - Z1
+     - high
+     - Found at the ports of release 1.2: with ``cmd_out_ready`` low, 19 read
+       commands accepted, then a write to their extent entry. When
+       ``cmd_out_ready`` rose, the 18th command, accepted long before the
+       register request, left with the new physical extent, and the
+       acknowledge came before the 18th and 19th had left. Dispatch gave a
+       pending token priority over the command at the skid buffer output.
+     - A token waits at dispatch for the commands that the skid buffer held
+       when it arrived (at most two) and then goes ahead of later commands,
+       so in a full-rate stream it still takes the place of one command.
+     - directed bench ``token_order``
+   * - Z2
+     - medium
+     - Found at the ports of release 1.2: in a full-rate stream each table
+       access cost two output slots, and after ten register reads the latency
+       stood at 17 to 19 cycles for 3,000 cycles with nothing competing. The
+       completion buffer retired a token only once the ``cmd_out`` register
+       was empty, a cycle after the transfer ahead of it.
+     - The token retires in the cycle in which the ``cmd_out`` register frees,
+       so an access costs one slot in and one out and the latency returns
+       to 11.
+     - directed bench ``token_slots``
+   * - Z3
+     - medium
+     - Found at the ports of release 1.2: function 73, vector 0 masked and
+       pending, vector 1 unmasked. Completions on vector 1 and vector 0 three
+       cycles apart and a mask-clear of vector 0 in the next cycle gave two
+       messages for vector 0. Mask events reached the bits from the event
+       pipeline's input register, completions two cycles later, so the
+       clear overtook the completion and the vector was picked between them.
+     - Mask-clears travel the pipeline's two stages with the completions,
+       and a mask-set, which still acts from the input register for its
+       ``t + 1`` and ``t + 7`` rules, drops a clear of its vector that is
+       still on its way.
+     - directed bench ``mask_merge``; bench ``mask_window`` and
+       ``interrupts``
+   * - Z4
+     - high
+     - Found at the ports of release 1.2: ``rst_n`` alone, falling 50 ps
+       before a ``core_clk`` edge while ``cmd_out_valid`` was high, dropped
+       that output at once. The seven handshake outputs were masked by the
+       synchronizer's second stage, which the pin clears asynchronously, so
+       either reset alone changed them at any time in the receiver's cycle,
+       while the integration notes said that the chip's reset needs no
+       timing.
+     - The outputs are masked by the timed synchronizer flop, so they change
+       only on an edge of their own clock, at the second or third edge after
+       the pin falls and before the registers behind the port are reset. The
+       reset section of the specification gives that edge.
+     - directed bench ``reset_edges``; bench assertions ``RESET_QUIET`` and
+       ``REG_RESET_IDLE`` (from the fourth edge)

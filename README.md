@@ -120,11 +120,24 @@ die area is in the locked limits):
 
 ## RTL freeze
 
-RTL freeze was declared at commit a816878. Since then the RTL changed only
-for the review at RTL freeze (`doc/design_review.rst`, rows Q2 and Q6, commit
-29838e7): reset assertion is timed by two plain flops after each
-synchronizer, and the event port is registered at its pins. Both changes are
-in the top. The slice RTL is unchanged.
+RTL freeze was declared at commit a816878. Since then the RTL changed for the
+review at RTL freeze (`doc/design_review.rst`, rows Q2 and Q6, commit
+29838e7), where reset assertion became timed by two plain flops after each
+synchronizer and the event port registered at its pins, both in the top, and
+for four faults at the ports of release 1.2 (rows Z1 to Z4, commit d3839bc),
+which change both levels:
+
+- A table token waits at dispatch for the commands that the skid buffer
+  held when it arrived, so no command accepted before a register request is
+  translated with the new entry, and it still takes the place of one command
+  in a full-rate stream (top).
+- A token retires in the cycle in which the `cmd_out` register frees, so a
+  table access costs one slot and the stream's latency returns to 11 (top).
+- Mask-clear events reach the mask bits two cycles later, together with the
+  completions, so a completion accepted before a mask-clear merges into the
+  message of its masked, pending vector (slice).
+- The handshake outputs are masked by the timed synchronizer flop and
+  change only on an edge of their own clock (top).
 
 ## What is closed
 
