@@ -1424,6 +1424,15 @@ def case_mask_window(root, vectors):
     read_function(case, 18, (nm.FR_MASK,))
     case.barrier()
     pending_window(case)
+
+    # Local functions 11 and 4 of every slice, beside function 70 of pending_window
+    owners = [16 * s + 11 for s in range(nm.SLICES)]
+    neighbours = [16 * s + 4 for s in range(nm.SLICES)]
+    for function in owners + neighbours:
+        allocate_with_queues(case, function, 4, range(4))
+    case.barrier()
+    clear_then_set(case, owners, parked=70)
+    cancel_beside_neighbour(case, owners, neighbours, parked=70)
     return case.finish(root)
 
 
@@ -1502,6 +1511,79 @@ def pending_window(case):
     case.event(nm.EVT_MASK_CLEAR, function, 3)
     case.barrier()
     read_function(case, function, (nm.FR_PENDING,))
+    case.barrier()
+
+
+def clear_then_set(case, owners, parked):
+    """A mask-clear of a masked and pending vector followed at once by its mask-set, for
+    vectors 0 and 1 of each owner, with a message of the parked function on vec_valid."""
+    # Vectors 0 and 1 masked and pending
+    for owner in owners:
+        completion(case, owner, 0)
+        completion(case, owner, 1)
+    case.barrier()
+
+    # One message parked on vec_valid
+    case.sink(vec=LOW)
+    completion(case, parked, 0)
+    case.idle(200)
+    case.barrier()
+
+    # The mask-set one cycle after the clear, then two. The message that the clear can raise
+    # waits behind the parked one, so the mask-set withdraws it and the vector stays masked
+    # and pending.
+    for vector, gap in ((0, 0), (1, 1)):
+        for owner in owners:
+            case.event(nm.EVT_MASK_CLEAR, owner, vector, gap=8)
+            case.event(nm.EVT_MASK_SET, owner, vector, gap=gap)
+        case.idle(50)
+        case.barrier()
+        for owner in owners:
+            read_function(case, owner, (nm.FR_MASK, nm.FR_PENDING))
+        case.barrier()
+
+    # Only the parked message leaves, and each unmask sends one
+    case.sink()
+    case.barrier()
+    for owner in owners:
+        unmask(case, owner, (0, 1))
+    case.barrier()
+    for owner in owners:
+        read_function(case, owner, (nm.FR_PENDING,))
+    case.barrier()
+
+
+def cancel_beside_neighbour(case, owners, neighbours, parked):
+    """A message of each owner withdrawn from the top's slot while the neighbour in its slice
+    has the same vector unmasked and not pending. The cancel sets the owner's bit only."""
+    plans = [(owner, neighbour, s % 4) for s, (owner, neighbour) in enumerate(zip(owners, neighbours))]
+    for owner, neighbour, vector in plans:
+        unmask(case, owner, (vector,))
+        unmask(case, neighbour, (vector,))
+    case.barrier()
+    case.sink(vec=LOW)
+    completion(case, parked, 0)
+    case.idle(200)
+    case.barrier()
+
+    # Each owner's message waits in its slice's slot until the mask-set
+    for owner, _, vector in plans:
+        completion(case, owner, vector, gap=3)
+    case.idle(100)
+    for owner, _, vector in plans:
+        case.event(nm.EVT_MASK_SET, owner, vector, gap=3)
+    case.idle(100)
+    case.barrier()
+
+    # Only the parked message leaves
+    case.sink()
+    case.barrier()
+    for owner, neighbour, _ in plans:
+        read_function(case, owner, (nm.FR_PENDING, nm.FR_MASK))
+        read_function(case, neighbour, (nm.FR_PENDING, nm.FR_MASK))
+    case.barrier()
+    for owner, _, vector in plans:
+        unmask(case, owner, (vector,))
     case.barrier()
 
 

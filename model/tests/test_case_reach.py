@@ -111,3 +111,67 @@ def test_interrupts_free_every_pending_vector_of_every_local_function():
                         read_after.add((local(function), vector))
     every = {(f, v) for f in range(nm.SLICE_FUNCTIONS) for v in range(vectors)}
     assert cleared >= every and read_after >= every
+
+
+def walk_events(name):
+    """Event items of a case in file order, each with its gap, the model before it and the
+    messages then waiting while vec_ready is held low (None while it is not)."""
+    model = nm.NsrmModel(gc.package_vectors())
+    with open(os.path.join(CASES, name, "stim.mem")) as handle:
+        stim = [int(line, 16) for line in handle.read().splitlines()[1:]]
+    held = []
+    vec_low = False
+    core_reset = False
+    for word in stim:
+        kind = word >> 248
+        payload = word & ((1 << 240) - 1)
+        if kind == gc.K_SINK:
+            vec_low = (payload >> 16) & 0xFF == gc.LOW
+            if not vec_low:
+                held = []
+        elif kind in (gc.K_RESET_CORE, gc.K_RESET_BOTH):
+            core_reset = True
+        elif kind == gc.K_BARRIER and core_reset:
+            model.reset_core()
+            core_reset = False
+        elif kind in gc.INTERFACE:
+            data = payload & 0xFFFFFFFF
+            if kind == gc.K_EVENT:
+                yield (word >> 240) & 0xFF, data, model, held if vec_low else None
+            gc.apply_item(model, gc.Item(kind, 0, payload))
+            key = ((data >> 2) & 0xFF, (data >> 10) & 0xFFFF)
+            if kind == gc.K_EVENT and data & 3 == nm.EVT_MASK_SET and vec_low and not model.event_malformed(data):
+                if key in held[1:]:
+                    model.withdraw(*key)
+                held = held[:1] + [message for message in held[1:] if message != key]
+            messages = model.drain_messages()
+            if vec_low:
+                held += messages
+
+
+def test_mask_window_sets_a_mask_one_and_two_cycles_after_its_clear_in_every_slice():
+    reached = set()
+    previous = None
+    for gap, data, model, held in walk_events("mask_window"):
+        kind, function, vector = data & 3, (data >> 2) & 0xFF, (data >> 10) & 0xFFFF
+        if kind == nm.EVT_MASK_SET and gap <= 1 and previous == (nm.EVT_MASK_CLEAR, function, vector):
+            reached.add((function // nm.SLICE_FUNCTIONS, gap))
+        previous = None
+        if kind == nm.EVT_MASK_CLEAR and held and function < nm.FUNCTIONS and vector < model.vectors:
+            # Masked and pending, and the clear's message would wait behind another
+            if (model.mask[function] & model.pending[function]) >> vector & 1:
+                previous = (kind, function, vector)
+    assert reached == {(s, gap) for s in range(nm.SLICES) for gap in (0, 1)}
+
+
+def test_mask_window_withdraws_a_message_beside_an_idle_local_function_4_in_every_slice():
+    reached = set()
+    for _, data, model, held in walk_events("mask_window"):
+        function, vector = (data >> 2) & 0xFF, (data >> 10) & 0xFFFF
+        if data & 3 != nm.EVT_MASK_SET or not held or (function, vector) not in held[1:]:
+            continue
+        neighbour = function - local(function) + 4
+        idle = not ((model.mask[neighbour] | model.pending[neighbour]) >> vector) & 1
+        if neighbour != function and vector < model.count[nm.VEC][neighbour] and idle:
+            reached.add(function // nm.SLICE_FUNCTIONS)
+    assert reached == set(range(nm.SLICES))

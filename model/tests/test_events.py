@@ -103,6 +103,35 @@ def test_withdrawn_message_stays_pending(model):
     assert model.drain_messages() == [(33, 0)]
 
 
+
+def test_mask_set_right_after_a_clear_keeps_a_pending_vector_masked(model):
+    model.event(pack_event(nm.EVT_COMPLETION, 33, 63))
+    model.event(pack_event(nm.EVT_MASK_CLEAR, 33, 31))
+    assert model.drain_messages() == [(33, 31)]
+    model.event(pack_event(nm.EVT_MASK_SET, 33, 31))
+    model.withdraw(33, 31)
+    assert model.drain_messages() == []
+    assert model.reg_read(nm.function_address(33, nm.FR_MASK)) == 1 << 31 | 0x7FFFFFFF
+    assert model.reg_read(nm.function_address(33, nm.FR_PENDING)) == 1 << 31
+    model.event(pack_event(nm.EVT_MASK_CLEAR, 33, 31))
+    assert model.drain_messages() == [(33, 31)]
+    assert model.drain_messages() == []
+
+
+def test_withdraw_sets_only_its_own_function():
+    m = NsrmModel()
+    for function in (36, 43):
+        m.queue_request(nm.pack_queue(nm.QOP_VEC_ALLOC, function=function, count=4))
+        m.queue_request(nm.pack_queue(nm.QOP_CQ_CREATE, function=function, queue=2, enable=1, vector=2))
+        m.event(pack_event(nm.EVT_MASK_CLEAR, function, 2))
+    m.event(pack_event(nm.EVT_COMPLETION, 43, 2))
+    assert m.drain_messages() == [(43, 2)]
+    m.event(pack_event(nm.EVT_MASK_SET, 43, 2))
+    m.withdraw(43, 2)
+    assert m.reg_read(nm.function_address(36, nm.FR_PENDING)) == 0
+    assert m.reg_read(nm.function_address(43, nm.FR_PENDING)) == 1 << 2
+    assert m.drain_messages() == []
+
 def test_pending_clears_at_the_pick(model):
     model.event(pack_event(nm.EVT_MASK_CLEAR, 33, 0))
     model.event(pack_event(nm.EVT_COMPLETION, 33, 1))
