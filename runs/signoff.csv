@@ -3,18 +3,18 @@ nsrm_slice,bench_latency_cycles,11
 nsrm_slice,bench_throughput_pct,100
 nsrm_slice,bench_traffic_end_ns,6452.5
 nsrm_slice,bench_traffic_start_ns,4442.5
-nsrm_slice,cell_area_um2,3979.74
+nsrm_slice,cell_area_um2,4019.01
 nsrm_slice,core_area_um2,12460.7
 nsrm_slice,die_area_um2,12936.1
 nsrm_slice,excepted_endpoints,0
 nsrm_slice,exceptions,1
-nsrm_slice,hold_slack_ns,0.005382
+nsrm_slice,hold_slack_ns,0.004581
 nsrm_slice,period_ns,1
-nsrm_slice,power_mw,27.1218
-nsrm_slice,setup_slack_ns,0.002225
-nsrm_slice,synth_cells,26817
-nsrm_slice,timed_endpoints,23688
-nsrm_slice,wire_length_um,215935
+nsrm_slice,power_mw,27.1291
+nsrm_slice,setup_slack_ns,0.007572
+nsrm_slice,synth_cells,27099
+nsrm_slice,timed_endpoints,23728
+nsrm_slice,wire_length_um,225340
 nsrm_top,bench_latency_cycles,11
 nsrm_top,bench_throughput_pct,100
 nsrm_top,bench_traffic_end_ns,6452.5

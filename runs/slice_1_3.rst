@@ -79,3 +79,9 @@ survivor in the round-robin picker remains (``runs/mutants.rst``).
    * - mutants, lines, branches
      - 96.7%, 99.4%, 97.7%
      - 96.7%, 99.4%, 98.2%
+
+``signoff run signoff/nsrm_slice.toml -j 4 --out /var/cache/slice_record
+--record`` on the same build then ended ``SIGNOFF PASS nsrm_slice: 28
+passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``,
+with the same figures as above, and renewed the slice's rows of
+``runs/signoff.csv`` (commit of this record).
