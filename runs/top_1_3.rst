@@ -1,0 +1,82 @@
+Top of release 1.3
+==================
+
+The top of release 1.3 carries three of the four repairs of the RTL
+(``doc/design_review.rst``, rows Z1, Z2 and Z4): the dispatch counts the
+commands ahead of a token, the completion buffer retires a token as the
+``cmd_out`` register frees, and the port handshakes are masked by the timed
+synchronizer flop. It stands on the slice of ``slice_1_3.rst`` with the
+floorplan, tree and ECO stages of release 1.2.
+
+Build
+-----
+
+``make signoff`` built the top after the slice, from synthesis, with the RTL
+of commit d3839bc and the flow files of release 1.2, 4 threads and 8 for
+detailed routing, beside the slice's sign-off run. Synthesis gives 14,534
+logic cells and 4,941 registers. The floorplan is that of release 1.2::
+
+    outline 477.528 x 298.455 um, slices 104.382 x 123.930 um, north strip 32.595 um
+    channels 11.922 11.922 11.970 11.970 11.970 11.970 12.000 um
+
+The second stitch put no lockup latch in any chain. The tree's report on
+global routes, which reads registers about 40 to 55 ps later than
+extraction (``top_1_2.rst``)::
+
+    insertion top      SS  4841 pins  min  531.5  mean  551.4  max  579.2 ps
+    insertion all      SS  min  531.5  max  632.8  skew 101.2 ps
+    insertion all      FF  min  317.2  max  397.7  skew  80.5 ps
+
+Global routing left no overflow (598,132 um), and repair on its routes ended
+at setup +0.2 ps at SS and hold +12.0 ps at FF. Detailed routing took
+3,649 s and ended with no marker::
+
+    markers  12939  1999  1431  ...  7  7  0
+
+Slew ECO
+--------
+
+The clock part moved one driver up to the largest buffer and left five
+clock-gate pins over its 57 ps bound::
+
+    slew_eco: round 1, 5 clock pins over 57.0 ps at TT, worst 70.3 ps
+    slew_eco: ... clkbuf_near_9 BUFx12f_ASAP7_75t_L -> BUFx16f_ASAP7_75t_L
+    slew_eco: round 2, 5 clock pins over 57.0 ps at TT, worst 66.0 ps
+    slew_eco: ... clkbuf_near_9 BUFx16f_ASAP7_75t_L -> BUFx24_ASAP7_75t_L
+    slew_eco: round 3, 5 clock pins over 57.0 ps at TT, worst 63.3 ps
+    slew_eco: left: u_completion_buffer.g_entry\[8\].u_request_gate.u_icg/CLK 63.3 ps on clknet_near_9, its driver clkbuf_near_9 BUFx24_ASAP7_75t_L has no larger size
+
+The tree had moved 23 of the 29 clock pins of a leaf net, the request gates
+of the completion buffer's entries, to ``clkbuf_near_9`` (47.4 fF of pins,
+13.5 um from their driver), and the routed net spreads them over about
+60 um of the strip. No single buffer drives that wire under 60 ps at TT.
+
+The signal part split four nets whose wire took a load over 288 ps at SS and
+listed 17 pins that their drivers set, at 288 to 348 ps, for the timing ECO
+after it. The router's first round stopped on a pin with no access point
+(``DRT-1231`` on ``dsp_data[146]$_DFF_P_/D``), and the route's loop took
+that net into its second round.
+The second round routed the ten nets with no marker.
+
+The timing ECO then swapped 273 cells for setup and 6 slew drivers (the
+INVx1 drivers among the pins that their drivers set), which the hold ECO
+takes::
+
+    vt_eco: before setup WNS -49.6 ps, hold WNS 2.1 ps, hold TNS 0.0 ps
+    vt_eco: after setup WNS 12.5 ps, hold WNS 2.1 ps, hold TNS 0.0 ps
+    hold_eco: before SS setup WNS 12.5 ps TNS 0.0 ps, hold WNS -4.6 ps TNS -15.4 ps
+    hold_eco: before FF setup WNS 194.7 ps TNS 0.0 ps, hold WNS -1.8 ps TNS -3.2 ps
+
+The hold ECO put 67 delay cells (4.04 um2) on the listed endpoints.
+
+A clock split that was not finished
+-----------------------------------
+
+For ``clknet_near_9`` a change of the slew ECO's clock part was tried in a
+copy of this build: a net still over with its largest driver gets a copy of
+that driver on the same input net, which takes the half of the pins beyond
+their median along the longer side of their box and stands at their centre
+(11 of the 23 pins, at (96.5, 295.2), 30.5 um from the driver). Its place
+step ran, but its route was stopped in its second round, before any timing
+or slew figure of it existed, so that the build above could finish within
+the session. It is not in the flow.

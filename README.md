@@ -279,6 +279,9 @@ which change both levels:
   tree put 23 clock-gate pins of the completion buffer (`clknet_near_9`)
   on one buffer, and the slew ECO's largest size (`BUFx24`) leaves five of
   them at 63.3 ps at TT, over the 60 ps of the own `clock_report` check.
+  A split of that net by a copy of its driver was tried in a copy of the
+  build and stopped before its route ended; it is not in the flow
+  ([runs/top_1_3.rst](runs/top_1_3.rst)).
 - The four directed tests run in CI (`scripts/run_bench.sh`) and not in
   the sign-off command's bench, which plays the case bench only.
 - `make release` has not been run on 1.3 from a clean checkout.
