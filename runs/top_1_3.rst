@@ -80,3 +80,20 @@ their median along the longer side of their box and stands at their centre
 step ran, but its route was stopped in its second round, before any timing
 or slew figure of it existed, so that the build above could finish within
 the session. It is not in the flow.
+
+The hold ECO's first route round stopped on another pin with no access
+point (``u_completion_buffer.entry_request[1094]$_DFF_P_/D``) and its second
+round routed the cells with no marker (stage 3,346 s)::
+
+    hold_eco: after SS setup WNS 12.9 ps TNS 0.0 ps, hold WNS 22.1 ps TNS 0.0 ps
+    hold_eco: after FF setup WNS 194.9 ps TNS 0.0 ps, hold WNS 9.6 ps TNS 0.0 ps
+
+``make top-gds`` ended at 21:15 UTC. The tree's report on the final routes
+(the slices from their views)::
+
+    insertion top      SS  4841 pins  min  481.4  mean  508.0  max  540.6 ps
+    insertion all      SS  min  481.4  max  595.5  skew 114.0 ps
+    insertion all      FF  min  287.4  max  367.8  skew  80.4 ps
+
+.. image:: pictures/top_1_3.png
+   :width: 600
