@@ -97,3 +97,28 @@ round routed the cells with no marker (stage 3,346 s)::
 
 .. image:: pictures/top_1_3.png
    :width: 600
+
+Own checks
+----------
+
+``make signoff-own`` ran the project's checks on this build once the top's
+sign-off had passed its routing check, all passing::
+
+    PASS flat_timing_setup_ss: func SS WNS +8.8 ps TNS 0.0 ps; shift SS WNS +827.7 ps TNS 0.0 ps
+    PASS flat_timing_hold_ss: func SS WNS +12.3 ps TNS 0.0 ps; shift SS WNS +12.3 ps TNS 0.0 ps
+    PASS flat_timing_hold_ff: func FF WNS +6.7 ps TNS 0.0 ps; shift FF WNS +6.7 ps TNS 0.0 ps
+    PASS clock_latency_ss: core_clk insertion delay at most 562.8 ps over 9 groups, target 595 ps
+    PASS clock_skew_ss: 90.5 ps, target 100 ps
+    PASS clock_latency_ff: core_clk insertion delay at most 356.5 ps over 9 groups, target 595 ps
+    PASS clock_skew_ff: 69.1 ps, target 100 ps
+    PASS clock_gate_slew_tt: 0 of 399 clock-gate CLK pins over 60 ps, worst 56.8 ps at u_completion_buffer.g_entry[8].u_request_gate.u_icg/CLK on clknet_near_9
+    PASS memory_clock_slew_tt: 0 of 48 SRAM clock pins over 60 ps, worst 43.2 ps
+    PASS hold_buffer_area: 0.63% of cell area (8 x 20.3 + 64.2 um2 of 36004.4 um2), target under 10.0%
+    PASS slvt_share: 0.67% of cells (8 x 149 + 415 of 240203), target at most 35.0%
+
+The scan shift passes through every chain of both levels (the top's chain 2
+with one lockup), and the four-state reset checks pass at RTL and on the
+netlist. The gates of ``clknet_near_9`` read 56.8 ps at TT with the
+parasitics of the sign-off run, where the slew ECO's own extraction had read
+63.3 ps. The own check judges the sign-off parasitics, so the pins pass, with
+3.2 ps to spare, and the clock split above is not needed for this build.

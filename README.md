@@ -274,14 +274,17 @@ which change both levels:
   top's flow mode gives its port budgets 15 ps more for that, and the hold
   ECO of both levels reads parasitics first, as sign-off does; the other
   stages do not.
-- The 1.3 top: built to detailed routing with no marker on the 1.3 slice;
-  its slew ECO, hold ECO and sign-off had not ended at this commit. Its
-  tree put 23 clock-gate pins of the completion buffer (`clknet_near_9`)
-  on one buffer, and the slew ECO's largest size (`BUFx24`) leaves five of
-  them at 63.3 ps at TT, over the 60 ps of the own `clock_report` check.
-  A split of that net by a copy of its driver was tried in a copy of the
-  build and stopped before its route ended; it is not in the flow
-  ([runs/top_1_3.rst](runs/top_1_3.rst)).
+- The tree of the 1.3 top put 23 clock-gate pins of the completion buffer
+  (`clknet_near_9`) on one buffer. The slew ECO's largest size (`BUFx24`)
+  leaves them at 63.3 ps at TT by the flow's own extraction and 56.8 ps by
+  the sign-off parasitics that the own `clock_report` check reads, so they
+  pass with 3.2 ps to spare. Capping a group's load in the tree stage is
+  left for a later release; a split of that net by a copy of its driver
+  was tried in a copy of the build, stopped before its route ended, and is
+  not in the flow ([runs/top_1_3.rst](runs/top_1_3.rst)).
+- The slew and hold ECO routes of the 1.3 top each stopped once on a pin
+  with no access point (`DRT-1231`) and finished in their second round,
+  which made each of those stages take about 56 minutes.
 - The four directed tests run in CI (`scripts/run_bench.sh`) and not in
   the sign-off command's bench, which plays the case bench only.
 - `make release` has not been run on 1.3 from a clean checkout.
