@@ -19,16 +19,16 @@ nsrm_top,bench_latency_cycles,11
 nsrm_top,bench_throughput_pct,100
 nsrm_top,bench_traffic_end_ns,6452.5
 nsrm_top,bench_traffic_start_ns,4442.5
-nsrm_top,cell_area_um2,3858
+nsrm_top,cell_area_um2,3852.33
 nsrm_top,core_area_um2,140829
 nsrm_top,die_area_um2,142521
 nsrm_top,excepted_endpoints,358
 nsrm_top,exceptions,10
-nsrm_top,hold_slack_ns,0.006429
+nsrm_top,hold_slack_ns,0.00963
 nsrm_top,max_delays_ns,1
 nsrm_top,period_ns,1
-nsrm_top,power_mw,223.209
-nsrm_top,setup_slack_ns,0.002346
-nsrm_top,synth_cells,15636
-nsrm_top,timed_endpoints,27625
-nsrm_top,wire_length_um,555948
+nsrm_top,power_mw,223.507
+nsrm_top,setup_slack_ns,0.012901
+nsrm_top,synth_cells,15649
+nsrm_top,timed_endpoints,27619
+nsrm_top,wire_length_um,548388

@@ -122,3 +122,47 @@ netlist. The gates of ``clknet_near_9`` read 56.8 ps at TT with the
 parasitics of the sign-off run, where the slew ECO's own extraction had read
 63.3 ps. The own check judges the sign-off parasitics, so the pins pass, with
 3.2 ps to spare, and the clock split above is not needed for this build.
+
+Sign-off
+--------
+
+``make signoff``'s own run of the top was replaced, as it started, by
+``signoff run signoff/nsrm_top.toml -j 8 --out build/signoff/nsrm_top
+--record``, so that the new figures were recorded in the same run. It ended
+``SIGNOFF FAIL nsrm_top (not signed off): 28 passed; failed: levels``::
+
+    fail nsrm_slice: build/signoff/nsrm_slice/report.json says FAIL
+
+Every check of the top itself passed: ``slack`` 36 of 36 (setup +12.9 ps,
+hold +9.6 ps), ``electrical`` 13 of 13, ``clocks``, ``drc``, ``lvs``,
+``routing``, ``ir`` (1.20%), ``mutants`` and ``gatesim``. ``levels`` reads
+the slice's report under ``build/signoff``, which is that of ``make
+signoff``'s slice run, failed on its record alone (``slice_1_3.rst``); the
+slice's recording run, which passed, had written to a folder of its own.
+The slice's sign-off was therefore run again into ``build/signoff``, now
+against its renewed record, and the top's once more beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - Release 1.2
+     - Release 1.3
+   * - setup, hold
+     - +2.3 ps, +6.4 ps
+     - +12.9 ps, +9.6 ps
+   * - top cell area
+     - 3,858 um2
+     - 3,852.3 um2
+   * - wire length
+     - 555,948 um
+     - 548,388 um
+   * - power
+     - 223.21 mW
+     - 223.51 mW
+   * - IR drop VDD
+     - 1.20%
+     - 1.20%
+   * - register clock-pin slew at TT
+     - 40.6 ps
+     - 39.0 ps
