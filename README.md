@@ -20,8 +20,11 @@ accepted, cost the command stream two slots, a mask-clear could overtake a
 completion, and the reset pins reached the port handshakes asynchronously.
 It changes both levels. Its slice is built and signed off
 ([runs/slice_1_3.rst](runs/slice_1_3.rst), `SIGNOFF PASS nsrm_slice: 28
-passed`, recorded), and its top is still in its flow, so release 1.2
-remains the release until the 1.3 top is signed off.
+passed`, recorded). Its top is built to GDS, every check of the top itself
+passes in sign-off and every own check passes on it
+([runs/top_1_3.rst](runs/top_1_3.rst)), but its recorded sign-off run
+failed `levels` on a stale slice report, so release 1.2 remains the
+release until the top's sign-off passes whole.
 
 Release 1.2 is commit 7c4a650, and it is the release: `make release` from a
 clean checkout of it, with the locked files beside it, ended `signoff: PASS`
@@ -82,8 +85,10 @@ printed.
 
 The 1.3 column comes from the builds of this checkout: the slice of
 [runs/slice_1_3.rst](runs/slice_1_3.rst) with its recording sign-off run
-(commit 8cc82ba), and the sign-off command's function groups on the 1.3 RTL
-for the top's coverage and mutants (commit 362905f).
+(commit 8cc82ba), the top of [runs/top_1_3.rst](runs/top_1_3.rst) with its
+recording sign-off run and the own checks on it (commit 9901b83 for the
+build), and the sign-off command's function groups on the 1.3 RTL for the
+top's coverage and mutants (commit 362905f).
 
 | Target | Required | 1.0 (e5fd090) | 1.1 (0a02d93) | State at 1.1 | 1.2 (7c4a650), release run | 1.3 (RTL d3839bc), this checkout's build |
 |---|---|---|---|---|---|---|
@@ -91,19 +96,19 @@ for the top's coverage and mutants (commit 362905f).
 | Latency, input to output | 14 cycles or less | 11 cycles | 11 cycles | met | 11 cycles (slice sign-off bench) | 11 cycles (slice sign-off bench); at most 12 right after a table access, 11 settled (directed `token_slots`) |
 | Cells, slices and top, logic | about 206,000 | 205,683 | the slice's unchanged; top sign-off `size` passes | met | synthesis unchanged (23,898 a slice) | 24,168 a slice, 14,534 top (207,878) |
 | Slice setup and hold, every mode and corner | 0 or more | +6.1 ps SS, +3.1 ps FF | the same layout, SIGNOFF PASS (+6.1 ps SS, +3.1 ps FF) | met | SIGNOFF PASS, +2.2 ps SS, +5.4 ps FF | SIGNOFF PASS, +7.6 ps SS, +4.6 ps FF |
-| Top setup and hold, every mode and corner (slice views) | 0 or more | sign-off slack 36 of 36 | sign-off slack 36 of 36 (+8.9 ps setup, +8.8 ps hold) | met | SIGNOFF PASS, slack 36 of 36 (+2.3 ps setup, +6.4 ps hold) | top in its flow (see What is open) |
-| Flat setup (SS) and hold (SS, FF) | 0 or more | +1.0, +6.5, +4.6 ps | +8.9, +11.6, +5.2 ps, in func and shift | met | +2.3, +17.7, +5.4 ps, in func and shift | not yet run |
+| Top setup and hold, every mode and corner (slice views) | 0 or more | sign-off slack 36 of 36 | sign-off slack 36 of 36 (+8.9 ps setup, +8.8 ps hold) | met | SIGNOFF PASS, slack 36 of 36 (+2.3 ps setup, +6.4 ps hold) | sign-off slack 36 of 36 (+12.9 ps setup, +9.6 ps hold); that run failed `levels` alone |
+| Flat setup (SS) and hold (SS, FF) | 0 or more | +1.0, +6.5, +4.6 ps | +8.9, +11.6, +5.2 ps, in func and shift | met | +2.3, +17.7, +5.4 ps, in func and shift | +8.8, +12.3, +6.7 ps, in func and shift |
 | Slice utilization | 53% | 53.0% | 53.0% (unchanged) | met | 52.94% | 53.25% |
 | Slice die area (outline goal) | 12,700 to 13,500 um2 (13,100 to 13,500 until 1.2) | 13,356 um2 | 13,356 um2 | met | 12,936 um2 (104.382 x 123.93 um) | 12,936 um2 (outline unchanged) |
 | Subsystem outline | 1.6:1, long edge north, at most 146,500 um2 | 146,410 um2 | 146,410 um2 (unchanged floorplan) | met | 142,521 um2 (477.528 x 298.455 um) | 142,521 um2 (unchanged) |
 | Channels between slices | 12 um or less | 11.984 to 12.000 um | unchanged | met | 11.922 to 12.000 um | unchanged |
-| core_clk insertion, every instance | 595 ps or less | 564.1 ps SS, 353.0 ps FF | 558.0 ps SS, 339.1 ps FF (flat) | met | 549.8 ps SS, 330.1 ps FF (flat) | not yet run |
-| core_clk skew across slices and top | 100 ps or less | 88.5 ps SS, 63.0 ps FF | 90.1 ps SS, 55.0 ps FF (flat) | met | 84.3 ps SS, 45.3 ps FF (flat) | not yet run |
-| Hold buffers, share of cell area, flat | under 10% | 6.52% (top 12.68%) | 5.31% (top 1.75%) | met | 0.67% (slice 0.56%, top 1.56%) | not yet run |
-| SLVT share of cells | 35% or less | 0.49% | 0.46% (8 x 121 + 226 of 260,728) | met | 0.60% (8 x 124 + 423 of 236,579) | not yet run |
-| Static IR drop | 1% slice, 2% top | slice 0.44%; top 1.27%, 1.30% | top 1.27% (VDD), 1.30% (VSS) | met | slice 0.44%, 0.40%; top 1.20% (VDD), 1.14% (VSS) | slice 0.44%; top not yet run |
-| Slew, every pin | Liberty's 320 ps | within | sign-off `electrical` passes | met | slice and top `electrical` pass (the top after the slew ECO split eight nets) | slice `electrical` passes; top not yet run |
-| Clock-pin slew at TT | 60 ps | slice 30.8 ps; top within 60 ps | top 41.1 ps, 0 of 4,938 pins over | met | slice 33.1 ps; gates 57.2 ps, SRAM pins 42.6 ps (flat) | slice 34.7 ps; top not yet run |
+| core_clk insertion, every instance | 595 ps or less | 564.1 ps SS, 353.0 ps FF | 558.0 ps SS, 339.1 ps FF (flat) | met | 549.8 ps SS, 330.1 ps FF (flat) | 562.8 ps SS, 356.5 ps FF (flat) |
+| core_clk skew across slices and top | 100 ps or less | 88.5 ps SS, 63.0 ps FF | 90.1 ps SS, 55.0 ps FF (flat) | met | 84.3 ps SS, 45.3 ps FF (flat) | 90.5 ps SS, 69.1 ps FF (flat) |
+| Hold buffers, share of cell area, flat | under 10% | 6.52% (top 12.68%) | 5.31% (top 1.75%) | met | 0.67% (slice 0.56%, top 1.56%) | 0.63% (8 x 20.3 + 64.2 um2) |
+| SLVT share of cells | 35% or less | 0.49% | 0.46% (8 x 121 + 226 of 260,728) | met | 0.60% (8 x 124 + 423 of 236,579) | 0.67% (8 x 149 + 415 of 240,203) |
+| Static IR drop | 1% slice, 2% top | slice 0.44%; top 1.27%, 1.30% | top 1.27% (VDD), 1.30% (VSS) | met | slice 0.44%, 0.40%; top 1.20% (VDD), 1.14% (VSS) | slice 0.44%; top 1.20% (VDD) |
+| Slew, every pin | Liberty's 320 ps | within | sign-off `electrical` passes | met | slice and top `electrical` pass (the top after the slew ECO split eight nets) | slice and top `electrical` pass (the top after the slew ECO split four nets) |
+| Clock-pin slew at TT | 60 ps | slice 30.8 ps; top within 60 ps | top 41.1 ps, 0 of 4,938 pins over | met | slice 33.1 ps; gates 57.2 ps, SRAM pins 42.6 ps (flat) | slice 34.7 ps; top registers 39.0 ps; gates 56.8 ps, SRAM pins 43.2 ps (flat) |
 | Coverage (lines, branches) | 90% | 99.6%, 98.8% top | 99.6%, 98.8% top | met | slice 99.4%, 97.7%; top 99.6%, 98.8% | slice 99.4%, 98.2%; top 99.6%, 99.0% (function groups of sign-off) |
 | Mutants caught | 26 of 30, 14 of 20 | 96.7% at both levels | 96.7% | met | 96.7% at both levels | 96.7% at both levels (control 100%) |
 
@@ -285,6 +290,11 @@ which change both levels:
 - The slew and hold ECO routes of the 1.3 top each stopped once on a pin
   with no access point (`DRT-1231`) and finished in their second round,
   which made each of those stages take about 56 minutes.
+- The 1.3 top's sign-off: its recording run passed every check of the top
+  and failed `levels`, which read the report of `make signoff`'s own slice
+  run (failed on its record before the record was renewed). Both sign-offs
+  were started again at this commit against the renewed record; their
+  outcome is not in this README.
 - The four directed tests run in CI (`scripts/run_bench.sh`) and not in
   the sign-off command's bench, which plays the case bench only.
 - `make release` has not been run on 1.3 from a clean checkout.
@@ -296,7 +306,7 @@ which change both levels:
 |---|---|---|---|
 | 1.0 | e5fd090 | previous release, `make release` from a clean checkout ended `signoff: PASS` ([runs/release_1_0.rst](runs/release_1_0.rst)) | a clean checkout of e5fd090, with a lock folder beside it filled from that checkout's own copies of the locked files (the current lock holds release 1.2's slice goal), then `make release` (about 5 h 40 min) |
 | 1.1 | 0a02d93 | previous release, `make release` from a clean checkout ended `signoff: PASS` ([runs/release_1_1.rst](runs/release_1_1.rst)) | a clean checkout of 0a02d93, with a lock folder beside it filled from that checkout's own copies of the locked files ([runs/lock_release_1_1.rst](runs/lock_release_1_1.rst)), then `make release` (about 3 h 20 min) |
-| 1.3 | not yet released | RTL, tests and slice signed off; top in its flow | the checkout at the newest commit, then `make signoff` |
+| 1.3 | not yet released | RTL, tests and slice signed off; top built, its own checks passing, its sign-off failed `levels` alone | the checkout at the newest commit, then `make signoff` |
 | 1.2 | 7c4a650 | the release, `make release` from a clean checkout ended `signoff: PASS` ([runs/release_1_2.rst](runs/release_1_2.rst)) | a clean checkout of 7c4a650 with the current lock beside it, then `make release` (about 5 h 20 min) |
 
 ## Using it
