@@ -298,6 +298,11 @@ which change both levels:
 - The four directed tests run in CI (`scripts/run_bench.sh`) and not in
   the sign-off command's bench, which plays the case bench only.
 - `make release` has not been run on 1.3 from a clean checkout.
+- `bash .ci/run` has not been run whole at the 1.3 commits. Its parts that
+  the 1.3 changes touch were run in this checkout: the bench with
+  `--all --bind` (12 cases twice and the four directed tests), the model
+  tests (421 passed) and the sign-off command's function groups of both
+  levels (lock, design, bench, coverage, mutants).
 - `signoff/pending` is empty.
 
 ## Releases
