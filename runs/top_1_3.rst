@@ -166,3 +166,14 @@ against its renewed record, and the top's once more beside it.
    * - register clock-pin slew at TT
      - 40.6 ps
      - 39.0 ps
+
+The second runs, both at commit f6288ee with the same builds, ended::
+
+    SIGNOFF PASS nsrm_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS nsrm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The slice's run wrote to ``build/signoff/nsrm_slice``, where ``levels``
+reads it, and its ``record`` compared 18 of 18 figures. The top's run
+(``signoff run signoff/nsrm_top.toml -j 10``, its own output folder) passed
+``levels`` and compared 19 of 19 recorded figures, with the figures of the
+recording run to the last digit printed.

@@ -21,10 +21,10 @@ completion, and the reset pins reached the port handshakes asynchronously.
 It changes both levels. Its slice is built and signed off
 ([runs/slice_1_3.rst](runs/slice_1_3.rst), `SIGNOFF PASS nsrm_slice: 28
 passed`, recorded). Its top is built to GDS, every check of the top itself
-passes in sign-off and every own check passes on it
-([runs/top_1_3.rst](runs/top_1_3.rst)), but its recorded sign-off run
-failed `levels` on a stale slice report, so release 1.2 remains the
-release until the top's sign-off passes whole.
+passes on it ([runs/top_1_3.rst](runs/top_1_3.rst)): `SIGNOFF PASS
+nsrm_slice: 29 passed` and `SIGNOFF PASS nsrm_top: 30 passed` with the
+record compared, at commit f6288ee. `make release` has not been run on it
+from a clean checkout, so release 1.2 stays the last released commit.
 
 Release 1.2 is commit 7c4a650, and it is the release: `make release` from a
 clean checkout of it, with the locked files beside it, ended `signoff: PASS`
@@ -96,7 +96,7 @@ top's coverage and mutants (commit 362905f).
 | Latency, input to output | 14 cycles or less | 11 cycles | 11 cycles | met | 11 cycles (slice sign-off bench) | 11 cycles (slice sign-off bench); at most 12 right after a table access, 11 settled (directed `token_slots`) |
 | Cells, slices and top, logic | about 206,000 | 205,683 | the slice's unchanged; top sign-off `size` passes | met | synthesis unchanged (23,898 a slice) | 24,168 a slice, 14,534 top (207,878) |
 | Slice setup and hold, every mode and corner | 0 or more | +6.1 ps SS, +3.1 ps FF | the same layout, SIGNOFF PASS (+6.1 ps SS, +3.1 ps FF) | met | SIGNOFF PASS, +2.2 ps SS, +5.4 ps FF | SIGNOFF PASS, +7.6 ps SS, +4.6 ps FF |
-| Top setup and hold, every mode and corner (slice views) | 0 or more | sign-off slack 36 of 36 | sign-off slack 36 of 36 (+8.9 ps setup, +8.8 ps hold) | met | SIGNOFF PASS, slack 36 of 36 (+2.3 ps setup, +6.4 ps hold) | sign-off slack 36 of 36 (+12.9 ps setup, +9.6 ps hold); that run failed `levels` alone |
+| Top setup and hold, every mode and corner (slice views) | 0 or more | sign-off slack 36 of 36 | sign-off slack 36 of 36 (+8.9 ps setup, +8.8 ps hold) | met | SIGNOFF PASS, slack 36 of 36 (+2.3 ps setup, +6.4 ps hold) | SIGNOFF PASS, slack 36 of 36 (+12.9 ps setup, +9.6 ps hold) |
 | Flat setup (SS) and hold (SS, FF) | 0 or more | +1.0, +6.5, +4.6 ps | +8.9, +11.6, +5.2 ps, in func and shift | met | +2.3, +17.7, +5.4 ps, in func and shift | +8.8, +12.3, +6.7 ps, in func and shift |
 | Slice utilization | 53% | 53.0% | 53.0% (unchanged) | met | 52.94% | 53.25% |
 | Slice die area (outline goal) | 12,700 to 13,500 um2 (13,100 to 13,500 until 1.2) | 13,356 um2 | 13,356 um2 | met | 12,936 um2 (104.382 x 123.93 um) | 12,936 um2 (outline unchanged) |
@@ -251,6 +251,14 @@ which change both levels:
   cases pass with and without the link checker. The specification states
   the reset masks' edge, the new latency bounds of register and queue
   accesses, and rules that it had left open.
+- Release 1.3, both levels: `SIGNOFF PASS nsrm_slice: 29 passed` and
+  `SIGNOFF PASS nsrm_top: 30 passed` on the 1.3 builds with the record
+  compared, every own check passing (flat setup +8.8 ps, hold +12.3 and
+  +6.7 ps, flat skew 90.5 and 69.1 ps, clock-gate pins 56.8 ps at TT, scan
+  shift through every chain, four-state reset at RTL and netlist)
+  ([runs/top_1_3.rst](runs/top_1_3.rst)).
+- CI: `bash .ci/run` passes 12 of 12 steps at commit 3a030f8, in a fresh
+  clone with an empty HOME.
 - Release 1.3, slice: `SIGNOFF PASS nsrm_slice: 28 passed` on the rebuilt
   slice with `--record` (setup +7.6 ps, hold +4.6 ps, IR 0.44%,
   utilization 53.25%); the mutants that its new logic brought are caught
@@ -290,19 +298,9 @@ which change both levels:
 - The slew and hold ECO routes of the 1.3 top each stopped once on a pin
   with no access point (`DRT-1231`) and finished in their second round,
   which made each of those stages take about 56 minutes.
-- The 1.3 top's sign-off: its recording run passed every check of the top
-  and failed `levels`, which read the report of `make signoff`'s own slice
-  run (failed on its record before the record was renewed). Both sign-offs
-  were started again at this commit against the renewed record; their
-  outcome is not in this README.
 - The four directed tests run in CI (`scripts/run_bench.sh`) and not in
   the sign-off command's bench, which plays the case bench only.
 - `make release` has not been run on 1.3 from a clean checkout.
-- `bash .ci/run` has not been run whole at the 1.3 commits. Its parts that
-  the 1.3 changes touch were run in this checkout: the bench with
-  `--all --bind` (12 cases twice and the four directed tests), the model
-  tests (421 passed) and the sign-off command's function groups of both
-  levels (lock, design, bench, coverage, mutants).
 - `signoff/pending` is empty.
 
 ## Releases
@@ -311,7 +309,7 @@ which change both levels:
 |---|---|---|---|
 | 1.0 | e5fd090 | previous release, `make release` from a clean checkout ended `signoff: PASS` ([runs/release_1_0.rst](runs/release_1_0.rst)) | a clean checkout of e5fd090, with a lock folder beside it filled from that checkout's own copies of the locked files (the current lock holds release 1.2's slice goal), then `make release` (about 5 h 40 min) |
 | 1.1 | 0a02d93 | previous release, `make release` from a clean checkout ended `signoff: PASS` ([runs/release_1_1.rst](runs/release_1_1.rst)) | a clean checkout of 0a02d93, with a lock folder beside it filled from that checkout's own copies of the locked files ([runs/lock_release_1_1.rst](runs/lock_release_1_1.rst)), then `make release` (about 3 h 20 min) |
-| 1.3 | not yet released | RTL, tests and slice signed off; top built, its own checks passing, its sign-off failed `levels` alone | the checkout at the newest commit, then `make signoff` |
+| 1.3 | not yet released | both levels at SIGNOFF PASS with every own check passing; no `make release` from a clean checkout yet | the checkout at the newest commit, then `make signoff` |
 | 1.2 | 7c4a650 | the release, `make release` from a clean checkout ended `signoff: PASS` ([runs/release_1_2.rst](runs/release_1_2.rst)) | a clean checkout of 7c4a650 with the current lock beside it, then `make release` (about 5 h 20 min) |
 
 ## Using it
