@@ -318,3 +318,14 @@ before the clock tree. Area is standard-cell area without macros.
      - 0 (sign-off drc passes)
      - 3,858 top, 3,980 slice
      - release_1_2.rst
+   * - 1.3: make signoff stages in this checkout, sign-off runs again
+     - d3839bc (RTL), f6288ee (sign-off)
+     - both
+     - GDS; SIGNOFF PASS slice 29, top 30, every own check passing
+     - +12.9 top, +7.6 slice (sign-off)
+     - 0
+     - +9.6 top, +4.6 slice (sign-off)
+     - 0
+     - 0 (sign-off drc passes)
+     - 3,852 top, 4,019 slice
+     - slice_1_3.rst, top_1_3.rst

@@ -18,12 +18,11 @@ Release 1.3 mends four faults that release 1.2 showed at its ports (see
 "RTL freeze" below): a table access could overtake commands already
 accepted, cost the command stream two slots, a mask-clear could overtake a
 completion, and the reset pins reached the port handshakes asynchronously.
-It changes both levels. Its slice is built and signed off
-([runs/slice_1_3.rst](runs/slice_1_3.rst), `SIGNOFF PASS nsrm_slice: 28
-passed`, recorded). Its top is built to GDS, every check of the top itself
-passes on it ([runs/top_1_3.rst](runs/top_1_3.rst)): `SIGNOFF PASS
-nsrm_slice: 29 passed` and `SIGNOFF PASS nsrm_top: 30 passed` with the
-record compared, at commit f6288ee. `make release` has not been run on it
+It changes both levels. Both are rebuilt from the RTL and signed off
+([runs/slice_1_3.rst](runs/slice_1_3.rst),
+[runs/top_1_3.rst](runs/top_1_3.rst)): `SIGNOFF PASS nsrm_slice: 29 passed`
+and `SIGNOFF PASS nsrm_top: 30 passed` with the record compared, at commit
+f6288ee, and every own check passes on the builds. `make release` has not been run on it
 from a clean checkout, so release 1.2 stays the last released commit.
 
 Release 1.2 is commit 7c4a650, and it is the release: `make release` from a
